@@ -1,0 +1,193 @@
+====================
+Ports and registers
+====================
+
+This is what is seen at the ports and registers of ``vychegda_rpt``, with
+``N = NUM_OUTPUTS``. Timing budgets are counted from the mean clock arrival at
+the port registers. Every input is driven by an ``sg13g2_buf_4`` and every
+output carries 20 fF.
+
+Ports
+=====
+
+=================  ====  ========  =======  =====  ========================================
+port               dir   width     clock    edge   budget and use
+=================  ====  ========  =======  =====  ========================================
+clk                in    1                  west   main clock
+rst_n              in    1         async    west   ``clk`` domain reset, active low
+rx_data            in    60        clk      west   input delay 3.0 ns
+tx_data            out   60N       clk      east   output delay 3.6 ns, output 0 northmost
+aud_data           in    32N       clk      north  input delay 2.7 ns
+aud_valid          in    N         clk      north  input delay 2.7 ns
+aud_ready          out   N         clk      north  output delay 2.7 ns
+clk_reg            in    1                  north  register port clock
+rst_reg_n          in    1         async    north  ``clk_reg`` domain reset, active low
+reg_req            in    1         clk_reg  north  input delay 8.0 ns
+reg_we             in    1         clk_reg  north  input delay 8.0 ns
+reg_addr           in    16        clk_reg  north  input delay 8.0 ns, byte address
+reg_wdata          in    32        clk_reg  north  input delay 8.0 ns
+reg_ack            out   1         clk_reg  north  output delay 8.0 ns
+reg_rdata          out   32        clk_reg  north  output delay 8.0 ns
+reg_irq            out   1         clk_reg  north  output delay 8.0 ns, level
+test_mode          in    1         static   south  0 in use, 1 for scan
+scan_en            in    1         static   south  scan shift enable
+scan_in            in    32        clk      south  chain 31 on ``clk_reg``
+scan_out           out   32        clk      south  chain 31 on ``clk_reg``
+mbist_start        in    1         async    south  rising edge starts memory BIST
+mbist_done         out   1         clk      south  quasi-static status
+mbist_fail         out   1         clk      south  quasi-static status
+=================  ====  ========  =======  =====  ========================================
+
+Output ``k`` uses ``tx_data[60k+59:60k]``, ``aud_data[32k+31:32k]``,
+``aud_valid[k]`` and ``aud_ready[k]``. ``scan_out`` is low until the chains are
+stitched in layout.
+
+Audio link
+==========
+
+Each output has a valid/ready link that carries audio sample packets as eight
+words each, in the word format of the specification (bit 31 marks word 0).
+The block drops ``aud_ready`` in the clocks in which the scheduler reads the
+FIFO, while the FIFO is full, in reset, during BIST and until the delay line
+is full after either. Words that arrive without a packet start are accepted
+and discarded.
+
+Register port
+=============
+
+The register port runs on ``clk_reg``. A transfer is a four-phase handshake:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and holds them until ``reg_ack`` is high.
+2. The block raises ``reg_ack`` with ``reg_rdata`` valid (zero for a write)
+   and holds both until ``reg_req`` falls.
+3. The host lowers ``reg_req``.
+4. The block lowers ``reg_ack``; the host may raise ``reg_req`` again in the
+   next cycle.
+
+``reg_ack`` never rises while ``rst_reg_n`` is asserted or synchronized
+release has not finished. Reads have no side effect unless a register says
+so. ``reg_addr[1:0]`` is ignored. An address that names no register reads zero
+and ignores writes, and is acknowledged normally.
+
+Local registers answer in a few ``clk_reg`` cycles. A ``clk``-domain register
+is reached through the clock-domain handshake and answers in about three
+``clk_reg`` cycles plus eight ``clk`` cycles, more when it waits for a memory or
+for a BIST run.
+
+Refused accesses
+----------------
+
+A ``clk``-domain access is refused when, in the cycle it is taken, ``clk`` is
+stopped (no activity for 64 ``clk_reg`` cycles) or the ``clk`` domain is in
+reset. A refused access completes at once with ``reg_ack``, zero read data and
+``ERROR.REFUSED`` set, and nothing reaches the ``clk`` domain. If ``rst_n`` is
+asserted or ``clk`` stops while a ``clk``-domain access is under way, the access
+completes the same way as soon as this is seen; a write may or may not have
+been performed, and the reset clears it anyway.
+
+Register map
+============
+
+Addresses are byte addresses. ``RW`` registers read back what was written.
+``W1C`` bits clear where a one is written. ``RC`` counters clear on any write.
+Counters are 16 bits and stop at ``FFFFh``.
+
+Register-port registers (``clk_reg``)
+-------------------------------------
+
+========  ===========  ====  ===================================================  ======
+address   name         type  fields                                               reset
+========  ===========  ====  ===================================================  ======
+0000h     CONFIG       RO    [3:0] NUM_OUTPUTS                                    N
+0004h     STATUS       RO    [0] CLK_ACTIVE, [1] CLK_READY (out of reset),        0
+                             [2] BIST_BUSY
+0008h     ERROR        W1C   [0] REFUSED (a ``clk``-domain access was refused)    0
+========  ===========  ====  ===================================================  ======
+
+``STATUS`` bits are synchronized into ``clk_reg``. These registers can be read
+while ``clk`` is stopped, in reset or in BIST.
+
+Global ``clk``-domain registers
+-------------------------------
+
+========  ===============  ====  ============================================================  ==========
+address   name             type  fields                                                        reset
+========  ===============  ====  ============================================================  ==========
+0040h     CTRL             RW    [0] HSYNC_HIGH (HSYNC active high), [1] VSYNC_HIGH            00000003h
+0044h     IRQ_STATUS       W1C   [0] DROPPED, [1] LOGGED, [2] BIST_DONE,                        0
+                                 [8+k] KEPT_FULL of output k
+0048h     IRQ_ENABLE       RW    same bits as IRQ_STATUS                                       0
+004Ch     DROP_COUNT       RC    [15:0] uncorrectable packets dropped                          0
+0050h     CORRECTED_COUNT  RC    [15:0] packets with a corrected block                         0
+0054h     PACKET_COUNT     RC    [15:0] packets received                                       0
+0058h     LOG_CTRL         RW    [0] ENABLE, [1] DROPPED, [15:8] TYPE, [23:16] MASK            0
+005Ch     LOG_STATUS       RO    [3:0] NEXT (entry written next), [8:4] COUNT (0 to 16);        0
+                                 any write clears both
+0060h     BIST_RESULT      RO    [3N+2:0] fail bit per macro (specification, Memory BIST),     0
+                                 [30] DONE, [31] FAIL
+========  ===============  ====  ============================================================  ==========
+
+``reg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set,
+two to three ``clk_reg`` cycles after it.
+
+The log window at ``0200h`` to ``03FCh`` reads log entry ``e`` word ``w`` at
+``0200h + 32e + 4w`` (read only). A read waits while capture writes the log.
+
+Output registers
+----------------
+
+Output ``k`` has a window at ``1000h * (k + 1)``. Offsets:
+
+=========  ===============  ====  =============================================================  ===========
+offset     name             type  fields                                                         reset
+=========  ===============  ====  =============================================================  ===========
+000h       OUT_CTRL         RW    [15:8] GCP_SB0, [23:16] GCP_SB1                                0
+004h       OUT_STATUS       RO    [5:0] kept packets, [13:8] audio packets complete              0
+008h       KEPT_DROP_COUNT  RC    [15:0] packets dropped because the kept buffer was full        0
+00Ch       HOST_VALID       RW    [15:0] slot valid                                              0
+010h       HOST_LINE        RW    [15:0] slot sent every line (1) or every frame (0)             0
+014h       RULE_DEFAULT     RW    [9:8] ACTION, [15:12] SLOT                                     0 (keep)
+040h+4i    RULE i           RW    [7:0] TYPE, [9:8] ACTION, [15:12] SLOT, [31] ENABLE            see below
+800h       HOST window      RW    slot ``s`` word ``w`` at ``800h + 32s + 4w``                    memory
+=========  ===============  ====  =============================================================  ===========
+
+``ACTION`` is 0 keep, 1 drop, 2 replace, 3 keep. Reset values of the rule
+table:
+
+======  ===========  ===================================
+rule    reset value  meaning
+======  ===========  ===================================
+0       80000100h    drop Null packets (type 00h)
+1       80000102h    drop audio sample packets (02h)
+2       80000103h    drop General Control Packets (03h)
+3-15    0            disabled
+======  ===========  ===================================
+
+Where requests meet
+===================
+
+=====================================================  =================================================================
+requests                                               outcome
+=====================================================  =================================================================
+host write to a host slot while the scheduler copies   the copy finishes first (four clocks); the write waits and lands
+that slot                                              after it; the copy holds the slot's old words throughout
+host write to a slot whose copy is decided but not     a copy starts only if the slot is valid in its first clock; the
+started                                                host clears ``HOST_VALID`` first, so a copy either finishes before
+                                                       the first rewrite or does not start
+host read of the log while capture writes it           capture first; the read waits at most four clocks
+host access to the host store while the scheduler      the scheduler first; the access waits at most four clocks
+reads it
+``aud_valid`` while the scheduler reads the FIFO       ``aud_ready`` is low in that clock; the word waits
+rule table write while a packet is on the bus          packets whose word 0 arrives after the write use the new value;
+                                                       a packet already being written to the kept buffer is finished
+``HOST_VALID`` write while a slot is pending           clearing a valid bit cancels the pending send; setting it does
+                                                       not make the slot pending
+register access during ``rst_n`` or with ``clk``       refused at once with zero data and ``ERROR.REFUSED``
+stopped
+register access during ``rst_reg_n``                   no acknowledge; the request is not taken
+``clk``-domain register access during BIST             waits until the run ends, then completes
+``rst_reg_n`` during a ``clk``-domain access           the ``clk`` side abandons the access if it has not performed it;
+                                                       a write already performed stays
+a counted event and a clearing write in one clock      the write wins and the event is not counted
+=====================================================  =================================================================

@@ -1,0 +1,547 @@
+=================================
+Vychegda-RPT block specification
+=================================
+
+Vychegda-RPT is the TMDS data path of an HDMI 1.4 repeater. It takes the
+character stream of one receive PHY, corrects and filters the data-island
+packets in it, and drives ``NUM_OUTPUTS`` transmit serializers. Every output
+carries the source's video and control periods at one fixed delay, and data
+islands that the output builds itself from kept input packets, host packets,
+a General Control Packet of its own and audio sample packets from its audio
+link. The block is one flat level, ``vychegda_rpt``, in IHP SG13G2, timed at
+150 MHz at the slow corner.
+
+Ports, the register port protocol and the register map are in
+:doc:`interface`. The review findings against this specification and the
+tests that cover them are in :doc:`design_review`.
+
+Data flow
+=========
+
+::
+
+   rx_data -> input register -> decoder -+-> delay line (256 clocks) -> fan-out -> editor k -> tx_data[k]
+                                         |                                          ^
+                                         +-> packet capture -> packet bus -> rule table k -> kept buffer k
+                                         |          \-> packet log                               |
+                                         +-> period events (256 clocks ahead) -----------> island scheduler k
+   aud_data[k] -> audio FIFO k ---------------------------------------------------------------^
+   register port (clk_reg) -> handshake -> registers, rule tables, host stores, log reads
+
+The decoder classifies every character, flags every island character that is
+not a valid code, and writes one decoded word per clock into the delay line.
+Packet capture checks every 32-character input packet against its five BCH
+blocks, corrects it under the rule of `Correction rule`_, and broadcasts each
+good packet on the packet bus. Each output's rule table keeps, drops or
+replaces it. Each output editor re-encodes the delayed stream and replaces
+the input's data islands with islands of its own.
+
+Sizing
+------
+
+``NUM_OUTPUTS`` is the only sizing parameter (planned 4, accepted 2 to 5).
+Per-output throughput does not depend on it. The register map, the BIST macro
+numbering and the floorplan bands follow it.
+
+Character coding
+================
+
+Each clock carries two characters per channel. Character 0 is the earlier.
+Channel ``c`` character ``k`` is ``rx_data[20c+10k+9 : 20c+10k]`` and, for
+output ``j``, ``tx_data[60j+20c+10k+9 : 60j+20c+10k]``. A 10-bit character is
+written here as ``q_out[9:0]`` with bit 0 sent first, as in the HDMI 1.4
+specification, section 5.4.
+
+Control tokens, indexed by ``{C1, C0}``:
+
+=========  ==============
+{C1, C0}   q_out[9:0]
+=========  ==============
+00         ``1101010100``
+01         ``0010101011``
+10         ``0101010100``
+11         ``1010101011``
+=========  ==============
+
+Channel 0 carries ``{C1, C0} = {VSYNC, HSYNC}``, channel 1
+``{CTL1, CTL0}`` and channel 2 ``{CTL3, CTL2}``. A video preamble is
+``CTL3..CTL0 = 0001`` (CTL0 set) and a data-island preamble is ``0101``
+(CTL0 and CTL2 set), each eight characters long.
+
+TERC4 codes, indexed by the 4-bit value ``D[3:0]``:
+
+====  ==============  ====  ==============
+D     q_out[9:0]      D     q_out[9:0]
+====  ==============  ====  ==============
+0     ``1010011100``  8     ``1011001100``
+1     ``1001100011``  9     ``0100111001``
+2     ``1011100100``  10    ``0110011100``
+3     ``1011100010``  11    ``1011000110``
+4     ``0101110001``  12    ``1010001110``
+5     ``0100011110``  13    ``1001110001``
+6     ``0110001110``  14    ``0101100011``
+7     ``0100111100``  15    ``1011000011``
+====  ==============  ====  ==============
+
+Guard bands are two characters long:
+
+===================  ========================  ==============  ==============
+guard band           channel 0                 channel 1       channel 2
+===================  ========================  ==============  ==============
+video                ``1011001100``            ``0100110011``  ``1011001100``
+data island          TERC4 ``{1, 1, V, H}``    ``0100110011``  ``0100110011``
+===================  ========================  ==============  ==============
+
+Video characters use the 8b/10b transition-minimized code with running
+disparity of the DVI 1.0 specification, section 3.2.3, on each channel. The
+disparity count of every channel is cleared to zero on every character that is
+not a video character.
+
+Inside a data island, channel 0 carries ``D = {F, h, VSYNC, HSYNC}``, where
+``h`` is the packet header bit of this character and ``F`` is 0 on the first
+packet character of the island and 1 on every other one (1 in guard bands).
+Channel 1 character ``i`` of a packet carries ``D[k] =`` bit ``2i`` of
+subpacket ``k``, and channel 2 carries bit ``2i+1``.
+
+Input decoding
+==============
+
+Character classes
+-----------------
+
+The decoder gives every input character one of four classes:
+
+=====  ==========  ===============================================================
+code   class       payload kept (24 bits)
+=====  ==========  ===============================================================
+0      control     ``[1:0] = {VSYNC, HSYNC}``, ``[3:2] = {CTL1, CTL0}``, ``[5:4] = {CTL3, CTL2}``, rest 0
+1      video       ``[7:0]`` channel 0, ``[15:8]`` channel 1, ``[23:16]`` channel 2 pixel bits
+2      video GB    0
+3      island      ``[1:0] = {VSYNC, HSYNC}``, rest 0 (guard bands and packet characters)
+=====  ==========  ===============================================================
+
+The period tracker decides the class from the sequence of characters:
+
+* A control token on channel 0 ends a video period. Control characters keep
+  the last preamble type: a run of at least four characters with
+  ``CTL = 0001`` marks a video preamble, and with ``0101`` a data-island
+  preamble.
+* After a video preamble, the first character whose channel 1 is the guard
+  band code starts the two-character video guard band, and video follows.
+* After a data-island preamble, the first character whose channels 1 and 2
+  are both the guard band code starts the two-character leading guard band.
+  Packets of 32 characters follow. At each packet boundary, a character with
+  channels 1 and 2 both equal to the guard band code starts the
+  two-character trailing guard band, which ends the island. Any other
+  character there starts a packet, which always runs its full 32 characters.
+
+Flags and synchronization bits
+------------------------------
+
+A packet character of a channel is flagged when it is not one of the sixteen
+TERC4 codes. A flagged character decodes to ``D = 0``. Channel 0 of a flagged
+packet character does not change HSYNC and VSYNC: the class-3 payload keeps
+the last value decoded from a valid character, so an error in an island never
+makes a sync edge. HSYNC and VSYNC of control and guard-band characters are
+taken as decoded.
+
+The active levels of HSYNC and VSYNC are set in ``CTRL``. A leading edge is the
+first character at which the signal takes its active level.
+
+The input's data-island packets never reach the outputs. Their preambles turn
+into plain control characters (``CTL = 0000``) on the outputs, and their
+characters into control characters carrying the same HSYNC and VSYNC, unless an
+island of the output's own lies there.
+
+Delay line
+==========
+
+The delay line stores one 64-bit word per clock: character 0 in bits
+``[25:0]`` and character 1 in bits ``[51:26]``, each as ``{class[1:0],
+payload[23:0]}``, and bits ``[63:52]`` zero. Its low half is one
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` (DL_A), its high half another (DL_B).
+Port A writes every clock and port B reads every clock.
+
+A fill counter, cleared by reset and by a BIST run, counts words written.
+Until 256 words have been written since the last clear, every word read out is
+forced to two control characters with zero payload, and the outputs schedule
+no island and take no audio word. Each output therefore starts with a full
+control period and never reads a word that was not written since reset.
+
+The read data are registered at the macro pins and copied to every output
+through three register stages, one copy per output. The front end's period
+events (blank start, video guard band start, HSYNC and VSYNC leading edges,
+each with the character position) travel the same stages without the
+delay line, so each editor sees every event exactly 256 clocks before the
+word that holds it.
+
+Latency
+-------
+
+The latency ``L`` is the number of clock edges from the edge that loads a
+character pair into the input port register to the edge that loads the same
+pair, re-encoded, into the output port register of any output.
+``L = 272`` for every output, in every period type, from the first live word
+on. It is split as follows:
+
+=======================================  ======
+stage                                    clocks
+=======================================  ======
+decode and classify                      2
+delay line, write register to read reg.  256
+fan-out to the editors                   3
+period select and island insertion       5
+encode with running disparity            5
+output port register                     1
+total                                    272
+=======================================  ======
+
+Every output takes its stream from the same read registers through equal
+stages, so the latency is the same on every output by construction.
+
+Packets
+=======
+
+Packet bits
+-----------
+
+A packet is 248 bits ``P[247:0]`` without parity: the header bytes
+``HB0 = P[7:0]``, ``HB1 = P[15:8]``, ``HB2 = P[23:16]``, then subpacket ``k``
+(``k = 0..3``) in ``P[24+56k+55 : 24+56k]`` with its byte 0 lowest. ``HB0`` is
+the packet type.
+
+A packet moves inside the block and on the audio link as eight 32-bit words.
+Word ``w`` holds ``P[31w+30 : 31w]`` in bits ``[30:0]``. Bit 31 is the
+first-word flag: 1 in word 0 and 0 in words 1 to 7. The 64-bit memories hold
+words ``2j`` and ``2j+1`` in bits ``[31:0]`` and ``[63:32]`` of their word
+``j``.
+
+BCH blocks
+----------
+
+Each packet has five BCH blocks: the header block of 32 bits (``HB0`` to
+``HB2`` least significant bit first, then 8 parity bits) and four subpacket
+blocks of 64 bits (the subpacket's 56 bits least significant bit first, then 8
+parity bits), as in the HDMI 1.4 specification, section 5.2.3.4. Header bit
+``i`` travels on channel 0 of packet character ``i``. Subpacket bits ``2i`` and
+``2i+1`` travel on channels 1 and 2 of packet character ``i``.
+
+Parity and syndromes use one 8-bit register ``r``, cleared at the start of the
+block, and for each bit ``b`` in order::
+
+   r = (r >> 1) ^ ((r[0] ^ b) ? 8'h83 : 8'h00)
+
+After the data bits, ``r`` is the parity, sent least significant bit first.
+After all bits of a received block, ``r`` is the syndrome, zero for a
+codeword. The syndrome of a single error at bit ``p`` is the value of ``r``
+after a block that is zero but for a one at ``p``. Each subpacket block takes
+four bits per clock and the header block two, so the syndromes keep pace with
+one packet every 16 clocks.
+
+Correction rule
+---------------
+
+Let ``n`` be the number of flagged channel characters that carry bits of a
+block (channel 0 characters for the header block, channel 1 and 2 characters
+for each subpacket block), and ``s`` its syndrome. The block is:
+
+========================  =========================================================
+case                      result
+========================  =========================================================
+``s = 0``, ``n <= 3``     accepted as received
+``s = 0``, ``n >= 4``     uncorrectable
+``s != 0``, ``n = 1``     corrected, if ``s`` is the syndrome of the one bit that the
+                          flagged character carries; otherwise uncorrectable
+``s != 0``, ``n != 1``    uncorrectable
+========================  =========================================================
+
+The code has distance 4, so a zero syndrome with at most three damaged bits
+means no damage; four flagged characters can hide a codeword-shaped error,
+which is why they drop the packet even with a zero syndrome. A correction is
+made only inside the one character known to be bad, because about half of
+all triple errors have a single error's syndrome. An error that turns a
+TERC4 code into another valid code is not flagged. Held errors of up to four
+characters on one channel can never give a zero syndrome.
+
+A packet with any uncorrectable block is dropped and counted in
+``DROP_COUNT``, and may be logged. A packet with at least one corrected block
+and none uncorrectable is counted in ``CORRECTED_COUNT`` and broadcast with
+the corrected bits. Every packet received, good or not, is counted in
+``PACKET_COUNT``.
+
+Capture finishes the syndromes and the correction of a packet, and drives its
+word 0 on the packet bus, within 8 clocks of the clock that carries its last
+character.
+
+Packet bus
+----------
+
+Capture broadcasts each accepted packet as its eight words, one word every
+second clock, so no packet takes fewer than 16 clocks and any 16 consecutive
+clocks hold at most eight bus words. Each output receives the bus through
+register stages of equal depth.
+
+Packet log
+----------
+
+The log is one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holding 16 entries of four
+64-bit words, written in a circle. A packet is logged when ``LOG_CTRL.ENABLE``
+is set and either its type matches (``(HB0 ^ LOG_CTRL.TYPE) & LOG_CTRL.MASK``
+is zero, for accepted packets) or it was dropped and ``LOG_CTRL.DROPPED`` is
+set. A log entry holds the packet words as received after correction, with bit
+31 of word 1 set if a block was corrected and bit 31 of word 2 set if the packet
+was dropped. Capture writes the four memory words in four consecutive clocks
+and has priority over host reads.
+
+Output editor
+=============
+
+Each output ``k`` has an editor with a rule table, a kept buffer, an audio
+FIFO, a host packet store, an island scheduler, a packet assembler and an
+encoder.
+
+Rule table
+----------
+
+The rule table has 16 entries (``RULE0`` to ``RULE15``) and a default
+(``RULE_DEFAULT``). For each packet on the bus, the lowest enabled entry whose
+type equals ``HB0`` decides; with no match the default decides. The actions:
+
+========  ==================================================================
+action    effect
+========  ==================================================================
+keep      the packet goes into the kept buffer
+drop      the packet is not used
+replace   the packet is not used, and the entry's host slot becomes pending
+========  ==================================================================
+
+The table is read when word 0 of the packet arrives. A rule write takes effect
+for every packet whose word 0 arrives after the write.
+
+Kept buffer
+-----------
+
+One ``RM_IHPSG13_1P_256x32_c2_bm_bist`` holds 32 packets of eight words in
+arrival order. Bus words are written on the clocks they arrive, which never
+follow one another, and the scheduler reads on the clocks between. A packet
+whose word 0 arrives while all 32 places are taken is dropped, counted in
+``KEPT_DROP_COUNT`` and flagged in ``IRQ_STATUS``.
+
+Audio FIFO
+----------
+
+One ``RM_IHPSG13_1P_256x32_c2_bm_bist`` holds 32 audio packets of eight words.
+A word moves at a clock edge at which ``aud_valid[k]`` and ``aud_ready[k]`` are
+both high. ``aud_ready[k]`` is high when the editor is out of reset and out of
+BIST, the delay line is full, the FIFO has room for a word, and the scheduler
+is not reading the FIFO in that clock. A word with bit 31 set starts a packet
+and discards any incomplete one. A word with bit 31 clear is added to the
+packet in progress, or discarded if none is in progress. A packet becomes
+eligible when its eighth word is in. After a reset or a BIST run, words are
+discarded until one with bit 31 set arrives, so the link realigns on the next
+packet.
+
+Host packet store
+-----------------
+
+One ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holds 16 host slots of eight words,
+written through the register window. Each slot has a valid bit in
+``HOST_VALID`` and a mode bit in ``HOST_LINE``. A valid slot becomes pending
+at every HSYNC leading edge if its mode bit is set, at every VSYNC leading edge
+if it is clear, and on every match of a replace rule that names it. A pending
+slot is sent once, in the first slot of an island where it is the first choice,
+and is then no longer pending. Clearing a valid bit clears the slot's pending
+bit.
+
+The scheduler copies a slot's four memory words in four consecutive clocks.
+The copy has priority over the host, so a host access to the store waits for
+it. A copy starts only if the slot's valid bit is set in its first clock. To
+change a slot, the host clears the valid bit, rewrites the slot and sets the
+valid bit again, so a packet is never sent half old and half new.
+
+General Control Packet
+----------------------
+
+The editor makes its own General Control Packet: ``HB0 = 03h``,
+``HB1 = HB2 = 0``, and every subpacket ``SB0 = OUT_CTRL.GCP_SB0``,
+``SB1 = OUT_CTRL.GCP_SB1``, other bytes 0. The input's GCP is handled by the
+rule table like any other packet (dropped by the reset rules).
+
+Island rules
+------------
+
+Each output's islands keep these rules, all counted in characters of the
+output stream:
+
+1. An island is an 8-character data-island preamble, a 2-character leading
+   guard band, 1 to 18 packets of 32 characters and a 2-character trailing
+   guard band. Its preamble starts on character 0 of a clock.
+2. An island lies inside one blank (a run of non-video characters). At least
+   4 control characters come before its preamble in that blank, and at least
+   12 control characters (a following preamble included) come after its
+   trailing guard band before the next island or the video guard band.
+3. An island starts only at an opportunity: the first character 0 that is at
+   least 4 characters after (a) the start of a blank that follows video, or
+   (b) an HSYNC or VSYNC leading edge. An opportunity is taken when rule 2
+   leaves room for at least one packet and a packet is eligible for the first
+   slot; otherwise it is skipped.
+4. At a VSYNC leading edge ``e``, the island taken at opportunity (b) carries
+   the General Control Packet as its first packet and ends by ``e + 384``.
+   No island character lies in ``[e + 384, e + 660)``, which keeps the control
+   period after VSYNC free for the HDCP neighbor.
+5. An island ends at the first slot for which no packet is eligible, at 18
+   packets, or where the next packet would break rule 2 or 4.
+
+With ``F`` characters of blank, an island at opportunity (a) holds at most
+``floor((F - 30 - a) / 32)`` packets, with ``a`` 0 or 1 for the alignment to
+character 0. At 2160p30 (``F = 560``) that is 16 packets, at 1080p60
+(``F = 280``) 7, and at 720p60 (``F = 370``) 10.
+
+Packet order and eligibility
+----------------------------
+
+For each slot of an island the scheduler takes the first eligible source in
+this order:
+
+1. the General Control Packet, in the first slot of the island at a VSYNC
+   leading edge;
+2. the lowest pending host slot;
+3. the oldest complete packet in the audio FIFO;
+4. the oldest packet in the kept buffer.
+
+The choice for a slot is made 16 clocks before the slot's first character
+enters the packet assembler, when the previous slot starts. A packet is
+eligible only if it is complete at that moment (the eighth word written, or
+the host slot pending and valid), because the first character pair of a
+packet carries bits of every word. The prefetch that follows reads the kept
+buffer on eight alternate clocks, the audio FIFO in eight consecutive clocks
+and the host store in four.
+
+Encoder
+-------
+
+Per character, the editor sends, in this order of precedence: its own island
+character; the video character, re-encoded with running disparity; the video
+guard band; a control token with HSYNC and VSYNC of the input, with
+``CTL = 0001`` where the input had a video preamble character and ``0000``
+elsewhere outside its own island preambles.
+
+The running disparity loop closes in one clock for both characters of a
+clock: the transition-minimized word ``q_m`` and its count of ones are
+computed a stage earlier, so the loop holds only the two sign decisions and
+two 5-bit additions.
+
+Clocks and resets
+=================
+
+=========  =====================  =========  ===========================================
+clock      source                 period     domain
+=========  =====================  =========  ===========================================
+clk        receive PHY, west      6.666 ns   everything but the register-port front end
+clk_reg    host, north            20 ns      register-port capture, handshake, status
+=========  =====================  =========  ===========================================
+
+``clk`` runs at half the character rate, from 12.6 MHz (640x480) to
+148.5 MHz (2160p30), and may stop when the PHY loses lock. The clocks are
+asynchronous to each other.
+
+=========  ========  =====================================================  ==========
+reset      domain    behaviour                                              min. length
+=========  ========  =====================================================  ==========
+rst_n      clk       asserted asynchronously, released through two stages   400 ns
+rst_reg_n  clk_reg   asserted asynchronously, released through two stages   400 ns
+=========  ========  =====================================================  ==========
+
+Each reset can be applied alone. 400 ns is five periods of the slowest
+``clk`` and twenty of ``clk_reg``, long enough for the other domain to see the
+reset through its two-stage status synchronizer before release.
+
+rst_n alone
+   Clears all ``clk``-domain state. ``tx_data`` carries control characters
+   with zero HSYNC and VSYNC from the first clock edge of reset, ``aud_ready``
+   is low. The register port refuses ``clk``-domain accesses (see
+   :doc:`interface`) from the assertion until two ``clk_reg`` cycles after
+   the ``clk`` domain leaves reset, and completes a refused or interrupted
+   access with ``reg_ack``, zero data and the error bit.
+
+rst_reg_n alone
+   Clears the ``clk_reg`` half of the register port, including the request
+   level and the held address, data and write flag, and keeps ``reg_ack``
+   low. The ``clk`` side sees the request fall and abandons an access that it
+   has not yet performed. ``clk``-domain state and traffic are untouched.
+
+The ``clk`` side takes a request only after the request level has been seen
+high for three consecutive clocks after its address and data were captured,
+so a request cut short by ``rst_reg_n`` is never performed with half-cleared
+address or data. The ``clk_reg`` side likewise takes read data only after the
+acknowledge level has been seen high for two consecutive ``clk_reg`` cycles.
+
+Clock activity
+--------------
+
+A bit in the ``clk`` domain toggles every clock while out of reset. The
+``clk_reg`` side synchronizes it and marks ``clk`` as stopped when it has not
+changed for 64 ``clk_reg`` cycles. While ``clk`` is stopped or in reset, a
+``clk``-domain access is refused at once with ``reg_ack``, zero read data and
+the sticky ``ERROR.REFUSED`` bit, so the host bus never hangs, and nothing is
+forwarded to the ``clk`` domain. An integration rule holds ``rst_n`` asserted
+while the PHY is out of lock.
+
+Modes and test
+==============
+
+=====  =========================  ==========================  =========================================
+mode   constraints                clocks                      case analysis
+=====  =========================  ==========================  =========================================
+func   ``constraints/func.sdc``   clk 6.666 ns, clk_reg 20    ``test_mode = 0``, ``scan_en = 0``
+shift  ``constraints/shift.sdc``  clk and clk_reg 40 ns       ``test_mode = 1``, ``scan_en = 1``
+=====  =========================  ==========================  =========================================
+
+All registers become scan registers (``sg13g2_sdfrbp_1``) after synthesis,
+stitched in 31 chains on ``clk`` within 5% of each other's length and a 32nd
+chain of the ``clk_reg`` registers. In ``test_mode`` the reset synchronizers
+are bypassed (the internal resets follow ``rst_n`` and ``rst_reg_n``) and the
+clock gates pass the clock while ``scan_en`` is high.
+
+Clock gates are ``sg13g2_slgcp_1`` cells inside the ``clock_gate`` wrapper,
+with the test enable driven by ``scan_en``.
+
+Memory BIST
+===========
+
+``mbist_start`` is asynchronous. Its rising edge, synchronized into ``clk``,
+starts a run when ``clk`` is out of reset and no run is active. A run tests
+every macro with March C- (up: w0; up: r0 w1; up: r1 w0; down: r0 w1; down: r1
+w0; either: r0) over all-zero and all-one words, through the macros' own BIST
+ports. The 256-word macros and the 64-word macros run side by side, each over
+its own depth, and the two-port macros repeat the final read element through
+port B.
+
+A run holds the ``clk``-domain data path in reset from start to finish, so
+``tx_data`` carries control characters, ``aud_ready`` is low and
+``clk``-domain register accesses wait until the run ends. The controller drives
+``MEN`` and ``BIST_MEN`` low for one clock before ``BIST_EN`` rises and one
+clock after it falls, as the macro datasheet requires; every SRAM wrapper
+asserts this in simulation.
+
+A run clears: the delay line fill counter, all buffer pointers and counts,
+the scheduler, pending host slots, ``HOST_VALID``, the packet counters, the
+log pointers and ``IRQ_STATUS`` but its BIST bit. It keeps ``CTRL``,
+``IRQ_ENABLE``, ``LOG_CTRL``, ``OUT_CTRL``, ``HOST_LINE``, the rule tables and
+``RULE_DEFAULT``. After a run the host reloads its host slots and sets
+``HOST_VALID`` again.
+
+``mbist_done`` rises when a run ends and stays high until the next start.
+``mbist_fail`` is high with it if any macro failed. ``BIST_RESULT`` gives one
+fail bit per macro:
+
+======  =================================
+bit     macro
+======  =================================
+0       DL_A, delay line bits 31:0
+1       DL_B, delay line bits 63:32
+2       LOG, packet log
+3+3k    AF k, audio FIFO of output k
+4+3k    KB k, kept buffer of output k
+5+3k    HS k, host store of output k
+======  =================================

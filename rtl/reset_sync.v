@@ -1,0 +1,24 @@
+module reset_sync (
+    input  clk,
+    input  rst_async_n,
+    input  test_mode,
+    output rst_sync_n
+);
+
+    reg stage1_q;
+    reg stage2_q;
+
+    always @(posedge clk or negedge rst_async_n) begin
+        if (!rst_async_n) begin
+            stage1_q <= 1'b0;
+            stage2_q <= 1'b0;
+        end else begin
+            stage1_q <= 1'b1;
+            stage2_q <= stage1_q;
+        end
+    end
+
+    // bypass keeps the reset controllable from the pin during scan
+    assign rst_sync_n = test_mode ? rst_async_n : stage2_q;
+
+endmodule

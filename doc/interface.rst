@@ -71,7 +71,7 @@ so. ``reg_addr[1:0]`` is ignored. An address that names no register reads zero
 and ignores writes, and is acknowledged normally.
 
 Local registers answer in a few ``clk_reg`` cycles. A ``clk``-domain register
-is reached through the clock-domain handshake and answers in about three
+is reached through the clock-domain handshake and answers in about five
 ``clk_reg`` cycles plus eight ``clk`` cycles, more when it waits for a memory or
 for a BIST run.
 
@@ -100,13 +100,17 @@ Register-port registers (``clk_reg``)
 address   name         type  fields                                               reset
 ========  ===========  ====  ===================================================  ======
 0000h     CONFIG       RO    [3:0] NUM_OUTPUTS                                    N
-0004h     STATUS       RO    [0] CLK_ACTIVE, [1] CLK_READY (out of reset),        0
+0004h     STATUS       RO    [0] CLK_ACTIVE, [1] CLK_READY (out of reset),        1
                              [2] BIST_BUSY
 0008h     ERROR        W1C   [0] REFUSED (a ``clk``-domain access was refused)    0
 ========  ===========  ====  ===================================================  ======
 
-``STATUS`` bits are synchronized into ``clk_reg``. These registers can be read
-while ``clk`` is stopped, in reset or in BIST.
+``STATUS`` bits are synchronized into ``clk_reg``. ``CLK_ACTIVE`` leaves
+``rst_reg_n`` set, so ``clk`` counts as running until 64 quiet ``clk_reg``
+cycles have been seen, and ``CLK_READY`` follows the ``clk`` domain two cycles
+after release. These registers can be read while ``clk`` is stopped, in reset
+or in BIST. Addresses 000Ch to 003Ch read zero, are answered locally and are
+never refused.
 
 Global ``clk``-domain registers
 -------------------------------
@@ -129,10 +133,15 @@ address   name             type  fields                                         
 ========  ===============  ====  ============================================================  ==========
 
 ``reg_irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set,
-two to three ``clk_reg`` cycles after it.
+two to three ``clk_reg`` cycles after it. An event that meets a clearing write
+of its ``IRQ_STATUS`` bit in the same clock leaves the bit set, so no event is
+lost. All ``clk``-domain registers, ``BIST_RESULT`` included, wait for the end
+of a BIST run; ``STATUS.BIST_BUSY`` can be polled meanwhile.
 
 The log window at ``0200h`` to ``03FCh`` reads log entry ``e`` word ``w`` at
-``0200h + 32e + 4w`` (read only). A read waits while capture writes the log.
+``0200h + 32e + 4w``. A read waits while capture writes the log. Writes to the
+window are acknowledged and ignored. Write accesses always return zero data,
+and output windows above ``NUM_OUTPUTS`` read zero.
 
 Output registers
 ----------------
@@ -187,7 +196,8 @@ register access during ``rst_n`` or with ``clk``       refused at once with zero
 stopped
 register access during ``rst_reg_n``                   no acknowledge; the request is not taken
 ``clk``-domain register access during BIST             waits until the run ends, then completes
-``rst_reg_n`` during a ``clk``-domain access           the ``clk`` side abandons the access if it has not performed it;
-                                                       a write already performed stays
+``rst_reg_n`` during a ``clk``-domain access           the ``clk`` side abandons the access if it has not yet passed it to
+                                                       the registers; one already passed is performed and its answer
+                                                       discarded
 a counted event and a clearing write in one clock      the write wins and the event is not counted
 =====================================================  =================================================================

@@ -165,7 +165,8 @@ Port A writes every clock and port B reads every clock.
 A fill counter, cleared by reset and by a BIST run, counts words written.
 Until 256 words have been written since the last clear, every word read out is
 forced to two control characters with zero payload, and the outputs schedule
-no island and take no audio word. Each output therefore starts with a full
+no island and take no audio word. The first live word is read in the clock of
+the 256th write and reaches the editors 261 clocks after reset release. Each output therefore starts with a full
 control period and never reads a word that was not written since reset.
 
 The read data are registered at the macro pins and copied to every output
@@ -264,7 +265,8 @@ TERC4 code into another valid code is not flagged. Held errors of up to four
 characters on one channel can never give a zero syndrome.
 
 A packet with any uncorrectable block is dropped and counted in
-``DROP_COUNT``, and may be logged. A packet with at least one corrected block
+``DROP_COUNT``, and may be logged. A correction of a parity bit counts as a
+correction. A packet with at least one corrected block
 and none uncorrectable is counted in ``CORRECTED_COUNT`` and broadcast with
 the corrected bits. Every packet received, good or not, is counted in
 ``PACKET_COUNT``.
@@ -290,7 +292,7 @@ is set and either its type matches (``(HB0 ^ LOG_CTRL.TYPE) & LOG_CTRL.MASK``
 is zero, for accepted packets) or it was dropped and ``LOG_CTRL.DROPPED`` is
 set. A log entry holds the packet words as received after correction, with bit
 31 of word 1 set if a block was corrected and bit 31 of word 2 set if the packet
-was dropped. Capture writes the four memory words in four consecutive clocks
+was dropped (a dropped packet can carry both). Capture writes the four memory words in four consecutive clocks
 and has priority over host reads.
 
 Output editor
@@ -510,7 +512,8 @@ Memory BIST
 ===========
 
 ``mbist_start`` is asynchronous. Its rising edge, synchronized into ``clk``,
-starts a run when ``clk`` is out of reset and no run is active. A run tests
+starts a run when ``clk`` is out of reset and no run is active. A start input
+that is already high when ``rst_n`` is released counts as a rising edge. A run tests
 every macro with March C- (up: w0; up: r0 w1; up: r1 w0; down: r0 w1; down: r1
 w0; either: r0) over all-zero and all-one words, through the macros' own BIST
 ports. The 256-word macros and the 64-word macros run side by side, each over
@@ -545,3 +548,99 @@ bit     macro
 4+3k    KB k, kept buffer of output k
 5+3k    HS k, host store of output k
 ======  =================================
+
+Budgets
+=======
+
+Memory ports
+------------
+
+Every single-port macro takes at most one access a clock. Per 16 clocks, the
+time of one packet at the highest rate:
+
+=============  =========================================  ===========================================  =====
+memory         writes                                     reads                                        total
+=============  =========================================  ===========================================  =====
+delay line     16 on port A                               16 on port B                                 2 ports
+kept buffer    at most 8 (bus words never in adjacent     8 on the clocks between (one packet)          16
+               clocks)
+audio FIFO     up to 16, less the read clocks             8 consecutive (one packet)                   16
+host store     host writes, at most 1 per handshake       4 consecutive (one copy)                     <= 5
+packet log     4 consecutive per logged packet            host reads, at most 1 per handshake          <= 5
+=============  =========================================  ===========================================  =====
+
+The kept buffer is the only memory that must sustain one packet in and one
+out every 16 clocks, which the alternation of bus words and reads gives. The
+audio link keeps at least 8 clocks in 16 even while an island sends only audio
+packets.
+
+Island capacity
+---------------
+
+Islands hold at most ``floor((F - 30 - a) / 32)`` packets in a horizontal
+blank of ``F`` characters. The 30 characters are 4 control characters, the
+8-character preamble, two 2-character guard bands and the 12-character
+control period before the video guard band.
+
+=============  ===========  =====  ============  =======================
+format         line total   F      packets       lines per second
+=============  ===========  =====  ============  =======================
+640x480p60     800          160    4             31,469
+1280x720p60    1650         370    10            45,000
+1920x1080p60   2200         280    7             67,500
+3840x2160p30   4400         560    16            67,500
+=============  ===========  =====  ============  =======================
+
+192 kHz 8-channel audio needs 192,000 audio sample packets a second, or 2.84
+a line at 2160p30, well inside the 16 slots. Lines of the vertical blank carry
+islands of up to 18 packets each, so 90 blank lines take 1,620 slots against
+the 256 or so audio packets of one frame time.
+
+Timing
+------
+
+The period is 6.666 ns, with 0.2 ns setup uncertainty and 5% derate on cells
+and nets at the slow corner (1.08 V, 125 C).
+
+=====================================  ===========================================================  =========
+path                                   budget                                                       slack
+=====================================  ===========================================================  =========
+SRAM read to register                  clock-to-output 5.40 ns x 1.05, register setup 0.15 ns,        0.6 ns
+                                       wire 0.05 ns; register at the macro pins
+input ``rx_data``                      3.0 ns outside; straight into the input port register          3.3 ns
+output ``tx_data``                     3.6 ns outside; straight from the output port register         2.6 ns
+``aud_valid`` to the FIFO write         2.7 ns outside; one gate level and the write-enable setup      about 3 ns
+running disparity (one channel)        two sign decisions and two 5-bit additions, about 3 ns         about 3 ns
+BCH syndromes                          four unrolled register steps, two or three XOR levels         about 5 ns
+=====================================  ===========================================================  =========
+
+The macros' input hold times are up to 1.03 ns at the slow corner and 0.40 ns
+at the fast one. The SRAM clocks are planned about 0.4 ns ahead of the
+register tree, which helps those holds and costs the read path nothing,
+because the read register is clocked later by the same amount.
+
+Power
+-----
+
+The peak workload is 2160p30 with every output rebuilding a 16-packet island
+in every horizontal blank and every audio FIFO streaming. It is estimated at
+150 to 250 mW. The requirement limits the static drop to 2% per rail at 1.25
+times that power. Static drop scales with current, so at the workload's own
+power, the figure that sign-off measures, the limit is 2% / 1.25 = 1.6%, or
+19.2 mV of the 1.2 V supply.
+
+Verification
+============
+
+The reference model (``model/``) and the self-checking testbench (``tb/``)
+are written from this specification. The testbench runs are listed in
+``tb/README.rst``. The sustained workload prints these figures:
+
+=========================  ===================================================================  =========
+figure                     meaning                                                              bound
+=========================  ===================================================================  =========
+latency_clocks             input port register to output port register                          <= 272
+latency_spread_clocks      largest difference between outputs                                   0
+island_packets_min         fewest packets in the horizontal blank of any active line            >= 16
+packet_clocks_max          most clocks between packet starts within an island                   <= 16
+=========================  ===================================================================  =========

@@ -1,0 +1,198 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and the faults found were fixed in the plan and in :doc:`spec` before the
+RTL was written. A second review of the plan followed (rows R2-1 to R2-5).
+Each row names the test or run that covers the case. Runs are the testbench
+runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
+The status column says where the case stands in the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 8 30 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - DR-1
+     - An error held on one channel over three characters puts three bit
+       errors in a BCH block. In 24 of 30 start positions the syndrome equals
+       a single error's, so the packet would be miscorrected and re-sent with
+       fresh parity, and never counted.
+     - serious
+     - The decoder flags invalid island characters. A block is corrected only
+       when exactly one flagged character carries it and the syndrome points
+       into that character. Any other non-zero syndrome drops and counts the
+       packet (specification, Correction rule).
+     - ``bch``: holds of 2 to 4 characters at every start position on each
+       channel, as stuck lines and as repeated valid symbols; ``workload``
+       compares packet contents and drop counts with the model.
+     - fixed in the specification
+   * - DR-2
+     - At 2 bits per clock a subpacket syndrome takes 32 clocks while packets
+       arrive every 16, so every second packet of an island is lost.
+     - serious
+     - Subpacket syndromes and parity take 4 bits per clock, the header 2.
+     - ``bch``: an 18-packet input island, each packet counted in bounded
+       time; ``workload``: FIGURE packet_clocks_max.
+     - fixed in the specification
+   * - DR-3
+     - One island per blanking interval gives 2160p30 a single island in its
+       vertical blank: audio overflows, the GCP misses its window and an
+       island could exceed 18 packets.
+     - serious
+     - Islands on every line, at most 18 packets and the room rule, at least
+       12 control characters between islands, GCP within 384 characters of
+       VSYNC and the control period after it kept free.
+     - ``vblank``: 192 kHz 8-channel audio through a vertical blank, GCP
+       position and keep-out; framing checker on every output in every run.
+     - fixed in the specification
+   * - DR-4
+     - With each end of the handshake reset only by its own reset, rst_n
+       alone lets reg_ack rise while clk is in reset, and rst_reg_n alone
+       followed by a request replays the last access with stale data.
+     - serious
+     - Four-phase handshake with stability windows on both sides, refusal of
+       ``clk``-domain accesses while ``clk`` is in reset, and minimum reset
+       lengths sized for the slowest ``clk``.
+     - ``resets``: each reset alone and both together, at minimum length, in
+       every cycle of a transfer, with a request in the first cycle after
+       release, from a random start state.
+     - fixed in the specification
+   * - DR-5
+     - An asynchronous mbist_start during video switches BIST_EN while the
+       delay-line ports are enabled, and afterwards valid bits and counts
+       survive over zeroed memories.
+     - serious
+     - A BIST run holds the data path in reset, drives MEN and BIST_MEN low
+       one clock around each BIST_EN change, and the specification lists what
+       the host reloads. Every SRAM wrapper asserts the datasheet rule.
+     - ``bist``: a run started mid-video and mid-island with the wrapper
+       assertions active, outputs checked during and after the run.
+     - fixed in the specification
+   * - DR-6
+     - After reset the delay line returns words not written since reset. In
+       four-state simulation the editors go unknown and stay so; in silicon an
+       island can run into stale video.
+     - serious
+     - A fill counter, cleared by reset and BIST, forces control characters
+       and holds off islands and audio until 256 words have been written.
+     - Four-state reset simulation; ``resets`` with rst_n in mid-island and
+       mid-video and the framing checker from the first cycle after release.
+     - fixed in the specification
+   * - DR-7
+     - The drawn band row of audio FIFO, kept buffer and host store does not
+       fit the core height, stacked macros leave the bands far fuller than the
+       west part, and a 20 um halo around stacked SRAMs failed global route.
+     - serious
+     - Macros in back-to-back pairs with halos only on pin edges, host stores
+       and log in the west part, no macros on the north edge, a halo proven by
+       a trial global route, zone densities within 5 points of the average.
+     - Trial global route of the macro arrangement before the outline is
+       fixed; zone-density check of ``scripts/check_floorplan.tcl`` in CI.
+     - open until the trial route is recorded in ``runs/``
+   * - DR-8
+     - A packet that becomes complete just before its slot begins cannot be
+       read in time, because the first character pair carries bits of every
+       word, so stale words would go out under fresh parity.
+     - moderate
+     - A packet is eligible only if complete when the choice for its slot is
+       made, 16 clocks ahead of the slot.
+     - ``audio`` and ``rules_host``: completions in every clock around the
+       choice, checked by content and order.
+     - fixed in the specification
+   * - DR-9
+     - A host slot update takes eight register writes, so an update of an
+       InfoFrame sent every line often straddles a copy and sends a new
+       header with an old payload under valid parity.
+     - moderate
+     - Clear valid, rewrite, set valid; a copy starts only on a valid slot and
+       the host waits for a copy in progress (interface, Where requests meet).
+     - ``rules_host``: an update meeting a copy in every clock of the copy.
+     - fixed in the specification
+   * - DR-10
+     - When the PHY loses lock, clk stops without a reset and an outstanding
+       register access is never acknowledged, so the host bus hangs.
+     - moderate
+     - A clk activity monitor in the clk_reg domain refuses ``clk``-domain
+       accesses at once while clk is stopped, with zero data and a sticky
+       error bit; rst_n is held while the PHY is out of lock.
+     - ``clkstop``: stop clk while idle and in every cycle of a transfer,
+       restart it under reset.
+     - fixed in the specification
+   * - DR-11
+     - The sizing rule can choose 2, 3 or 5 outputs on an estimate error, and
+       the floorplan was drawn for four bands.
+     - moderate
+     - The floorplan takes the band count from NUM_OUTPUTS and is run at 2, 4
+       and 5; the placed cell count decides NUM_OUTPUTS.
+     - Floorplan and placement runs at NUM_OUTPUTS 2, 4 and 5 in ``runs/``.
+     - open until the runs are recorded
+   * - DR-12
+     - About 150 registers on clk_reg cannot share 32 equal chains with clk.
+     - moderate
+     - 31 chains on clk within 5% of each other and a shorter 32nd chain on
+       clk_reg.
+     - Scan shift simulation through every chain; scan rules of
+       ``scripts/check_floorplan.tcl``.
+     - open until the chains are stitched
+   * - R2-1
+     - Errors in subpacket bits t, t+1, t+2 and t+8 form a codeword of the
+       weight-4 generator. A five-character burst can flag exactly those four
+       characters and still give a zero syndrome, so a drop-on-syndrome rule
+       would pass a damaged packet with fresh parity.
+     - serious
+     - A block carried by four or more flagged characters is uncorrectable
+       whatever its syndrome; with three or fewer, distance 4 makes a zero
+       syndrome trustworthy (specification, Correction rule).
+     - ``bch``: the zero-syndrome five-character burst, and bursts in
+       ``workload``.
+     - fixed in the specification
+   * - R2-2
+     - An asynchronous reset of one domain clears the held address, data and
+       write flag while the other domain is sampling them, so a write can land
+       at a wrong address or with wrong data; rst_n alone can drop the
+       acknowledge under the clk_reg side.
+     - serious
+     - The clk side performs an access only after seeing the request level
+       high for three consecutive clocks after capturing the command, so a
+       command cut by rst_reg_n is abandoned; the clk_reg side takes read data
+       only after two consecutive cycles of acknowledge and completes with an
+       error once clk is seen in reset.
+     - ``resets``: each reset in every cycle of a write and a read, with a
+       read-back of every register the write could have reached.
+     - fixed in the specification
+   * - R2-3
+     - With no source connected, clk is stopped and rst_n is held. A rule that
+       takes no request until both domains are out of reset would hang the
+       host bus in exactly the case the activity monitor is for.
+     - serious
+     - Refusal covers clk stopped or in reset alike: the clk_reg side answers
+       at once with zero data and the error bit and forwards nothing.
+     - ``clkstop``: a clk-domain read with clk stopped and rst_n held.
+     - fixed in the specification
+   * - R2-4
+     - The audio link has no packet boundary, so a reset or BIST run in
+       mid-packet shifts every later packet by some words for good.
+     - serious
+     - Bit 31 of every link word is a first-word flag; after a reset or BIST
+       run, and whenever a flagged word arrives, the FIFO realigns on it.
+     - ``audio``: reset and BIST in mid-packet with the audio driver running
+       on, contents checked after.
+     - fixed in the specification
+   * - R2-5
+     - An error in a channel 0 island character changes the HSYNC and VSYNC
+       bits it carries outside the BCH codes, and can make a false sync pulse
+       on every output.
+     - moderate
+     - A flagged channel 0 island character keeps the last valid HSYNC and
+       VSYNC. TERC4 codes are at least 2 bits apart, so a single-bit error is
+       always flagged.
+     - ``bch`` and ``workload`` compare output syncs with the uncorrupted
+       source.
+     - fixed in the specification

@@ -350,14 +350,16 @@ One ``RM_IHPSG13_1P_64x64_c2_bm_bist`` holds 16 host slots of eight words,
 written through the register window. Each slot has a valid bit in
 ``HOST_VALID`` and a mode bit in ``HOST_LINE``. A valid slot becomes pending
 at every HSYNC leading edge if its mode bit is set, at every VSYNC leading edge
-if it is clear, and on every match of a replace rule that names it. A pending
-slot is sent once, in the first slot of an island where it is the first choice,
-and is then no longer pending. Clearing a valid bit clears the slot's pending
-bit.
+if it is clear, and on every match of a replace rule that names it. An edge makes slots pending when it reaches the editor's stream input, so
+the first slot of an island opened at that edge, chosen before it, does not
+yet see it. A pending slot is sent once, in the first slot of an island where
+it is the first choice, and is then no longer pending. Clearing a valid bit
+clears the slot's pending bit.
 
 The scheduler copies a slot's four memory words in four consecutive clocks.
 The copy has priority over the host, so a host access to the store waits for
-it. A copy starts only if the slot's valid bit is set in its first clock. To
+it. A copy starts only if the slot's valid bit is set in its first clock. A copy
+cancelled so leaves its island slot empty, and the island ends there. To
 change a slot, the host clears the valid bit, rewrites the slot and sets the
 valid bit again, so a packet is never sent half old and half new.
 
@@ -390,7 +392,10 @@ output stream:
 4. At a VSYNC leading edge ``e``, the island taken at opportunity (b) carries
    the General Control Packet as its first packet and ends by ``e + 384``.
    No island character lies in ``[e + 384, e + 660)``, which keeps the control
-   period after VSYNC free for the HDCP neighbor.
+   period after VSYNC free for the HDCP neighbor. A VSYNC leading edge that
+   falls inside a running island is skipped as an opportunity, and that frame
+   has no GCP. In the CEA-861 formats the VSYNC leading edge lies on an HSYNC
+   leading edge or half a line from one, where no island runs.
 5. An island ends at the first slot for which no packet is eligible, at 18
    packets, or where the next packet would break rule 2 or 4.
 

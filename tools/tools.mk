@@ -1,0 +1,28 @@
+THREADS := 4
+
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT_VIEWS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_VIEWS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT_VIEWS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis
+# words: source list, NUM_OUTPUTS, output folder, threads
+SYNTH_FILES := tools/tools.mk tools/synth.tcl
+SYNTH = gatesyn tools/synth.tcl
+
+# reference for equivalence
+# words: source list, NUM_OUTPUTS, output file
+REFERENCE = gatesyn ref --top vychegda_rpt $(addprefix --lib ,$(SLOW_LIBS)) --threads $(THREADS) \
+	--findings $(3).found -G NUM_OUTPUTS=$(2) -o $(3) -f $(1)
+
+# equivalence
+# the job file is filled in from a template. the checker refuses a path
+# through a symbolic link, so it runs in the real folder of build/eq
+EQUIV_FILES := tools/tools.mk tools/eqcheck.job.in
+EQUIV_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job.in
+EQUIV = eqcheck --config job.yaml
+
+# place and route, simulation
+PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM = poppy sim --threads $(THREADS)

@@ -383,7 +383,10 @@ output stream:
 2. An island lies inside one blank (a run of non-video characters). At least
    4 control characters come before its preamble in that blank, and at least
    12 control characters (a following preamble included) come after its
-   trailing guard band before the next island or the video guard band.
+   trailing guard band before the next island or the video guard band. An
+   island also leaves the opportunity of a coming VSYNC leading edge free: its
+   trailing guard band ends at least 12 control characters before that
+   opportunity's preamble.
 3. An island starts only at an opportunity: the first character 0 that is at
    least 4 characters after (a) the start of a blank that follows video, or
    (b) an HSYNC or VSYNC leading edge. An opportunity is taken when rule 2
@@ -419,10 +422,15 @@ this order:
 The choice for a slot is made 16 clocks before the slot's first character
 enters the packet assembler, when the previous slot starts. A packet is
 eligible only if it is complete at that moment (the eighth word written, or
-the host slot pending and valid), because the first character pair of a
-packet carries bits of every word. The prefetch that follows reads the kept
-buffer on eight alternate clocks, the audio FIFO in eight consecutive clocks
-and the host store in four.
+the host slot pending and valid), because the first four character pairs of a
+packet carry bits of every word and the parity covers them all. The prefetch
+reads the audio FIFO in eight consecutive clocks and the host store in four,
+both after the choice. Eight reads on alternate clocks do not fit in the 16
+clocks that follow the choice, so the kept buffer's reads start 3 clocks
+before it, on the oldest packet, and their words are loaded only if the kept
+buffer wins the slot. Its words are written at least as early as they are
+read, because bus words also come every second clock, so a kept packet that
+is complete at the choice is read whole.
 
 Encoder
 -------

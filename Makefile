@@ -1,0 +1,119 @@
+include tools/tools.mk
+
+NUM_OUTPUTS ?= 4
+
+.PHONY: FORCE
+
+# content stamps
+# a stamp is rewritten only when the hash of its inputs changes, so a stage
+# that depends on it reruns after an edit and not after a touch or a checkout
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+endef
+
+# synthesis
+RTL_LIST := rtl/sources.f
+RTL_FILES = $(wildcard $(shell cat $(RTL_LIST)))
+SYNTH_DIR := build/synth
+UNIT_MODULES := rx_frontend pkt_capture delay_line csr reg_if mbist tx_editor reset_gen pipe_bus
+
+.PHONY: synth synth-units
+synth: $(SYNTH_DIR)/vychegda_rpt.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS))
+
+$(SYNTH_DIR)/vychegda_rpt.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
+	$(SYNTH) $(RTL_LIST) $(NUM_OUTPUTS) $(SYNTH_DIR) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(SYNTH_DIR)/vychegda_rpt.sdc
+	cat $(SYNTH_DIR)/cells.rpt
+
+synth-units: $(SYNTH_DIR)/units/cells.rpt
+
+$(SYNTH_DIR)/units/cells.rpt: $(SYNTH_DIR)/inputs.sha256
+	mkdir -p $(@D)
+	$(SYNTH) $(RTL_LIST) $(NUM_OUTPUTS) $(@D) $(THREADS) "$(UNIT_MODULES)" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $@
+
+# equivalence
+EQ_DIR := build/eq
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/reference.sha256: FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQUIV_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS))
+
+$(EQ_DIR)/in/reference.v: $(EQ_DIR)/reference.sha256
+	mkdir -p $(@D)
+	$(call REFERENCE,$(RTL_LIST),$(NUM_OUTPUTS),$@) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+
+$(EQ_DIR)/inputs.sha256: $(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/reference.v $(EQUIV_FILES))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	rm -f $@
+	rm -rf $(EQ_DIR)/in/hints
+	cp $(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	$(EQUIV_JOB) > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQUIV)
+	touch $@
+
+# layout
+# a stage's stamp hashes the stamp of the stage before with its own script,
+# so an edit reruns that stage and every stage after it
+FLOW_DIR := build/flow
+NETLIST = $(SYNTH_DIR)/vychegda_rpt.v
+FLOW_SDC := constraints/func.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+.PHONY: floorplan place groute_trial check_floorplan
+floorplan: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/spares.odb
+groute_trial: $(FLOW_DIR)/groute_trial.odb
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
+	$(FLOW_ENV) $(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+
+$(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl tools/tools.mk)
+
+$(FLOW_DIR)/macros.sha256: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/floorplan.sha256 flow/macros.tcl)
+
+$(FLOW_DIR)/pins.sha256: $(FLOW_DIR)/macros.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/macros.sha256 flow/pins.tcl)
+
+$(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/pins.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/pins.sha256 flow/scan_swap.tcl)
+
+$(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/scan_swap.sha256 flow/pdn.tcl)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/pdn.sha256 flow/place.tcl $(FLOW_SDC))
+
+$(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/place.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/place.sha256 flow/spares.tcl)
+
+$(FLOW_DIR)/groute_trial.sha256: $(FLOW_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/pdn.sha256 flow/groute_trial.tcl)
+
+check_floorplan: $(FLOW_DIR)/spares.odb
+	CHECK_DEF=$(FLOW_DIR)/spares.def $(PNR) scripts/check_floorplan.tcl
+
+# landing checks
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	model/murphi/run.sh

@@ -1,0 +1,34 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_slow_libs
+read_db [stage_path pdn.odb]
+setup_timing
+setup_routing
+
+# repair keeps every register on the one scan flop that the chains and the checks expect
+set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2]
+
+# target density a few points over the rows' average, so that no zone is packed while another stays empty
+set cell_area [cell_area]
+set free_area [free_row_area]
+set density [expr {min(0.9, $cell_area / $free_area + 0.06)}]
+puts [format "place: %.0f um2 of cells over %.0f um2 of free rows (%.1f%%), target density %.2f" \
+    $cell_area $free_area [expr {100.0 * $cell_area / $free_area}] $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db [stage_path place.odb]
+write_def [stage_path place.def]

@@ -1,0 +1,40 @@
+# kit
+set pdk $::env(PDK_ROOT)/ihp-sg13g2
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/ihp-sg13g2"}]
+# sign-off reads the platform's technology LEF, whose top via rules are named unlike the kit's
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $pdk/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set sram_lefs {}
+set slow_libs [list $pdk/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+    lappend sram_lefs $pdk/libs.ref/sg13g2_sram/lef/$master.lef
+    lappend slow_libs $pdk/libs.ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set site_name CoreSite
+
+# floorplan
+set utilization 0.62
+set aspect_ratio 1.5
+# core margins of whole sites in x and whole rows in y, both on the track grid
+set core_margin_x 40.32
+set core_margin_y 41.58
+set scan_flop sg13g2_sdfrbp_1
+
+# macros
+set halo 40.0
+
+# spares
+set spare_reach 150.0
+set spare_pitch 125.0
+
+# routing
+# Metal1 is left to rails and pin access. Metal2 is held back hardest because a crowded Metal2
+# slows detailed routing most.
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.2 Metal4 0.15 Metal5 0.15}

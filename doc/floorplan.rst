@@ -22,16 +22,16 @@ Runs
 
 Every figure below names the run that made it. Each run is
 ``make floorplan groute_trial place check_floorplan`` on the RTL of commit
-10fab7d, with 4 threads. run P2 and run P5 add ``NUM_OUTPUTS``,
+10fab7d, with 4 threads. Runs P2 and P5 add ``NUM_OUTPUTS``,
 ``SYNTH_DIR=build/flow/nN/synth`` and ``FLOW_DIR=build/flow/nN`` to the command
 line.
 
 ===  ===========  ==================  =============
 run  NUM_OUTPUTS  databases           netlist cells
 ===  ===========  ==================  =============
-run P4   4            ``build/flow``      28,362
-run P2   2            ``build/flow/n2``   16,827
-run P5   5            ``build/flow/n5``   34,208
+P4   4            ``build/flow``      28,362
+P2   2            ``build/flow/n2``   16,827
+P5   5            ``build/flow/n5``   34,208
 ===  ===========  ==================  =============
 
 Views
@@ -62,7 +62,7 @@ in x and 41.58 um in y on each side (whole sites and whole rows, both on the
 track grid), which holds the supply ring.
 
 =======================================  ===============  ===============  ===============
-figure                                   run P4               run P2               run P5
+figure                                   P4               P2               P5
 =======================================  ===============  ===============  ===============
 standard cells, netlist (um2)            698,517          410,195          843,248
 registers                                9,871            5,761            11,926
@@ -75,8 +75,8 @@ die (um)                                 2110.56 x        1673.76 x        2297.
 utilization after rounding               61.9%            61.8%            61.9%
 =======================================  ===============  ===============  ===============
 
-run P4 places 36,886 cells against the 95,000 of the plan, while the macros keep
-their size. The macros therefore take 30.6% of the core in run P4 instead of the
+P4 places 36,886 cells against the 95,000 of the plan, while the macros keep
+their size. The macros therefore take 30.6% of the core in P4 instead of the
 20% the plan assumed, and the west column below is packed tight.
 
 Macro arrangement
@@ -114,7 +114,7 @@ least one halo depth. The west macros are flush with the west edge of the
 core, so each strip of logic opens to the east.
 
 =================================  ================  ====================================
-west column in run P4, north to south  height (um)       contents
+west column in P4, north to south  height (um)       contents
 =================================  ================  ====================================
 strip                              79.2              HS0 pin edge
 HS0 (MX) and HS1 (R0)              128.7             host stores of outputs 0 and 1
@@ -147,7 +147,7 @@ The pins of each output lie on the east edge within its band and clear of
 its row, so that its encoder and output registers sit beside them.
 
 ======  =======  =======  ======  =============================
-macro   x (um)   y (um)   orient  position in run P4
+macro   x (um)   y (um)   orient  position in P4
 ======  =======  =======  ======  =============================
 HS0     40.32    1251.28  MX      north pair, upper
 HS1     40.32    1186.92  R0      north pair, lower
@@ -179,7 +179,7 @@ netlist of `Trial global route`_, halos of 30 and 50 um gave 252 and 179
 tracks against 70 at 40 um, so 40 um stays.
 
 The corridor between the west macros and the double rows is 412.2 um wide in
-run P4 (493.8 um beside the row of output 1, where the west column has the
+P4 (493.8 um beside the row of output 1, where the west column has the
 narrower DL_A). It carries the fan-out from the spine to the editors, the
 register writes and reads, and the audio links of outputs 1 to 3, and it
 holds editor and capture logic as well.
@@ -188,14 +188,14 @@ Zones
 =====
 
 Zones are derived from the macro arrangement. The west zone runs from the
-west edge of the core to the middle of the corridor (x = 1030.88 um in run P4).
+west edge of the core to the middle of the corridor (x = 1030.88 um in P4).
 The rest of the core is cut into one band per editor of equal height, which
 each contain that editor's row. Free area is row area without halos. The
 density of a zone is the area of the standard cells whose centres lie in it,
 over its free area, after placement and spare cells.
 
 ===========  ==============  ============  ===========  ===========
-zone in run P4   free (um2)      free rows     density      core mean
+zone in P4   free (um2)      free rows     density      core mean
 ===========  ==============  ============  ===========  ===========
 west         672,410         179.6         61.9%        61.1%
 editor 0     214,999         54.7          60.2%        61.1%
@@ -204,8 +204,8 @@ editor 2     218,149         55.5          59.7%        61.1%
 editor 3     214,220         54.5          60.9%        61.1%
 ===========  ==============  ============  ===========  ===========
 
-Free rows are the free area over the zone width and the row height. In run P2 the
-zones read 61.9%, 59.8% and 59.6% against 60.5%, and in run P5 62.0%, 61.1%,
+Free rows are the free area over the zone width and the row height. In P2 the
+zones read 61.9%, 59.8% and 59.6% against 60.5%, and in P5 62.0%, 61.1%,
 62.0%, 60.8%, 62.0% and 60.9% against 61.7%.
 
 Pins
@@ -215,7 +215,7 @@ Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 north and south edges, at least two tracks apart.
 
 =====  =====================================================  =====  ===========  ==========================================
-edge   ports                                                  run P4     length (um)  placed along
+edge   ports                                                  P4     length (um)  placed along
 =====  =====================================================  =====  ===========  ==========================================
 west   ``clk``, ``rst_n``, ``rx_data``                        62     1436.40      the spine, between DL_B and DL_A
 east   ``tx_data``                                            240    1436.40      each output's band, clear of its row,
@@ -231,7 +231,7 @@ The register port sits over the corridor rather than over the west column.
 With its pins over the west column, the register block settled at the mouth
 of the strip by HS1, and the placed design overflowed there (see `Trial
 global route`_). If the corridor is narrower than 1 um for each of these
-pins, as in run P2, the register port goes over the west column and all audio
+pins, as in P2, the register port goes over the west column and all audio
 links over the FIFO rows. The scan ports are placed by hand because nothing joins them until
 the chains are stitched.
 
@@ -266,7 +266,7 @@ taps are the block's supply pins.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um. The closest such lines are the two ring wires,
-6.00 um apart in run P4, run P2 and run P5.
+6.00 um apart in P4, P2 and P5.
 
 Scan and spare cells
 ====================
@@ -275,7 +275,7 @@ Every register is swapped to ``sg13g2_sdfrbp_1`` by ``scan_swap.tcl`` before
 the grid is built, because ``scan_replace`` crashes once the grid exists.
 The swap keeps the instance name and every connection, drives ``SCE`` from
 ``scan_en``, and ties ``SCD`` to the register's own output until the chains
-are stitched after the first global placement. run P4 swapped 9,871 registers.
+are stitched after the first global placement. P4 swapped 9,871 registers.
 Placement may resize cells but not registers, since every other register
 cell is kept from use there.
 
@@ -286,7 +286,7 @@ at most 125 um and then legalized. All but the flop are ``dont_touch``,
 because a ``dont_touch`` flop stops the clock tree builder.
 
 ===================================  ==========  ==========  ==========
-spare cells                          run P4          run P2          run P5
+spare cells                          P4          P2          P5
 ===================================  ==========  ==========  ==========
 groups                               187         117         216
 grid (um)                            119.4 x     122.5 x     123.2 x
@@ -304,7 +304,7 @@ Timing is read at the slow corner (1.08 V, 125 C) with ``constraints/func.sdc``
 and ideal clocks.
 
 =================================  ===========  ===========  ===========
-figure                             run P4           run P2           run P5
+figure                             P4           P2           P5
 =================================  ===========  ===========  ===========
 target density                     0.62         0.61         0.62
 placed standard cells              36,886       22,348       44,800
@@ -313,10 +313,10 @@ setup WNS (ns)                     +0.445       +0.467       +0.084
 setup TNS (ns)                     0            0            0
 =================================  ===========  ===========  ===========
 
-Placed cells include repair buffers, tie cells and spare groups. In run P4
-repair inserted 550 buffers and resized 195 cells. The worst paths in run P4 and
-run P2 are SRAM reads into the registers at the macro pins (DL_A ``A_DOUT[9]`` to
-``a_dout_q[9]`` in run P4, 5.55 ns of clock to output). The worst path in run P5 is
+Placed cells include repair buffers, tie cells and spare groups. In P4
+repair inserted 550 buffers and resized 195 cells. The worst paths in P4 and
+P2 are SRAM reads into the registers at the macro pins (DL_A ``A_DOUT[9]`` to
+``a_dout_q[9]`` in P4, 5.55 ns of clock to output). The worst path in P5 is
 the BIST compare of the log (``expected_check_q`` to ``fail_q``).
 
 Trial global route
@@ -330,20 +330,20 @@ router's congestion report fails it.
 ===  ==============================  ===============  ==========================================
 run  over the adjusted capacity      over the tracks  tightest gcell
 ===  ==============================  ===============  ==========================================
-run P4   23 tracks on 18 gcell edges     1 edge           (806, 374) um, 96% of what detailed
+P4   23 tracks on 18 gcell edges     1 edge           (806, 374) um, 96% of what detailed
                                                       routing can fill
-run P2   2,280 tracks                    several          (58, 691) um, 170%
-run P5   310 tracks                      several          (792, 144) um, 174%
+P2   2,280 tracks                    several          (58, 691) um, 170%
+P5   310 tracks                      several          (792, 144) um, 174%
 ===  ==============================  ===============  ==========================================
 
-In run P4 the remaining gcells lie at the east ends of the west strips, where all
+In P4 the remaining gcells lie at the east ends of the west strips, where all
 the traffic of a strip leaves for the corridor. The tightest is the mouth of
-the strip between the log and HS2, which has two pin edges. In run P2 the core is
+the strip between the log and HS2, which has two pin edges. In P2 the core is
 1593 um wide, so the double row stands beside the delay-line macros with a
-57 um corridor, and the rows block the east edge over their height. In run P5
+57 um corridor, and the rows block the east edge over their height. In P5
 the west column holds nine macros and every strip is at its minimum.
 
-The arrangement reached run P4 in the following steps, on the same netlist. The
+The arrangement reached P4 in the following steps, on the same netlist. The
 last column is a global route of the placed design of ``place.tcl`` with the
 same capacities, which is not a stage of the flow.
 
@@ -356,7 +356,7 @@ register port over the corridor                                     127         
 Metal5 stripes over macros 1.6 um                                   90          341
 Metal3 held back by 0.2                                             47          329
 Metal5 stripes over macros 1.2 um                                   25          136
-log south of the spine on a tie (run P4)                                23          77
+log south of the spine on a tie (P4)                                23          77
 ==================================================================  ==========  ==========
 
 Figures are tracks over the adjusted capacity. Three other changes made
@@ -405,22 +405,22 @@ spare cells                                every logic cell within 150 um (Manha
                                            complete spare group
 =========================================  =================================================
 
-run P4, run P2 and run P5 pass every check. The check fails as it should on a copy of
-the run P4 DEF in which DL_A is turned R90 (orientation ``N`` changed to ``W`` in
+P4, P2 and P5 pass every check. The check fails as it should on a copy of
+the P4 DEF in which DL_A is turned R90 (orientation ``N`` changed to ``W`` in
 its COMPONENTS line), with ``macro_orientation_misses 1``. The early sign-off
-run on the run P4 DEF passes lock, sdc, constrained and exceptions, for a verdict
-of SIGNOFF PARTIAL. The supply nets of run P4 pass ``check_power_grid`` with every
+run on the P4 DEF passes lock, sdc, constrained and exceptions, for a verdict
+of SIGNOFF PARTIAL. The supply nets of P4 pass ``check_power_grid`` with every
 shape connected.
 
 Open points
 ===========
 
-* The trial route of run P4 is 23 tracks over the adjusted capacity, so the
+* The trial route of P4 is 23 tracks over the adjusted capacity, so the
   outline is not yet proven. The west column, sized in the plan for about
   twice the logic, leaves 40 um of cells per pin edge. Moving a host-store
   pair into the east bands beside its editors would relieve it, but changes
   the plan and needs its review.
-* run P2 does not fit the arrangement with a usable corridor, and run P5 overflows by
+* P2 does not fit the arrangement with a usable corridor, and P5 overflows by
   310 tracks.
 * Chain stitching, the clock tree, hold repair and detailed routing are later
-  stages. The 550 repair buffers in run P4 were placed with ideal clocks.
+  stages. The 550 repair buffers in P4 were placed with ideal clocks.

@@ -131,11 +131,15 @@ module island_scheduler (
     wire guard_room = ~guard_armed_next | (guard_count_next >= 8'd39);
     wire vsync_room = ~vsync_armed_next | (vsync_distance_next >= -11'sd318);
 
+    // an island chosen now ends 66 characters ahead and must leave 12 more before the preamble of a
+    // coming vsync opportunity, 4 or 5 characters after the edge. up to 18 that opportunity is this island's own
+    wire vsync_clear = ~vsync_armed_next | (vsync_distance_next <= 11'sd18) | (vsync_distance_next >= 11'sd73);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             room_q <= 1'b0;
         else
-            room_q <= guard_room & vsync_room & stream_live;
+            room_q <= guard_room & vsync_room & vsync_clear & stream_live;
     end
 
     // scheduler state, clocked only while an island is near or running

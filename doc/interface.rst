@@ -71,7 +71,7 @@ so. ``reg_addr[1:0]`` is ignored. An address that names no register reads zero
 and ignores writes, and is acknowledged normally.
 
 Local registers answer in a few ``clk_reg`` cycles. A ``clk``-domain register
-is reached through the clock-domain handshake and answers in about five
+is reached through the clock-domain handshake and answers in about seven
 ``clk_reg`` cycles plus eight ``clk`` cycles, more when it waits for a memory or
 for a BIST run.
 

@@ -489,7 +489,10 @@ The ``clk`` side takes a request only after the request level has been seen
 high for three consecutive clocks after its address and data were captured,
 so a request cut short by ``rst_reg_n`` is never performed with half-cleared
 address or data. The ``clk_reg`` side likewise takes read data only after the
-acknowledge level has been seen high for two consecutive ``clk_reg`` cycles.
+acknowledge level has been seen high for two consecutive ``clk_reg`` cycles,
+and answers two cycles later only if the ``clk`` domain has stayed out of
+reset meanwhile. An ``rst_n`` that clears the read data as it is taken
+therefore ends the access as refused, never with zero data and no error.
 
 Clock activity
 --------------

@@ -26,6 +26,7 @@ module reg_if #(
     localparam [1:0] HOST_IDLE = 2'd0;
     localparam [1:0] HOST_WAIT = 2'd1;
     localparam [1:0] HOST_ACK  = 2'd2;
+    localparam [1:0] HOST_HOLD = 2'd3;
 
     localparam [1:0] CLK_IDLE = 2'd0;
     localparam [1:0] CLK_HOLD = 2'd1;
@@ -43,6 +44,7 @@ module reg_if #(
     reg  [31:0] rdata_q;
     reg         refused;
     reg         ack_seen;
+    reg         hold_second;
     reg         toggle_prev;
     reg  [5:0]  idle_count;
     reg         clk_active;
@@ -135,6 +137,7 @@ module reg_if #(
             rdata_q <= 32'd0;
             refused <= 1'b0;
             ack_seen <= 1'b0;
+            hold_second <= 1'b0;
         end else begin
             ack_seen <= ack_sync;
             case (host_state)
@@ -168,10 +171,27 @@ module reg_if #(
                         req_level <= 1'b0;
                         host_state <= HOST_ACK;
                     end else if (ack_sync && ack_seen) begin
-                        ack_q <= 1'b1;
                         rdata_q <= xfer_rdata;
+                        hold_second <= 1'b0;
+                        host_state <= HOST_HOLD;
+                    end
+                end
+                // rst_n can clear the read data just before it is taken, while
+                // clk_usable still lags by a cycle. The answer is held two
+                // cycles, until clk_usable has seen clk_ready after the capture
+                HOST_HOLD: begin
+                    if (!clk_usable) begin
+                        ack_q <= 1'b1;
+                        rdata_q <= 32'd0;
+                        refused <= 1'b1;
                         req_level <= 1'b0;
                         host_state <= HOST_ACK;
+                    end else if (hold_second) begin
+                        ack_q <= 1'b1;
+                        req_level <= 1'b0;
+                        host_state <= HOST_ACK;
+                    end else begin
+                        hold_second <= 1'b1;
                     end
                 end
                 default: begin

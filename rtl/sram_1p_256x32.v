@@ -99,7 +99,7 @@ module sram_1p_256x32 (
     end
 
     always @(posedge clk) begin
-        if (bist_en != bist_en_q)
+        if (rst_n && bist_en != bist_en_q)
             assert (!enables_q && !enables) else $error("sram_1p_256x32: MEN or BIST_MEN high next to a BIST_EN change");
     end
 

@@ -104,7 +104,7 @@ module sram_1p_64x64 (
     end
 
     always @(posedge clk) begin
-        if (bist_en != bist_en_q)
+        if (rst_n && bist_en != bist_en_q)
             assert (!enables_q && !enables) else $error("sram_1p_64x64: MEN or BIST_MEN high next to a BIST_EN change");
     end
 

@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-NUM_OUTPUTS ?= 4
+NUM_OUTPUTS ?= 5
 
 .PHONY: FORCE
 

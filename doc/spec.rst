@@ -41,7 +41,10 @@ Sizing
 
 ``NUM_OUTPUTS`` is the only sizing parameter (planned 4, accepted 2 to 5).
 Per-output throughput does not depend on it. The register map, the BIST macro
-numbering and the floorplan bands follow it.
+numbering and the floorplan bands follow it. It is set to 5, the value whose
+placed cell count comes nearest the planned 95,000: the first placements gave
+22,348 cells at 2 outputs, 36,886 at 4 and 44,800 at 5 (runs P2, P4 and P5 of
+:doc:`floorplan`). With 5 outputs the block holds 18 macros.
 
 Character coding
 ================

@@ -1,5 +1,5 @@
 module vychegda_rpt #(
-    parameter NUM_OUTPUTS = 4
+    parameter NUM_OUTPUTS = 5
 ) (
     input                        clk,
     input                        rst_n,

@@ -3,8 +3,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through
-it, and the faults found were fixed in the plan and in :doc:`spec` before the
-RTL was written. A second review of the plan followed (rows R2-1 to R2-5).
+it, and the faults found were fixed in the plan and in ``spec.rst`` before the
+RTL was written. A second review of the plan followed (rows R2-1 to R2-5), and
+the protocol models of ``models.rst`` added two more cases (rows M-1 and M-2).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -131,8 +132,9 @@ The status column says where the case stands in the current design.
      - moderate
      - The floorplan takes the band count from NUM_OUTPUTS and is run at 2, 4
        and 5; the placed cell count decides NUM_OUTPUTS.
-     - Floorplan and placement runs at NUM_OUTPUTS 2, 4 and 5 in ``runs/``.
-     - open until the runs are recorded
+     - Floorplan and placement runs at NUM_OUTPUTS 2, 4 and 5 (runs P2, P4,
+       P5 in ``floorplan.rst``).
+     - placed at 2, 4 and 5; NUM_OUTPUTS set to 5
    * - DR-12
      - About 150 registers on clk_reg cannot share 32 equal chains with clk.
      - moderate
@@ -166,7 +168,9 @@ The status column says where the case stands in the current design.
        error once clk is seen in reset.
      - ``resets``: each reset in every cycle of a write and a read, with a
        read-back of every register the write could have reached.
-     - fixed in the specification
+     - fixed; ``resets`` found one more window, an rst_n that cleared the read
+       data as the clk_reg side took them, closed by holding the answer two
+       cycles (commit 5062c6b)
    * - R2-3
      - With no source connected, clk is stopped and rst_n is held. A rule that
        takes no request until both domains are out of reset would hang the
@@ -196,3 +200,26 @@ The status column says where the case stands in the current design.
      - ``bch`` and ``workload`` compare output syncs with the uncorrupted
        source.
      - fixed in the specification
+   * - M-1
+     - Eight kept-buffer reads on alternate clocks, started at the choice
+       16 clocks before the slot, land their last word one clock after the
+       slot starts, so a kept packet would go out before its load finished.
+     - serious
+     - Kept reads start 3 clocks before the choice, on the oldest packet, and
+       are loaded only if the kept buffer wins the slot (specification,
+       Packet order and eligibility).
+     - ``island_framing`` model with the read lead; ``rules_host`` and
+       ``audio``: completions in every clock around the choice, checked by
+       content.
+     - fixed before the RTL was final
+   * - M-2
+     - A blank-start island on the last active line can run over a VSYNC
+       leading edge that follows soon after, so the VSYNC opportunity is
+       skipped and the frame has no GCP.
+     - moderate
+     - An island leaves a coming VSYNC opportunity free, as it leaves room
+       before the video guard band (specification, Island rules, rule 2).
+     - ``island_framing`` model; the editor's unit test of every VSYNC offset
+       from 0 to 767 characters after a blank start. The bench formats do not
+       reach the case yet.
+     - fixed in the RTL (commit 065bf6c); bench case open

@@ -12,8 +12,8 @@ link. The block is one flat level, ``vychegda_rpt``, in IHP SG13G2, timed at
 150 MHz at the slow corner.
 
 Ports, the register port protocol and the register map are in
-:doc:`interface`. The review findings against this specification and the
-tests that cover them are in :doc:`design_review`.
+``interface.rst``. The review findings against this specification and the
+tests that cover them are in ``design_review.rst``.
 
 Data flow
 =========
@@ -44,7 +44,7 @@ Per-output throughput does not depend on it. The register map, the BIST macro
 numbering and the floorplan bands follow it. It is set to 5, the value whose
 placed cell count comes nearest the planned 95,000: the first placements gave
 22,348 cells at 2 outputs, 36,886 at 4 and 44,800 at 5 (runs P2, P4 and P5 of
-:doc:`floorplan`). With 5 outputs the block holds 18 macros.
+``floorplan.rst``). With 5 outputs the block holds 18 macros.
 
 Character coding
 ================
@@ -478,7 +478,7 @@ rst_n alone
    Clears all ``clk``-domain state. ``tx_data`` carries control characters
    with zero HSYNC and VSYNC from the first clock edge of reset, ``aud_ready``
    is low. The register port refuses ``clk``-domain accesses (see
-   :doc:`interface`) from the assertion until two ``clk_reg`` cycles after
+   ``interface.rst``) from the assertion until two ``clk_reg`` cycles after
    the ``clk`` domain leaves reset, and completes a refused or interrupted
    access with ``reg_ack``, zero data and the error bit.
 

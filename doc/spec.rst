@@ -553,6 +553,11 @@ log pointers and ``IRQ_STATUS`` but its BIST bit. It keeps ``CTRL``,
 ``RULE_DEFAULT``. After a run the host reloads its host slots and sets
 ``HOST_VALID`` again.
 
+A run takes eleven sweeps of 256 addresses (w0, four elements of a read and
+a write, r0, and r0 through port B), 2,816 test clocks, and 8 more for entry
+and exit, so the data path is held for exactly 2,824 clocks whatever the
+number of outputs.
+
 ``mbist_done`` rises when a run ends and stays high until the next start.
 ``mbist_fail`` is high with it if any macro failed. ``BIST_RESULT`` gives one
 fail bit per macro:

@@ -20,18 +20,20 @@ trial placement of that floorplan, and ``make place`` runs ``place.tcl`` and
 Runs
 ====
 
-Every figure below names the run that made it. Each run is
-``make floorplan groute_trial place check_floorplan`` on the RTL of commit
-10fab7d, with 4 threads. Runs P2 and P5 add ``NUM_OUTPUTS``,
+Every figure below names the run that made it. The reference runs are F5, F4
+and F2, each ``make floorplan groute_trial place check_floorplan`` on the RTL
+of commit 59201a5 with 4 threads. F5 uses the default folders
+(``NUM_OUTPUTS=5``). F4 and F2 add ``NUM_OUTPUTS``,
 ``SYNTH_DIR=build/flow/nN/synth`` and ``FLOW_DIR=build/flow/nN`` to the command
-line.
+line. Every run, including the trials that led to this arrangement, is listed
+in ``runs/runs.rst``.
 
 ===  ===========  ==================  =============
 run  NUM_OUTPUTS  databases           netlist cells
 ===  ===========  ==================  =============
-P4   4            ``build/flow``      28,362
-P2   2            ``build/flow/n2``   16,827
-P5   5            ``build/flow/n5``   34,208
+F5   5            ``build/flow``      34,188
+F4   4            ``build/flow/n4``   28,352
+F2   2            ``build/flow/n2``   16,861
 ===  ===========  ==================  =============
 
 Views
@@ -62,22 +64,23 @@ in x and 41.58 um in y on each side (whole sites and whole rows, both on the
 track grid), which holds the supply ring.
 
 =======================================  ===============  ===============  ===============
-figure                                   P4               P2               P5
+figure                                   F5               F4               F2
 =======================================  ===============  ===============  ===============
-standard cells, netlist (um2)            698,517          410,195          843,248
-registers                                9,871            5,761            11,926
-standard cells, at scan size (um2)       859,837          504,343          1,038,151
-macros (um2)                             840,887          541,955          990,353
-core (um)                                2029.92 x        1593.12 x        2217.12 x
-                                         1353.24          1062.18          1477.98
-die (um)                                 2110.56 x        1673.76 x        2297.76 x
-                                         1436.40          1145.34          1561.14
-utilization after rounding               61.9%            61.8%            61.9%
+standard cells, netlist (um2)            842,863          698,808          410,545
+registers                                11,927           9,872            5,762
+standard cells, at scan size (um2)       1,037,782        860,142          504,710
+macros (um2)                             990,353          840,887          541,955
+core (um)                                2217.12 x        2029.92 x        1593.12 x
+                                         1477.98          1353.24          1062.18
+die (um)                                 2297.76 x        2110.56 x        1673.76 x
+                                         1561.14          1436.40          1145.34
+utilization after rounding               61.9%            61.9%            61.9%
 =======================================  ===============  ===============  ===============
 
-P4 places 36,886 cells against the 95,000 of the plan, while the macros keep
-their size. The macros therefore take 30.6% of the core in P4 instead of the
-20% the plan assumed, and the west column below is packed tight.
+F5 places 45,030 cells against the 95,000 of the plan, while the macros keep
+their size. The 18 macros therefore take 30.2% of the core instead of the 20%
+the plan assumed, and the west column below carries 596 um of macros in a
+core 1478 um high.
 
 Macro arrangement
 =================
@@ -98,39 +101,54 @@ The two delay-line macros face a spine of logic, DL_A above it in R0 and DL_B
 below it in MX. The spine holds the input register, the decoder, capture and
 the delay-line registers, and the west pins enter it. Its height is the area of
 those units (``u_frontend``, ``u_capture``, ``u_delay``, ``u_bus_fanout``) at
-the average cell density, spread over the width of the west part. That width
-is the width of the west macros, or the width at which the west and east parts
-would reach the same density if that is larger. A cell that synthesis left
-unnamed is counted with the nearest named cell over nets of at most 20 pins.
+the average cell density, spread over the width from the west edge of the core
+to the rows, plus a halo for each delay-line macro. The spine opens into the
+corridor over its whole height, so its logic is not held to the width of the
+macros. A cell that synthesis left unnamed is counted with the nearest named
+cell over nets of at most 20 pins.
 
-The host stores stand in back-to-back pairs, MX over R0 with the pinless edges
-abutted, HS0/HS1 north of the spine and HS2/HS3 south of it. A pair goes to
-the half that faces its editors, and a single store (odd NUM_OUTPUTS) is
-placed R0. The log abuts a delay-line macro back to back, on the half with
-fewer host stores, and on a tie on the south half. That keeps the strips by
-the register block in the north to one pin edge each. Every pin edge other
-than those of the spine gets an equal share of the remaining height, and at
-least one halo depth. The west macros are flush with the west edge of the
-core, so each strip of logic opens to the east.
+The host stores of the northern editors (output k with k < NUM_OUTPUTS / 2,
+integer division) stand above the spine as back-to-back pairs, MX over R0 with
+the pinless edges abutted. The host stores of the other editors stand below
+the spine, each MX with its pins facing north, and the lowest stands at the
+south edge of the core. Each of these bands lies north of its store, so a
+store facing north sends its read data towards its own editor. The store of
+an odd last editor leaves the column (see `East part`_).
 
-=================================  ================  ====================================
-west column in P4, north to south  height (um)       contents
-=================================  ================  ====================================
-strip                              79.2              HS0 pin edge
-HS0 (MX) and HS1 (R0)              128.7             host stores of outputs 0 and 1
-strip                              78.5              HS1 pin edge
-DL_A (R0)                          137.0             delay line bits 31:0
-spine                              358.1             input, decoder, capture, read registers
-DL_B (MX)                          137.0             delay line bits 63:32
-LOG (R0)                           64.4              packet log
-strip                              158.6             LOG and HS2 pin edges
-HS2 (MX) and HS3 (R0)              128.7             host stores of outputs 2 and 3
-strip                              83.2              HS3 pin edge
-=================================  ================  ====================================
+The log abuts a delay-line macro back to back, because capture writes it four
+words at a time. It goes on the half with fewer host stores, and on a tie on
+the south half, which keeps the strips by the register block in the north to
+one pin edge each. The store on the south edge counts for the south half.
+Every pin edge other than
+those of the spine gets an equal share of the remaining height, and at least
+one halo depth. The west macros are flush with the west edge of the core, so
+each strip of logic opens to the east.
 
-Each strip holds 40 um of cells (about 10 rows) for every pin edge besides
-the halos. The spine is centred 74 um north of the core's mid-height, because
-the south half carries the log.
+For NUM_OUTPUTS 5 the heights are::
+
+   macros   = 2 x 136.97 + 5 x 64.36                     = 595.7 um
+   spine    = 170,494 um2 / (0.553 x 1383.84 um) + 2 x 40 = 302.6 um
+   share    = (1477.98 - 595.7 - 302.6 - 5 x 40) / 5     = 75.9 um
+
+==================================  ===========  ===========================================
+west column in F5, north to south   height (um)  contents
+==================================  ===========  ===========================================
+strip                               117.0        HS0 pin edge
+HS0 (MX) and HS1 (R0)               128.7        host stores of outputs 0 and 1
+strip                               233.4        HS1 and LOG pin edges
+LOG (MX) and DL_A (R0)              201.3        packet log, delay line bits 31:0
+spine                               301.5        input, decoder, capture, read registers
+DL_B (MX)                           137.0        delay line bits 63:32
+strip                               117.1        HS2 pin edge
+HS2 (MX)                            64.4         host store of output 2
+strip                               113.3        HS3 pin edge
+HS3 (MX)                            64.4         host store of output 3, on the south edge
+==================================  ===========  ===========================================
+
+In F4 the log goes south on the tie (two stores in each half), and each of the
+five strips besides the spine holds 47.1 um of cells over its halo. In F2 the
+only northern store HS0 stands MX at the top with DL_A directly below it, and
+HS1 stands at the south edge under the log.
 
 East part
 ---------
@@ -146,25 +164,35 @@ leaves the whole width between them and the west macros to the corridor.
 The pins of each output lie on the east edge within its band and clear of
 its row, so that its encoder and output registers sit beside them.
 
-======  =======  =======  ======  =============================
-macro   x (um)   y (um)   orient  position in P4
-======  =======  =======  ======  =============================
-HS0     40.32    1251.28  MX      north pair, upper
-HS1     40.32    1186.92  R0      north pair, lower
-DL_A    40.32    971.46   R0      above the spine
-DL_B    40.32    476.38   MX      below the spine
-LOG     40.32    412.02   R0      under DL_B
-HS2     40.32    189.10   MX      south pair, upper
-HS3     40.32    124.74   R0      south pair, lower
-AF0     1236.96  1058.40  MX      first double row, upper
-KB0     1653.60  1058.40  MX      first double row, upper
-AF1     1236.96  939.62   R0      first double row, lower
-KB1     1653.60  939.62   R0      first double row, lower
-AF2     1236.96  378.00   MX      second double row, upper
-KB2     1653.60  378.00   MX      second double row, upper
-AF3     1236.96  259.22   R0      second double row, lower
-KB3     1653.60  259.22   R0      second double row, lower
-======  =======  =======  ======  =============================
+The host store of an odd last editor stands MX on the south edge of the core,
+in its own band, with its east end under the east end of its audio FIFO. It
+reaches 368 um west into the corridor, where nothing has to pass below it, and
+leaves the kept buffer facing open rows at the east edge, where the encoder
+of that output sits. In the corridor its pins face the logic of its own
+editor.
+
+======  =======  =======  ======  =====================================
+macro   x (um)   y (um)   orient  position in F5
+======  =======  =======  ======  =====================================
+HS0     40.32    1338.22  MX      north pair, upper
+HS1     40.32    1273.86  R0      north pair, lower
+LOG     40.32    976.13   MX      back to back with DL_A
+DL_A    40.32    839.16   R0      above the spine
+DL_B    40.32    400.68   MX      below the spine
+HS2     40.32    219.24   MX      south half, upper
+HS3     40.32    41.58    MX      south half, on the south edge
+HS4     1056.32  41.58    MX      south edge, under AF4
+AF0     1424.16  1224.72  MX      first double row, upper
+KB0     1840.80  1224.72  MX      first double row, upper
+AF1     1424.16  1105.94  R0      first double row, lower
+KB1     1840.80  1105.94  R0      first double row, lower
+AF2     1424.16  631.26   MX      second double row, upper
+KB2     1840.80  631.26   MX      second double row, upper
+AF3     1424.16  512.48   R0      second double row, lower
+KB3     1840.80  512.48   R0      second double row, lower
+AF4     1424.16  217.64   R0      single row at the top of band 4
+KB4     1840.80  217.64   R0      single row at the top of band 4
+======  =======  =======  ======  =====================================
 
 Coordinates are the lower-left corners of the macros in the die.
 
@@ -174,39 +202,45 @@ Channels and halos
 A halo is a placement blockage 40 um deep along the pin edge of a macro, as
 wide as the macro. Pinless edges get none. The halo leaves room for the pin
 escapes of up to 375 signal pins along one edge. In an earlier arrangement,
-20 um halos raised the trial overflow from 172 to 2,427 tracks. On the later
-netlist of `Trial global route`_, halos of 30 and 50 um gave 252 and 179
+20 um halos raised the trial overflow from 172 to 2,427 tracks. In the
+arrangement of P4, on a later netlist, halos of 30 and 50 um gave 252 and 179
 tracks against 70 at 40 um, so 40 um stays.
 
-The corridor between the west macros and the double rows is 412.2 um wide in
-P4 (493.8 um beside the row of output 1, where the west column has the
-narrower DL_A). It carries the fan-out from the spine to the editors, the
-register writes and reads, and the audio links of outputs 1 to 3, and it
-holds editor and capture logic as well.
+The corridor between the west macros and the rows is 599.4 um wide in F5
+beside the rows of outputs 0 and 4, and 681.0 um beside the row of output 3,
+where the west column has the narrower DL_B. Beside the rows of outputs 1
+and 2 the west column has only strips, so the rows face the strip of HS1 and
+the log and the spine directly. The corridor carries the fan-out from the
+spine to the editors, the register writes and reads, and the audio links of
+outputs 1 to 4, and it holds editor and capture logic as well.
 
 Zones
 =====
 
 Zones are derived from the macro arrangement. The west zone runs from the
-west edge of the core to the middle of the corridor (x = 1030.88 um in P4).
-The rest of the core is cut into one band per editor of equal height, which
-each contain that editor's row. Free area is row area without halos. The
-density of a zone is the area of the standard cells whose centres lie in it,
-over its free area, after placement and spare cells.
+west edge of the core to the middle of the corridor, which lies halfway
+between the macros flush with the west edge and the rows (x = 1124.48 um in
+F5). A store on the south edge does not move it. The rest of the core is cut
+into one band per editor of equal height, which each contain that editor's
+row. Free area is row area without halos. The density of a zone is the area
+of the standard cells whose centres lie in it, over its free area, after
+placement and spare cells.
 
 ===========  ==============  ============  ===========  ===========
-zone in P4   free (um2)      free rows     density      core mean
+zone in F5   free (um2)      free rows     density      core mean
 ===========  ==============  ============  ===========  ===========
-west         672,410         179.6         61.9%        61.1%
-editor 0     214,999         54.7          60.2%        61.1%
-editor 1     217,370         55.3          61.2%        61.1%
-editor 2     218,149         55.5          59.7%        61.1%
-editor 3     214,220         54.5          60.9%        61.1%
+west         924,418         225.6         62.1%        61.8%
+editor 0     198,601         46.4          61.1%        61.8%
+editor 1     198,601         46.4          60.9%        61.8%
+editor 2     202,883         47.4          61.4%        61.8%
+editor 3     195,451         45.6          61.3%        61.8%
+editor 4     122,785         28.7          63.5%        61.8%
 ===========  ==============  ============  ===========  ===========
 
-Free rows are the free area over the zone width and the row height. In P2 the
-zones read 61.9%, 59.8% and 59.6% against 60.5%, and in P5 62.0%, 61.1%,
-62.0%, 60.8%, 62.0% and 60.9% against 61.7%.
+Free rows are the free area over the zone width and the row height. Band 4
+has the fewest free rows, because the east part of HS4 and its halo lie in
+it. In F4 the zones read 62.4%, 61.0%, 60.7%, 61.5% and 61.4% against 61.7%,
+and in F2 61.4%, 60.0% and 59.3% against 60.3%.
 
 Pins
 ====
@@ -215,25 +249,32 @@ Signal pins are on Metal3 on the west and east edges and on Metal4 on the
 north and south edges, at least two tracks apart.
 
 =====  =====================================================  =====  ===========  ==========================================
-edge   ports                                                  P4     length (um)  placed along
+edge   ports                                                  F5     length (um)  placed along
 =====  =====================================================  =====  ===========  ==========================================
-west   ``clk``, ``rst_n``, ``rx_data``                        62     1436.40      the spine, between DL_B and DL_A
-east   ``tx_data``                                            240    1436.40      each output's band, clear of its row,
+west   ``clk``, ``rst_n``, ``rx_data``                        62     1561.14      the spine, between DL_B and DL_A
+east   ``tx_data``                                            300    1561.14      each output's band, clear of its row,
                                                                                   output 0 northmost
-north  ``clk_reg``, ``rst_reg_n``, ``reg_*``                  86     2110.56      west half of the corridor
-north  ``aud_*`` of output 0                                  34     2110.56      over AF0
-north  ``aud_*`` of outputs 1 to N-1                          102    2110.56      east half of the corridor
-south  ``test_mode``, ``scan_en``, ``mbist_*``                5      2110.56      under the west column
-south  ``scan_in``, ``scan_out``                              64     2110.56      evenly along the core, 31.7 um apart
+north  ``clk_reg``, ``rst_reg_n``, ``reg_*``                  86     2297.76      west half of the corridor
+north  ``aud_*`` of output 0                                  34     2297.76      over AF0
+north  ``aud_*`` of outputs 1 to N-1                          136    2297.76      east half of the corridor
+south  ``test_mode``, ``scan_en``, ``mbist_*``                5      2297.76      under the west column
+south  ``scan_in``, ``scan_out``                              64     2297.76      evenly along the core, 34.6 um apart
 =====  =====================================================  =====  ===========  ==========================================
 
-The register port sits over the corridor rather than over the west column.
-With its pins over the west column, the register block settled at the mouth
-of the strip by HS1, and the placed design overflowed there (see `Trial
-global route`_). If the corridor is narrower than 1 um for each of these
-pins, as in P2, the register port goes over the west column and all audio
-links over the FIFO rows. The scan ports are placed by hand because nothing joins them until
-the chains are stitched.
+The corridor is taken between the macros flush with the west edge and the
+rows. The register port sits over the corridor rather than over the west
+column. With its pins over the west column, the register block settled at the
+mouth of the strip by HS1, and the placed design overflowed there. With the
+register port over the east half of the corridor and the audio links over the
+west half, the trial route of F5's netlist improved, but placement missed
+timing by 0.73 ns (run Q44 in ``runs/runs.rst``), so the register port stays
+over the west half. If the corridor is narrower than 1 um for each of these
+pins, as in F2, the register port goes over the west column and all audio
+links over the FIFO rows.
+
+The scan ports are placed by hand because nothing joins them until the
+chains are stitched. In F5 about 23 of them lie under HS4, and their wires
+will run around it in the margin between the core and the die edge.
 
 Power grid
 ==========
@@ -266,7 +307,7 @@ taps are the block's supply pins.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um. The closest such lines are the two ring wires,
-6.00 um apart in P4, P2 and P5.
+6.00 um apart in F5, F4 and F2.
 
 Scan and spare cells
 ====================
@@ -275,7 +316,7 @@ Every register is swapped to ``sg13g2_sdfrbp_1`` by ``scan_swap.tcl`` before
 the grid is built, because ``scan_replace`` crashes once the grid exists.
 The swap keeps the instance name and every connection, drives ``SCE`` from
 ``scan_en``, and ties ``SCD`` to the register's own output until the chains
-are stitched after the first global placement. P4 swapped 9,871 registers.
+are stitched after the first global placement. F5 swapped 11,927 registers.
 Placement may resize cells but not registers, since every other register
 cell is kept from use there.
 
@@ -286,12 +327,12 @@ at most 125 um and then legalized. All but the flop are ``dont_touch``,
 because a ``dont_touch`` flop stops the clock tree builder.
 
 ===================================  ==========  ==========  ==========
-spare cells                          P4          P2          P5
+spare cells                          F5          F4          F2
 ===================================  ==========  ==========  ==========
-groups                               187         117         216
-grid (um)                            119.4 x     122.5 x     123.2 x
-                                     123.0       118.0       123.2
-farthest logic cell (um, Manhattan)  134.6       122.9       126.4
+groups                               216         187         117
+grid (um)                            123.2 x     119.4 x     122.5 x
+                                     123.2       123.0       118.0
+farthest logic cell (um, Manhattan)  142.3       129.6       121.7
 ===================================  ==========  ==========  ==========
 
 Placement
@@ -304,20 +345,27 @@ Timing is read at the slow corner (1.08 V, 125 C) with ``constraints/func.sdc``
 and ideal clocks.
 
 =================================  ===========  ===========  ===========
-figure                             P4           P2           P5
+figure                             F5           F4           F2
 =================================  ===========  ===========  ===========
-target density                     0.62         0.61         0.62
-placed standard cells              36,886       22,348       44,800
-placed utilization                 64.8%        64.9%        64.9%
-setup WNS (ns)                     +0.445       +0.467       +0.084
+target density                     0.62         0.62         0.61
+placed standard cells              45,030       37,232       22,053
+placed utilization                 65.0%        65.0%        64.8%
+setup WNS (ns)                     +0.16        +0.05        +0.47
 setup TNS (ns)                     0            0            0
 =================================  ===========  ===========  ===========
 
-Placed cells include repair buffers, tie cells and spare groups. In P4
-repair inserted 550 buffers and resized 195 cells. The worst paths in P4 and
-P2 are SRAM reads into the registers at the macro pins (DL_A ``A_DOUT[9]`` to
-``a_dout_q[9]`` in P4, 5.55 ns of clock to output). The worst path in P5 is
-the BIST compare of the log (``expected_check_q`` to ``fail_q``).
+Placed cells include repair buffers, tie cells and spare groups. In F5
+repair inserted 769 buffers and resized 336 cells. The worst path in F5 runs
+inside the island scheduler of output 3 (``seq_state[0]`` to
+``slot_count[3]``). The worst paths in F4 and F2 are SRAM reads into the
+registers at the macro pins (HS2 to ``dout_q[34]`` in F4, DL_A to
+``b_dout_q[2]`` in F2).
+
+The arrangement decides timing as well as routing. With the log north of the
+spine at NUM_OUTPUTS 4, the write enable from the scheduler of output 0 to
+HS0 missed by 1.01 ns (run Q35), against +0.05 ns with the log south in F4.
+With the store of output 4 under its whole row at NUM_OUTPUTS 5, the BIST
+compare of KB4 missed by 0.84 ns (run Q5).
 
 Trial global route
 ==================
@@ -327,48 +375,79 @@ routes it globally on Metal2 to Metal5, with capacity held back by 0.65 on
 Metal2, 0.2 on Metal3 and 0.15 on Metal4 and Metal5. Any gcell in the
 router's congestion report fails it.
 
-===  ==============================  ===============  ==========================================
-run  over the adjusted capacity      over the tracks  tightest gcell
-===  ==============================  ===============  ==========================================
-P4   23 tracks on 18 gcell edges     1 edge           (806, 374) um, 96% of what detailed
-                                                      routing can fill
-P2   2,280 tracks                    several          (58, 691) um, 170%
-P5   310 tracks                      several          (792, 144) um, 174%
-===  ==============================  ===============  ==========================================
+===  ================================  ==========================================
+run  over the adjusted capacity        tightest gcell
+===  ================================  ==========================================
+F5   81 tracks on 72 gcell edges       (777.6, 1296.0) um, 189% of what detailed
+                                       routing can fill
+F4   30 tracks on 31 gcell edges       (705.6, 504.0) um, 166%
+F2   1,364 tracks on 533 gcell edges   (748.8, 288.0) um, 221%
+===  ================================  ==========================================
 
-In P4 the remaining gcells lie at the east ends of the west strips, where all
-the traffic of a strip leaves for the corridor. The tightest is the mouth of
-the strip between the log and HS2, which has two pin edges. In P2 the core is
-1593 um wide, so the double row stands beside the delay-line macros with a
-57 um corridor, and the rows block the east edge over their height. In P5
-the west column holds nine macros and every strip is at its minimum.
+None of the three is clean. In F5 the congested gcells lie at the east end of
+the north pair, over HS1 and HS0 and in the corridor beside them, where the
+traffic of the top strip and the host logic of output 0 leave for the east.
+In F4 they lie at the east ends of DL_B and the log, next to the mouth of
+the strip between the log and HS2. In F2 the core is 1593 um wide, so the
+double row stands beside the delay-line macros with a 57 um corridor, and
+the rows block the east edge over their height.
 
-The arrangement reached P4 in the following steps, on the same netlist. The
-last column is a global route of the placed design of ``place.tcl`` with the
-same capacities, which is not a stage of the flow.
+The arrangement reached F5 in the steps below. Two netlists were used,
+because the overflow moves with small changes of the netlist. P5 is the
+netlist of run P5 (RTL of 10fab7d, 34,208 cells), and 59201a5 that of F5.
+Figures are tracks over the adjusted capacity.
 
-==================================================================  ==========  ==========
-change                                                              trial       placed
-==================================================================  ==========  ==========
-double rows flush east, register port over the west column,         84          1,025
-Metal3 held back by 0.3, Metal5 stripes over macros 2.5 um
-register port over the corridor                                     127         358
-Metal5 stripes over macros 1.6 um                                   90          341
-Metal3 held back by 0.2                                             47          329
-Metal5 stripes over macros 1.2 um                                   25          136
-log south of the spine on a tie (P4)                                23          77
-==================================================================  ==========  ==========
+=======================================================================  ==========  ==========
+change                                                                   P5          59201a5
+=======================================================================  ==========  ==========
+arrangement of P4 and P5                                                 310         111
+host-store pairs beside their double rows, column between them (Q1)      9,298
+host stores moved east against the rows (Q2)                             6,062
+store of output 4 on the south edge under its row, log south (Q3, Q5)    183         478
+log north of the spine (Q6)                                              76
+stores south of the spine facing north (Q7, Q8)                          267         69
+spine spread over the width up to the rows (Q18, Q19)                    80          46
+store of output 4 under its FIFO, reaching into the corridor             19          81
+(Q23, Q24, F5)
+=======================================================================  ==========  ==========
 
-Figures are tracks over the adjusted capacity. Three other changes made
-matters worse and were dropped: a log with a strip of its own (569 and
-2,170), a partial placement blockage over the corridor beside the double rows
-(39 and 3,043), and a 100 um routing channel west of the core (102 and 567).
-A log at the south edge of the core gave 2,306 in the trial.
+Several other changes were tried on both netlists and dropped: the north
+pair beside its double row with a channel above the west column (670 and
+1,257, and 1,529 and 159 with the register and audio pins moved over the
+west), the store of output 4 beside HS3 (236 and 169), an equal share for
+the spine (132 and 412), the store of output 2 north of the spine (147 and
+130), an extra share for the top strip (708 and 76), a 20 um gap west of the
+column (22 and 79), the log at the top of the column (990 and 336), and HS3
+MX on the pinless top of the row of output 4, which leaves four pin edges in
+the column with 121 um of cells each (117 and 141). Halos as deep as the
+share on the stores and the log of the column gave 29 and 31, but placement
+missed timing by 1.14 ns, and the same change gave 113 tracks at
+NUM_OUTPUTS 4. The log south of the spine at NUM_OUTPUTS 5 gave 95 and 127. ``runs/runs.rst`` lists each run
+with its figures.
 
-The remaining overflow moves with small changes of the netlist. A netlist
-synthesized later from the working tree after commit 556ac0f (28,332 cells,
-one scheduler file edited) gave 70 tracks on 46 gcell edges with the same
-scripts, and 98 in the placed design.
+What limits the result
+----------------------
+
+The west column holds the two delay-line macros, the log and, at
+NUM_OUTPUTS 4 and 5, four host stores, 596 um of macros in a core 1353 to
+1478 um high. The outline is fixed by the 62% utilization and the 1.5 aspect
+ratio, and the macros keep their size while the logic came out at half the
+planned count, so every strip is left with 47 to 76 um of cells over its
+halo. The better arrangements tried leave 19 to 130 tracks over at the
+mouth of one strip or another, and which strip overflows changes with the
+netlist. Taller strips alone do not clear it. With HS3 on the row of output 4
+every strip held 121 um of cells (runs Q48 and Q49), and the north pair
+stayed congested. The likely cause is that the trial fills the
+strips with editor logic at the density of the bands, and each strip sends
+the traffic of that logic through its mouth.
+
+A host store cannot stand beside its own double row at NUM_OUTPUTS 4 or 5.
+A store, a delay-line macro and a row take 784 + 703 + 834 um, more than the
+2217 um of the widest core, so a store beside its row must sit above or below
+the whole west column. There it closes the corridor, or leaves one channel
+through which every wire from the north edge must pass (runs Q1 and Q12 to
+Q15). The south edge is the only place outside the column with nothing to
+pass below it, and it has room for one store beside HS3.
 
 Checks
 ======
@@ -390,7 +469,8 @@ macro position                             on the manufacturing grid, one horizo
 halos                                      a blockage of the halo depth on every pin edge
                                            (less where the core ends), none on a pinless edge
 cells in blockages                         none
-zone density                               within 5 points of the core mean
+zone density                               within 5 points of the core mean, with zones
+                                           as in `Zones`_
 port edges                                 as in the port table of the interface document
 transmit order                             every pin of output k north of every pin of
                                            output k+1
@@ -405,22 +485,22 @@ spare cells                                every logic cell within 150 um (Manha
                                            complete spare group
 =========================================  =================================================
 
-P4, P2 and P5 pass every check. The check fails as it should on a copy of
-the P4 DEF in which DL_A is turned R90 (orientation ``N`` changed to ``W`` in
-its COMPONENTS line), with ``macro_orientation_misses 1``. The early sign-off
-run on the P4 DEF passes lock, sdc, constrained and exceptions, for a verdict
-of SIGNOFF PARTIAL. The supply nets of P4 pass ``check_power_grid`` with every
-shape connected.
+F5, F4 and F2 pass every check. The check fails as it should on a copy of
+the F5 DEF in which DL_A is turned R90 (orientation ``N`` changed to ``W`` in
+its COMPONENTS line), with ``macro_orientation_misses 1`` and
+``macro_off_row 1``. The supply nets of F5 pass ``check_power_grid`` with
+every shape connected.
 
 Open points
 ===========
 
-* The trial route of P4 is 23 tracks over the adjusted capacity, so the
-  outline is not yet proven. The west column, sized in the plan for about
-  twice the logic, leaves 40 um of cells per pin edge. Moving a host-store
-  pair into the east bands beside its editors would relieve it, but changes
-  the plan and needs its review.
-* P2 does not fit the arrangement with a usable corridor, and P5 overflows by
-  310 tracks.
+* The trial route is not clean at any NUM_OUTPUTS (81 tracks in F5, 30 in F4,
+  1,364 in F2), so the outline is not yet proven and DR-7 stays open. Clearing
+  it probably needs fewer macros in the west column or a larger outline, and
+  both are fixed by the requirements.
+* Moving the store of an odd last editor to the south edge, and placing the
+  southern stores singly rather than in back-to-back pairs, depart from the
+  plan and need its review.
 * Chain stitching, the clock tree, hold repair and detailed routing are later
-  stages. The 550 repair buffers in P4 were placed with ideal clocks.
+  stages. The 769 repair buffers in F5 were placed with ideal clocks. The
+  early sign-off run has not been repeated on the F5 arrangement.

@@ -56,31 +56,35 @@ proc faced_area {units} {
     return $area
 }
 
-# host-store pairs go to the half of the west part that faces their editors
-set north_units {}
+# host stores of the northern editors stand above the spine in back-to-back pairs, and those of
+# the southern editors below it, each facing north towards its own band. The store of an odd
+# last editor goes to the south edge.
+set north_stores {}
 set south_units {}
-set north_stores 0
-set south_stores 0
-for {set first 0} {$first < $outputs} {incr first 2} {
-    if {$first + 1 < $outputs} {
-        set unit [list [list "HS $first" MX] [list "HS [expr {$first + 1}]" R0]]
-        set center [expr {$first + 1.0}]
+set south_store ""
+for {set output 0} {$output < $outputs} {incr output} {
+    if {$outputs % 2 && $output == $outputs - 1} {
+        set south_store "HS $output"
+    } elseif {$output < $outputs / 2} {
+        lappend north_stores "HS $output"
     } else {
-        set unit [list [list "HS $first" R0]]
-        set center [expr {$first + 0.5}]
+        lappend south_units [list [list "HS $output" MX]]
     }
-    if {$center <= $outputs / 2.0} {
-        lappend north_units $unit
-        incr north_stores [llength $unit]
+}
+set north_units {}
+for {set index 0} {$index < [llength $north_stores]} {incr index 2} {
+    if {$index + 1 < [llength $north_stores]} {
+        lappend north_units [list [list [lindex $north_stores $index] MX] [list [lindex $north_stores [expr {$index + 1}]] R0]]
     } else {
-        lappend south_units $unit
-        incr south_stores [llength $unit]
+        lappend north_units [list [list [lindex $north_stores $index] MX]]
     }
 }
 
 # the log goes back to back with a delay-line macro, on the half with fewer host stores or on a
 # tie on the south half, which keeps the strips under the register port to one pin edge each
-if {$north_stores < $south_stores} {
+set north_count [llength $north_stores]
+set south_count [expr {[llength $south_units] + ($south_store ne "")}]
+if {$north_count < $south_count} {
     set north_spine_unit {{LOG MX} {DL_A R0}}
     set south_spine_unit {{DL_B MX}}
 } else {
@@ -106,6 +110,9 @@ for {set first 0} {$first < $outputs} {incr first 2} {
 foreach row $rows {
     lassign $row output orient
     lappend east_units [list [list "AF $output" $orient]] [list [list "KB $output" $orient]]
+}
+if {$south_store ne ""} {
+    lappend east_units [list [list $south_store MX]]
 }
 
 # cell area by unit, flops at scan size
@@ -157,6 +164,13 @@ foreach row $rows {
     lappend placements [list "KB $output" [expr {$row_left + [width_of "AF $output"]}] $y $orient]
 }
 
+# the odd last store stands on the south edge under its own FIFO and reaches west into the
+# corridor, so the kept buffer faces open rows at the east edge, where the encoder sits
+if {$south_store ne ""} {
+    set x [expr {$row_left + [width_of "AF 0"] - [width_of $south_store]}]
+    lappend placements [list $south_store $x $core_y0 MX]
+}
+
 # west column from the top, the spine taking the pin faces of both delay-line macros
 set stack {}
 set faces_above 0
@@ -177,8 +191,9 @@ foreach item [concat $north_units [list $north_spine_unit spine $south_spine_uni
 }
 lappend stack [list strip $faces_above]
 
-# the spine holds the front end, capture and delay-line logic at the average density. Every
-# other pin face gets an equal share of what is left, and at least a halo.
+# the spine holds the front end, capture and delay-line logic at the average density, spread
+# over the width up to the rows because it opens into the corridor. Every other pin face gets
+# an equal share of what is left, and at least a halo.
 set face_count 0
 set fixed_height 0.0
 foreach item $stack {
@@ -189,7 +204,7 @@ foreach item $stack {
         set fixed_height [expr {$fixed_height + [unit_height $value]}]
     }
 }
-set spine_height [expr {$spine_area / ($density * ($boundary - $core_x0)) + 2 * $halo}]
+set spine_height [expr {$spine_area / ($density * ($row_left - $core_x0)) + 2 * $halo}]
 set share [expr {($core_height - $fixed_height - $spine_height - $halo * $face_count) / $face_count}]
 if {$share < $halo} {
     set share $halo
@@ -202,6 +217,7 @@ if {$spine_height < 2 * $halo + $share} {
 }
 
 set cursor $core_y1
+set above $core_y1
 foreach item $stack {
     lassign $item kind value
     if {$kind eq "strip"} {
@@ -209,13 +225,20 @@ foreach item $stack {
     } elseif {$kind eq "spine"} {
         set cursor [expr {$cursor - $spine_height}]
     } else {
-        set y [row_snap [expr {$cursor - [unit_height $value]}]]
+        # rounding to rows must not push a unit into the one above it or out of the core
+        set height [unit_height $value]
+        set y [row_snap [expr {$cursor - $height}]]
+        if {$y + $height > $above + 1e-6} {
+            set y [expr {$y - $row_height}]
+        }
+        set y [expr {max($core_y0, $y)}]
+        set cursor $y
+        set above $y
         foreach macro [lreverse $value] {
             lassign $macro role orient
             lappend placements [list $role $core_x0 $y $orient]
             set y [expr {$y + [height_of $role]}]
         }
-        set cursor [row_snap [expr {$cursor - [unit_height $value]}]]
     }
 }
 

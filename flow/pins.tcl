@@ -51,8 +51,9 @@ for {set output 0} {$output < $outputs} {incr output} {
 # port over the west part and every audio link over the FIFO rows.
 set west_right [lindex [bbox_of DL_A] 2]
 foreach role [dict keys $macros] {
-    if {[regexp {^(DL|LOG|HS)} $role]} {
-        set west_right [expr {max($west_right, [lindex [bbox_of $role] 2])}]
+    lassign [bbox_of $role] left bottom right top
+    if {[regexp {^(DL|LOG|HS)} $role] && $left <= $core_x0} {
+        set west_right [expr {max($west_right, $right)}]
     }
 }
 set row_left [lindex [bbox_of "AF 0"] 0]

@@ -147,14 +147,15 @@ foreach inst [$block getInsts] {
 }
 figure cells_in_keepouts $cells_in_halos [expr {$cells_in_halos == 0}] "0"
 
-# zones, the west part up to the middle of the corridor and one band per editor
+# zones, the west part up to the middle of the corridor and one band per editor. The corridor
+# runs from the west column to the rows, so a store on the south edge does not move it.
 set west_right $core_x0
 set row_left $core_x1
 dict for {role inst} $macros {
     lassign [box_of $inst] left bottom right top
     if {[regexp {^(AF|KB)} $role]} {
         set row_left [expr {min($row_left, $left)}]
-    } else {
+    } elseif {$left <= $core_x0 + 1e-6} {
         set west_right [expr {max($west_right, $right)}]
     }
 }

@@ -1,0 +1,118 @@
+====
+Runs
+====
+
+Every flow run of the layout is listed here once. Repeats with the same
+scripts and netlist, which gave the same figures, are left out, and so is one
+run whose folder was written by a second run at the same time. A run that
+changed a decision has a record of its own, ``runs/<run>.rst``. Overflow is the number
+of tracks over the adjusted capacity in the trial global route of
+``make groute_trial``. WNS and TNS are setup figures after placement at the
+slow corner with ideal clocks. Area is the placed design area (standard cells
+and macros) from the placement report. Hold and DRC counts do not exist before
+routing, and the P runs recorded placed utilization rather than area (64.9%,
+64.8% and 64.9% for P2, P4 and P5).
+
+N is ``NUM_OUTPUTS``. The RTL column names the commit whose RTL was
+synthesized. The 10fab7d netlist at N = 5 is that of run P5 (34,208 cells),
+and the 59201a5 netlists have 34,188, 28,352 and 16,861 cells at N = 5, 4
+and 2. Each run is listed with the arrangement it tried in the second table.
+
+===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
+run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold  overflow  DRC count  area (um2)
+===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
+P2   2026-12-25  10fab7d        2  floorplan check     +0.467    0         n/a   2,280     n/a        n/a
+P4   2026-12-25  10fab7d        4  floorplan check     +0.445    0         n/a   23        n/a        n/a
+P5   2026-12-25  10fab7d        5  floorplan check     +0.084    0         n/a   310       n/a        n/a
+Q1   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   9,298     n/a        n/a
+Q2   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   6,062     n/a        n/a
+Q3   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   183       n/a        n/a
+Q4   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   1,002     n/a        n/a
+Q5   2026-12-25  59201a5        5  floorplan check     -0.84     -0.97     n/a   478       n/a        2,108,633
+Q6   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   76        n/a        n/a
+Q7   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   267       n/a        n/a
+Q8   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   69        n/a        n/a
+Q9   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   132       n/a        n/a
+Q10  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   412       n/a        n/a
+Q11  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   42        n/a        n/a
+Q12  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   670       n/a        n/a
+Q13  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   1,257     n/a        n/a
+Q14  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   1,529     n/a        n/a
+Q15  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   159       n/a        n/a
+Q16  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   236       n/a        n/a
+Q17  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   169       n/a        n/a
+Q18  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   80        n/a        n/a
+Q19  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   46        n/a        n/a
+Q20  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   183       n/a        n/a
+Q21  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   147       n/a        n/a
+Q22  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   130       n/a        n/a
+Q23  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   19        n/a        n/a
+Q24  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   81        n/a        n/a
+Q25  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   40        n/a        n/a
+Q26  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   708       n/a        n/a
+Q27  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   76        n/a        n/a
+Q28  2026-12-25  10fab7d        2  trial route         n/a       n/a       n/a   2,400     n/a        n/a
+Q29  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   127       n/a        n/a
+Q30  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   26        n/a        n/a
+Q31  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   34        n/a        n/a
+Q32  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   22        n/a        n/a
+Q33  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   79        n/a        n/a
+Q34  2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a   81        n/a        2,104,349
+Q35  2026-12-25  59201a5        4  floorplan check     -1.01     -5.05     n/a   40        n/a        1,760,327
+Q36  2026-12-25  59201a5        2  floorplan check     -0.51     -0.51     n/a   1,772     n/a        1,085,262
+Q37  2026-12-25  59201a5        5  floorplan check     -0.29     -0.88     n/a   111       n/a        2,108,219
+Q38  2026-12-25  59201a5        4  floorplan check     +0.37     0         n/a   72        n/a        1,763,941
+Q39  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   990       n/a        n/a
+Q40  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   336       n/a        n/a
+Q41  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   95        n/a        n/a
+Q42  2026-12-25  59201a5        5  placement           -0.10     -0.78     n/a   127       n/a        2,106,697
+Q43  2026-12-25  59201a5        4  placement           +0.05     0         n/a   30        n/a        1,763,970
+Q44  2026-12-25  59201a5        5  placement           -0.73     -6.51     n/a   26        n/a        2,101,764
+Q45  2026-12-25  10fab7d        5  placement           -1.61     -6.75     n/a   127       n/a        2,102,535
+Q46  2026-12-25  59201a5        4  placement           -0.09     -0.15     n/a   45        n/a        1,758,795
+Q47  2026-12-25  59201a5        2  floorplan (failed)  n/a       n/a       n/a   n/a       n/a        n/a
+Q48  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   117       n/a        n/a
+Q49  2026-12-25  59201a5        5  placement           +0.11     0         n/a   141       n/a        2,107,704
+Q50  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   29        n/a        n/a
+Q51  2026-12-25  59201a5        5  placement           -1.14     -5.21     n/a   31        n/a        2,105,026
+Q52  2026-12-25  59201a5        4  placement           +0.15     0         n/a   113       n/a        1,760,125
+F5   2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a   81        n/a        2,104,349
+F4   2026-12-25  59201a5        4  floorplan check     +0.05     0         n/a   30        n/a        1,763,970
+F2   2026-12-25  59201a5        2  floorplan check     +0.47     0         n/a   1,364     n/a        1,082,428
+===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
+
+=============  ===============================================================================
+run            arrangement
+=============  ===============================================================================
+P2, P4, P5     arrangement of the first layout flow, all stores and the log in the west column
+Q1             host-store pairs beside their double rows, the west column between them
+Q2             the stores of the west column moved east against the rows
+Q3             store of output 4 on the south edge under its whole row
+Q4             as Q3 with the store beside the west column
+Q5             Q3 on the 59201a5 netlist, placed
+Q6             Q3 with the log north of the spine
+Q7, Q8         Q6 with the stores south of the spine single and facing north
+Q9, Q10        Q7 with an equal share for the spine
+Q11            Q7 at N = 4
+Q12, Q13       north pair beside its double row, a channel above the west column
+Q14, Q15       Q12 with the register and audio pins over the west passage
+Q16, Q17       Q7 with the store of output 4 beside HS3
+Q18, Q19       Q7 with the spine spread over the width up to the rows
+Q20            Q18 with the store of output 4 beside HS3
+Q21, Q22       Q18 with the store of output 2 north of the spine
+Q23, Q24       Q18 with the store of output 4 under its FIFO
+Q25            Q18 at N = 4
+Q26, Q27       Q23 with an extra share for the top strip
+Q28            Q18 at N = 2 on the netlist of P2
+Q29, Q30, Q31  Q23 with the register port over the east half of the corridor
+Q32, Q33       Q23 with a 20 um gap between the west column and the core edge
+Q34, Q35, Q36  Q23 placed, log always north, at N = 5, 4 and 2
+Q37, Q38       arrangement of P5 and P4 on the 59201a5 netlists, placed
+Q39, Q40       Q23 with the log at the top of the west column
+Q41, Q42, Q43  Q23 with the log south of the spine, placed for Q42 and Q43
+Q44, Q45, Q46  Q29 with the final log rule, placed
+Q47            final scripts at N = 2 before units could abut, stopped at the macro step
+Q48, Q49       Q23 with HS3 MX on the pinless top of the row of output 4
+Q50, Q51, Q52  Q23 with halos as deep as the share on the stores and the log
+F5, F4, F2     final arrangement
+=============  ===============================================================================

@@ -26,3 +26,14 @@ EQUIV = eqcheck --config job.yaml
 # place and route, simulation
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim --threads $(THREADS)
+
+# clock tree options beyond OpenROAD's, read by flow/cts.tcl: a skew limit of 0.3 ns, and the
+# SRAM clock pins' latency built as skew
+export PNR_CTS_OPTIONS = -max_skew 0.3 -latency_as_skew
+
+# scan shift simulation
+# words: file list of cell models, netlist and testbench
+SCAN_SIM = $(SIM) --timescale 1ns/1ps --top scan_shift_tb -f
+
+# commands the flow cannot run without
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy

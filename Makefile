@@ -41,8 +41,8 @@ $(SYNTH_DIR)/units/cells.rpt: $(SYNTH_DIR)/inputs.sha256
 # equivalence
 EQ_DIR := build/eq
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/passed
+.PHONY: equiv
+equiv: $(EQ_DIR)/passed
 
 $(EQ_DIR)/reference.sha256: FORCE
 	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQUIV_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS))
@@ -108,6 +108,40 @@ $(FLOW_DIR)/groute_trial.sha256: $(FLOW_DIR)/pdn.odb FORCE
 check_floorplan: $(FLOW_DIR)/spares.odb
 	CHECK_DEF=$(FLOW_DIR)/spares.def $(PNR) scripts/check_floorplan.tcl
 
+# clock tree and routing
+# scan_sim simulates the database of SCAN_STAGE, so a later stage can be checked with
+# make scan_sim SCAN_STAGE=cts
+SCAN_STAGE := scan_stitch
+SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim/$(SCAN_STAGE)
+SCAN_SIM_FILES := scripts/scan_shift_sim.sh scripts/scan_shift_sim.py scripts/scan_shift_sim.tcl tools/tools.mk
+
+.PHONY: scan_stitch scan_sim cts groute route
+scan_stitch: $(FLOW_DIR)/scan_stitch.odb
+scan_sim: $(SCAN_SIM_DIR)/passed
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+
+$(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/spares.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/spares.sha256 flow/scan_stitch.tcl $(FLOW_SDC))
+
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/scan_stitch.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl $(FLOW_SDC))
+
+$(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/cts.sha256 flow/groute.tcl)
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/groute.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/groute.sha256 flow/route.tcl)
+
+$(SCAN_SIM_DIR)/inputs.sha256: $(FLOW_DIR)/$(SCAN_STAGE).odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/$(SCAN_STAGE).sha256 $(FLOW_DIR)/scan_chains.txt $(SCAN_SIM_FILES))
+
+$(SCAN_SIM_DIR)/passed: $(SCAN_SIM_DIR)/inputs.sha256
+	rm -f $@
+	PNR="$(PNR)" SCAN_SIM="$(SCAN_SIM)" scripts/scan_shift_sim.sh $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/scan_chains.txt $(@D)
+	touch $@
+
 # landing checks
 .PHONY: ci
 ci:
@@ -117,3 +151,8 @@ ci:
 .PHONY: model
 model:
 	model/murphi/run.sh
+
+# every command that tools.mk names must be installed
+.PHONY: check_tools
+check_tools:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done

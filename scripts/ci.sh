@@ -38,7 +38,7 @@ mkdir -p build/ci
 step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
 
 if step synthesis make synth; then
-    step equivalence make eqcheck
+    step equivalence make equiv
     if step placement make place; then
         step floorplan make check_floorplan
         step early signoff_step build/ci/early --early build/flow/spares.def

@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# slow and fast corners
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    set fast_lib [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
+    read_liberty -corner fast $fast_lib
+}
+read_db [stage_path scan_stitch.odb]
+setup_timing
+set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfbbp_*]
+
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![string match RM_IHPSG13_* [get_property [get_property $pin instance] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# early sram clock
+# the macros are clocked 0.4 ns ahead of the registers, which helps their input holds. The pin
+# latency asks the tree builder for that lead and is taken off once the tree is built. The
+# router's own tree options (PNR_CTS_OPTIONS in tools/tools.mk) build it and bound the skew.
+set sram_lead 0.4
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
+set_clock_latency -$sram_lead $sram_pins
+
+# clock trees
+# the kit's cells allow a fanout of 8, which binds the leaves and every level above them.
+# a distance between buffers is left to the tree builder, because 160 um doubled the latency
+set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+unset_clock_latency $sram_pins
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set late {}
+foreach pin [register_clock_pins clk] {
+    lappend late [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+foreach pin $sram_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "cts: sram clock %-55s %.3f ns, %+.3f ns from the register mean" [get_full_name $pin] \
+        $arrival [expr {$arrival - $register_mean}]]
+}
+
+# latest arrival at the slow corner and earliest at the fast one, registers only
+proc report_register_latency {} {
+    foreach clock {clk clk_reg} {
+        set late {}
+        set early {}
+        foreach pin [register_clock_pins $clock] {
+            lappend late [get_property $pin arrival_max_rise]
+            lappend early [get_property $pin arrival_min_rise]
+        }
+        foreach name {late early} corner {slow fast} {
+            set values [set $name]
+            puts [format "cts: %-7s registers %5d at the %s corner, latency %.3f to %.3f ns, mean %.3f ns" \
+                $clock [llength $values] $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
+}
+
+proc report_corners {title} {
+    puts "cts: $title"
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    }
+    report_tns -max
+    report_tns -min
+}
+
+# tree report
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+report_register_latency
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_corners "before repair"
+
+# timing repair
+# hold into the srams needs a margin, because their hold times at the slow corner reach 1.03 ns
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+global_connect
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -corner slow
+report_clock_skew -corner fast
+report_register_latency
+report_corners "after repair"
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db [stage_path cts.odb]
+write_def [stage_path cts.def]

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
+}
+read_db [stage_path cts.odb]
+setup_timing
+set_propagated_clock [all_clocks]
+
+# routing layers
+# Metal3 keeps the 0.2 of the floorplan trial. Holding it back by 0.5, which speeds detailed
+# routing on routable blocks, raised the congested gcells from 646 to 1738 here
+setup_routing
+
+set report [stage_path groute_congestion.rpt]
+file delete -force $report
+global_route -congestion_report_file $report -allow_congestion -verbose
+
+set overflow_cells 0
+if {[file exists $report]} {
+    set channel [open $report]
+    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+puts "groute: $overflow_cells congested gcells"
+
+# timing on the global routes, port budgets from the tree
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+report_tns -max
+report_tns -min
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+
+write_db [stage_path groute.odb]

@@ -425,6 +425,15 @@ missed timing by 1.14 ns, and the same change gave 113 tracks at
 NUM_OUTPUTS 4. The log south of the spine at NUM_OUTPUTS 5 gave 95 and 127. ``runs/runs.rst`` lists each run
 with its figures.
 
+Three later attempts on the F5 arrangement, each from the congestion report
+of F5, are recorded as R1 to R3 in ``runs/``. Holding the strip mouths to 40%
+cell density during global placement (R1) brought the trial to 46 tracks but
+made the global route of the placed design worse (1,333 tracks against 375)
+and the trial at NUM_OUTPUTS 4 worse (48 against 30), so it was dropped.
+Moving the north pair 30 um east with a channel beside it (R2) gave 412, and
+emptying the strips north of the spine as well (R3) gave 49 and missed the
+zone rule. The flow keeps F5.
+
 What limits the result
 ----------------------
 

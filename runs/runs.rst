@@ -16,70 +16,82 @@ routing, and the P runs recorded placed utilization rather than area (64.9%,
 N is ``NUM_OUTPUTS``. The RTL column names the commit whose RTL was
 synthesized. The 10fab7d netlist at N = 5 is that of run P5 (34,208 cells),
 and the 59201a5 netlists have 34,188, 28,352 and 16,861 cells at N = 5, 4
-and 2. Each run is listed with the arrangement it tried in the second table.
+and 2. Each run is listed with the arrangement it tried in the second table. R1 was
+run at three values of N with the same scripts and was not kept (``runs/R1.rst``).
+S5, C5 and G5 continue the committed 59201a5 flow at N = 5 past placement, with
+the stages of ``flow/scan_stitch.tcl``, ``cts.tcl`` and ``groute.tcl``. Their
+hold figures are at the fast corner, and their area is the standard-cell area.
 
-===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
-run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold  overflow  DRC count  area (um2)
-===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
-P2   2026-12-25  10fab7d        2  floorplan check     +0.467    0         n/a   2,280     n/a        n/a
-P4   2026-12-25  10fab7d        4  floorplan check     +0.445    0         n/a   23        n/a        n/a
-P5   2026-12-25  10fab7d        5  floorplan check     +0.084    0         n/a   310       n/a        n/a
-Q1   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   9,298     n/a        n/a
-Q2   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   6,062     n/a        n/a
-Q3   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   183       n/a        n/a
-Q4   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   1,002     n/a        n/a
-Q5   2026-12-25  59201a5        5  floorplan check     -0.84     -0.97     n/a   478       n/a        2,108,633
-Q6   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   76        n/a        n/a
-Q7   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   267       n/a        n/a
-Q8   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   69        n/a        n/a
-Q9   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   132       n/a        n/a
-Q10  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   412       n/a        n/a
-Q11  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   42        n/a        n/a
-Q12  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   670       n/a        n/a
-Q13  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   1,257     n/a        n/a
-Q14  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   1,529     n/a        n/a
-Q15  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   159       n/a        n/a
-Q16  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   236       n/a        n/a
-Q17  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   169       n/a        n/a
-Q18  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   80        n/a        n/a
-Q19  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   46        n/a        n/a
-Q20  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   183       n/a        n/a
-Q21  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   147       n/a        n/a
-Q22  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   130       n/a        n/a
-Q23  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   19        n/a        n/a
-Q24  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   81        n/a        n/a
-Q25  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   40        n/a        n/a
-Q26  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   708       n/a        n/a
-Q27  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   76        n/a        n/a
-Q28  2026-12-25  10fab7d        2  trial route         n/a       n/a       n/a   2,400     n/a        n/a
-Q29  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   127       n/a        n/a
-Q30  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   26        n/a        n/a
-Q31  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a   34        n/a        n/a
-Q32  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   22        n/a        n/a
-Q33  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   79        n/a        n/a
-Q34  2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a   81        n/a        2,104,349
-Q35  2026-12-25  59201a5        4  floorplan check     -1.01     -5.05     n/a   40        n/a        1,760,327
-Q36  2026-12-25  59201a5        2  floorplan check     -0.51     -0.51     n/a   1,772     n/a        1,085,262
-Q37  2026-12-25  59201a5        5  floorplan check     -0.29     -0.88     n/a   111       n/a        2,108,219
-Q38  2026-12-25  59201a5        4  floorplan check     +0.37     0         n/a   72        n/a        1,763,941
-Q39  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   990       n/a        n/a
-Q40  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a   336       n/a        n/a
-Q41  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   95        n/a        n/a
-Q42  2026-12-25  59201a5        5  placement           -0.10     -0.78     n/a   127       n/a        2,106,697
-Q43  2026-12-25  59201a5        4  placement           +0.05     0         n/a   30        n/a        1,763,970
-Q44  2026-12-25  59201a5        5  placement           -0.73     -6.51     n/a   26        n/a        2,101,764
-Q45  2026-12-25  10fab7d        5  placement           -1.61     -6.75     n/a   127       n/a        2,102,535
-Q46  2026-12-25  59201a5        4  placement           -0.09     -0.15     n/a   45        n/a        1,758,795
-Q47  2026-12-25  59201a5        2  floorplan (failed)  n/a       n/a       n/a   n/a       n/a        n/a
-Q48  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   117       n/a        n/a
-Q49  2026-12-25  59201a5        5  placement           +0.11     0         n/a   141       n/a        2,107,704
-Q50  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a   29        n/a        n/a
-Q51  2026-12-25  59201a5        5  placement           -1.14     -5.21     n/a   31        n/a        2,105,026
-Q52  2026-12-25  59201a5        4  placement           +0.15     0         n/a   113       n/a        1,760,125
-F5   2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a   81        n/a        2,104,349
-F4   2026-12-25  59201a5        4  floorplan check     +0.05     0         n/a   30        n/a        1,763,970
-F2   2026-12-25  59201a5        2  floorplan check     +0.47     0         n/a   1,364     n/a        1,082,428
-===  ==========  =============  =  ==================  ========  ========  ====  ========  =========  ==========
+===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
+run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
+===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
+P2   2026-12-25  10fab7d        2  floorplan check     +0.467    0         n/a     2,280     n/a        n/a
+P4   2026-12-25  10fab7d        4  floorplan check     +0.445    0         n/a     23        n/a        n/a
+P5   2026-12-25  10fab7d        5  floorplan check     +0.084    0         n/a     310       n/a        n/a
+Q1   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     9,298     n/a        n/a
+Q2   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     6,062     n/a        n/a
+Q3   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
+Q4   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,002     n/a        n/a
+Q5   2026-12-25  59201a5        5  floorplan check     -0.84     -0.97     n/a     478       n/a        2,108,633
+Q6   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     76        n/a        n/a
+Q7   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     267       n/a        n/a
+Q8   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     69        n/a        n/a
+Q9   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     132       n/a        n/a
+Q10  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     412       n/a        n/a
+Q11  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     42        n/a        n/a
+Q12  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     670       n/a        n/a
+Q13  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     1,257     n/a        n/a
+Q14  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,529     n/a        n/a
+Q15  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     159       n/a        n/a
+Q16  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     236       n/a        n/a
+Q17  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     169       n/a        n/a
+Q18  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     80        n/a        n/a
+Q19  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     46        n/a        n/a
+Q20  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
+Q21  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     147       n/a        n/a
+Q22  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     130       n/a        n/a
+Q23  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     19        n/a        n/a
+Q24  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     81        n/a        n/a
+Q25  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     40        n/a        n/a
+Q26  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     708       n/a        n/a
+Q27  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     76        n/a        n/a
+Q28  2026-12-25  10fab7d        2  trial route         n/a       n/a       n/a     2,400     n/a        n/a
+Q29  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     127       n/a        n/a
+Q30  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     26        n/a        n/a
+Q31  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     34        n/a        n/a
+Q32  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     22        n/a        n/a
+Q33  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     79        n/a        n/a
+Q34  2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
+Q35  2026-12-25  59201a5        4  floorplan check     -1.01     -5.05     n/a     40        n/a        1,760,327
+Q36  2026-12-25  59201a5        2  floorplan check     -0.51     -0.51     n/a     1,772     n/a        1,085,262
+Q37  2026-12-25  59201a5        5  floorplan check     -0.29     -0.88     n/a     111       n/a        2,108,219
+Q38  2026-12-25  59201a5        4  floorplan check     +0.37     0         n/a     72        n/a        1,763,941
+Q39  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     990       n/a        n/a
+Q40  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     336       n/a        n/a
+Q41  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     95        n/a        n/a
+Q42  2026-12-25  59201a5        5  placement           -0.10     -0.78     n/a     127       n/a        2,106,697
+Q43  2026-12-25  59201a5        4  placement           +0.05     0         n/a     30        n/a        1,763,970
+Q44  2026-12-25  59201a5        5  placement           -0.73     -6.51     n/a     26        n/a        2,101,764
+Q45  2026-12-25  10fab7d        5  placement           -1.61     -6.75     n/a     127       n/a        2,102,535
+Q46  2026-12-25  59201a5        4  placement           -0.09     -0.15     n/a     45        n/a        1,758,795
+Q47  2026-12-25  59201a5        2  floorplan (failed)  n/a       n/a       n/a     n/a       n/a        n/a
+Q48  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     117       n/a        n/a
+Q49  2026-12-25  59201a5        5  placement           +0.11     0         n/a     141       n/a        2,107,704
+Q50  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     29        n/a        n/a
+Q51  2026-12-25  59201a5        5  placement           -1.14     -5.21     n/a     31        n/a        2,105,026
+Q52  2026-12-25  59201a5        4  placement           +0.15     0         n/a     113       n/a        1,760,125
+F5   2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
+F4   2026-12-25  59201a5        4  floorplan check     +0.05     0         n/a     30        n/a        1,763,970
+F2   2026-12-25  59201a5        2  floorplan check     +0.47     0         n/a     1,364     n/a        1,082,428
+R1   2026-12-25  59201a5        5  floorplan check     -0.02     -0.02     n/a     46        n/a        2,108,677
+R1   2026-12-25  59201a5        4  floorplan check     -0.22     -0.22     n/a     48        n/a        1,762,963
+R1   2026-12-25  59201a5        2  floorplan check     +0.53     0         n/a     1,115     n/a        1,081,793
+R2   2026-12-25  59201a5        5  floorplan check     -1.44     -2.71     n/a     412       n/a        2,109,337
+R3   2026-12-25  59201a5        5  check (1 miss)      -0.41     -2.02     n/a     49        n/a        2,105,380
+S5   2026-12-25  59201a5        5  scan stitch         -0.45     -1.89     n/a     n/a       n/a        n/a
+C5   2026-12-25  59201a5        5  clock tree, repair  +0.346    0         +0.100  n/a       n/a        2,185,814
+G5   2026-12-25  59201a5        5  global route        -1.77     -1.81     -1.13   1,153     n/a        2,185,814
+===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
 run            arrangement
@@ -115,4 +127,9 @@ Q47            final scripts at N = 2 before units could abut, stopped at the ma
 Q48, Q49       Q23 with HS3 MX on the pinless top of the row of output 4
 Q50, Q51, Q52  Q23 with halos as deep as the share on the stores and the log
 F5, F4, F2     final arrangement
+R1             F5 with the strip mouths held to 40% cell density in global placement
+R2             R1 with the north pair 30.24 um east of the core edge and a blockage in the gap
+               (a first run with the mouths taken wrongly gave 680)
+R3             R1 with the strips north of the spine held to 40% as well
+S5, C5, G5     arrangement of P5 (the flow as committed before F5), scan chains, clock tree, global route
 =============  ===============================================================================

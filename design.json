@@ -73,8 +73,9 @@
       "+test=resets",
       "+test=regport",
       "+test=clkstop",
-      "+test=bist",
-      "+test=workload"
+      "+test=bist +sram_fault=g_out[0].u_editor.u_kept",
+      "+test=workload",
+      "+test=edges"
     ],
     "timescale": "1ns/1ps"
   },

@@ -96,7 +96,10 @@ The status column says where the case stands in the current design.
        a trial global route, zone densities within 5 points of the average.
      - Trial global route of the macro arrangement before the outline is
        fixed; zone-density check of ``scripts/check_floorplan.tcl`` in CI.
-     - open until the trial route is recorded in ``runs/``
+     - open: zone densities pass, but the trial route of the best arrangement
+       is 81 tracks over (run F5), and the design's logic came in at half the
+       planned size, so the macros fill 30% of the core; listed in
+       ``signoff/pending``
    * - DR-8
      - A packet that becomes complete just before its slot begins cannot be
        read in time, because the first character pair carries bits of every
@@ -142,7 +145,8 @@ The status column says where the case stands in the current design.
        clk_reg.
      - Scan shift simulation through every chain; scan rules of
        ``scripts/check_floorplan.tcl``.
-     - open until the chains are stitched
+     - chains stitched: 31 chains of 381 or 382 registers on clk and 108
+       registers on clk_reg, shift simulation passes (run S5)
    * - R2-1
      - Errors in subpacket bits t, t+1, t+2 and t+8 form a codeword of the
        weight-4 generator. A five-character burst can flag exactly those four
@@ -208,9 +212,10 @@ The status column says where the case stands in the current design.
      - Kept reads start 3 clocks before the choice, on the oldest packet, and
        are loaded only if the kept buffer wins the slot (specification,
        Packet order and eligibility).
-     - ``island_framing`` model with the read lead; ``rules_host`` and
-       ``audio``: completions in every clock around the choice, checked by
-       content.
+     - ``island_framing`` model with the read lead; ``edges``: a kept packet
+       completing in every clock around the choice of the third slot behind
+       a host and an audio packet, checked by content; ``rules_host`` and
+       ``audio``.
      - fixed before the RTL was final
    * - M-2
      - A blank-start island on the last active line can run over a VSYNC
@@ -219,7 +224,6 @@ The status column says where the case stands in the current design.
      - moderate
      - An island leaves a coming VSYNC opportunity free, as it leaves room
        before the video guard band (specification, Island rules, rule 2).
-     - ``island_framing`` model; the editor's unit test of every VSYNC offset
-       from 0 to 767 characters after a blank start. The bench formats do not
-       reach the case yet.
-     - fixed in the RTL (commit 065bf6c); bench case open
+     - ``island_framing`` model; ``edges``: the VSYNC leading edge on the
+       HSYNC edge right after the last active line, with kept packets ready.
+     - fixed in the RTL (commit 065bf6c)

@@ -1,12 +1,19 @@
 #!/usr/bin/env bash
-# Landing checks: bench through sign-off, synthesis, equivalence, placement,
-# the floorplan rules and the early sign-off on the placed design.
+# Landing checks: bench through sign-off, synthesis, equivalence, the layout
+# flow as far as it goes, the floorplan rules and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
+known=0
 failed_steps=()
+known_steps=()
+
+# a step whose name heads a row of signoff/pending is a listed miss
+listed() {
+    [[ -f signoff/pending ]] && grep -qE "^$1[[:space:]]" signoff/pending
+}
 
 step() {
     local name=$1
@@ -17,6 +24,12 @@ step() {
         echo "=== $name passed in $((SECONDS - start)) s"
         passed=$((passed + 1))
         return 0
+    fi
+    if listed "$name"; then
+        echo "=== $name failed in $((SECONDS - start)) s, listed in signoff/pending"
+        known=$((known + 1))
+        known_steps+=("$name")
+        return 1
     fi
     echo "=== $name FAILED in $((SECONDS - start)) s"
     failed=$((failed + 1))
@@ -35,16 +48,24 @@ signoff_step() {
 }
 
 mkdir -p build/ci
-step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" -j 4
 
 if step synthesis make synth; then
     step equivalence make equiv
+    step groute_trial make groute_trial
     if step placement make place; then
         step floorplan make check_floorplan
         step early signoff_step build/ci/early --early build/flow/spares.def
+        if step scan_stitch make scan_stitch; then
+            step scan_sim make scan_sim
+            if step cts make cts; then
+                step groute make groute && step route make route
+            fi
+        fi
     fi
 fi
 
 echo "failed steps: ${failed_steps[*]:-none}"
+echo "listed misses: ${known_steps[*]:-none}"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -21,6 +21,12 @@ run at three values of N with the same scripts and was not kept (``runs/R1.rst``
 S5, C5 and G5 continue the committed 59201a5 flow at N = 5 past placement, with
 the stages of ``flow/scan_stitch.tcl``, ``cts.tcl`` and ``groute.tcl``. Their
 hold figures are at the fast corner, and their area is the standard-cell area.
+S6, C6 and G6 are the same stages on the F5 arrangement as committed, and D6
+routes G6 in detail in a scratch folder with the gate of ``flow/route.tcl``
+lifted, because G6 overflows the adjusted capacity but leaves no gcell edge
+short of real tracks. D6 stopped after 6 rounds with 239 violations, 113 of
+them shorts, at the west edge of the east double rows and along one Metal4
+line at y = 976 um, in 18 s on 8 threads.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -91,6 +97,10 @@ R3   2026-12-25  59201a5        5  check (1 miss)      -0.41     -2.02     n/a  
 S5   2026-12-25  59201a5        5  scan stitch         -0.45     -1.89     n/a     n/a       n/a        n/a
 C5   2026-12-25  59201a5        5  clock tree, repair  +0.346    0         +0.100  n/a       n/a        2,185,814
 G5   2026-12-25  59201a5        5  global route        -1.77     -1.81     -1.13   1,153     n/a        2,185,814
+S6   2026-12-25  0d4d1cd        5  scan stitch         +0.16     0         n/a     n/a       n/a        n/a
+C6   2026-12-25  0d4d1cd        5  clock tree, repair  >= 0      0         0       n/a       n/a        2,186,217
+G6   2026-12-25  0d4d1cd        5  global route        +0.20     0         -0.18   1,092     n/a        2,186,217
+D6   2026-12-25  0d4d1cd        5  detailed route      +0.20     0         -0.18   n/a       239        2,186,217
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -132,4 +142,6 @@ R2             R1 with the north pair 30.24 um east of the core edge and a block
                (a first run with the mouths taken wrongly gave 680)
 R3             R1 with the strips north of the spine held to 40% as well
 S5, C5, G5     arrangement of P5 (the flow as committed before F5), scan chains, clock tree, global route
+S6, C6, G6     F5 arrangement through scan chains, clock tree and global route
+D6             G6 routed in detail with the gate of route.tcl lifted, in a scratch folder
 =============  ===============================================================================

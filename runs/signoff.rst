@@ -1,0 +1,59 @@
+===================
+Sign-off excerpts
+===================
+
+Short excerpts of the sign-off command's reports. Each section names the
+command and the commit it ran on. Only the checks named in ``--only`` ran;
+the rest of sign-off has not been run on this design yet.
+
+W1: bench
+=========
+
+``signoff run signoff/vychegda_rpt.toml --only lock,design,bench`` on commit
+6d7d214, verdict SIGNOFF PARTIAL (lock, design and bench pass)::
+
+   pass  lock     0 of 1 locked files are missing or changed
+   pass  design   14 of 14 items
+   pass  bench    117.7 s, 11 runs, 31.7 s of simulation
+     pass run/test=smoke          BENCH PASS
+     pass run/test=bch            BENCH PASS
+     pass run/test=rules_host     BENCH PASS
+     pass run/test=audio          BENCH PASS
+     pass run/test=vblank         BENCH PASS
+     pass run/test=resets         BENCH PASS
+     pass run/test=regport        BENCH PASS
+     pass run/test=clkstop        BENCH PASS
+     pass run/test=bist,sram_fault=g_out_0_.u_editor.u_kept  BENCH PASS
+     pass run/test=workload       BENCH PASS
+     pass run/test=edges          BENCH PASS
+     pass clock/clk      period_ns is 6.666; the runs applied 6.666 ns
+     pass clock/clk_reg  period_ns is 20.0; the runs applied 20.0, 20.1 ns
+     pass reset          rst_n is low for 0.075 to 7.49% of a run
+   figures: bench_latency_clocks=272 bench_latency_spread_clocks=0
+            bench_island_packets_min=16 bench_packet_clocks_max=16
+
+M1 and M2: mutants
+==================
+
+``signoff run signoff/vychegda_rpt.toml --only mutants -j 4``. M1 ran on
+commit f444e24 and failed the draw over all modules (25 of 30, 83%), with 10
+survivors in all. Each survivor got a better test (``tb/README.rst``). M2 ran
+on the bench of commit 6d7d214, 430 s::
+
+   pass all      100 % (at least 85), 30 of 30 caught
+   pass control  95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   note: survivor 95 (control): rtl/island_scheduler.v:63:
+         g_out[1].u_editor.u_sched.g_timer[0].armed is never reset
+
+E1: early
+=========
+
+``signoff run signoff/vychegda_rpt.toml --early build/flow/spares.def`` on the
+placed design of commit 59201a5, verdict SIGNOFF PARTIAL::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+         note: timed by set_max_delay alone, with no port budget:
+               mbist_start, rst_n, rst_reg_n
+   PASS  sdc          21 of 21 items passed
+   figures: timed_endpoints=77056 exceptions=16 excepted_endpoints=24218

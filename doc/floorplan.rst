@@ -92,7 +92,13 @@ Macros are found in the netlist by master and RTL path, and the number of
 editor bands is the number of kept buffers found. Every macro lies on the
 manufacturing grid and on the site grid, with one horizontal edge on a row
 boundary or on the edge of the macro it abuts. Rows under macros and rows that
-touch them are cut.
+touch them are cut, and rows stop one site (0.48 um) short of a macro's side
+edge, because a rail ending on the edge shorts to the SRAM's Metal1
+obstruction, which covers the whole macro (run D6). Every SRAM also carries
+vertical Metal4 supply straps from edge to edge. Two macros of different
+masters that would abut on a horizontal edge (LOG on DL_A) have different
+strap pitches, so the upper one starts on the first row boundary at least the
+Metal4 spacing (0.21 um) above the lower one.
 
 West part
 ---------
@@ -176,7 +182,7 @@ macro   x (um)   y (um)   orient  position in F5
 ======  =======  =======  ======  =====================================
 HS0     40.32    1338.22  MX      north pair, upper
 HS1     40.32    1273.86  R0      north pair, lower
-LOG     40.32    976.13   MX      back to back with DL_A
+LOG     40.32    979.02   MX      back to back with DL_A, one row up
 DL_A    40.32    839.16   R0      above the spine
 DL_B    40.32    400.68   MX      below the spine
 HS2     40.32    219.24   MX      south half, upper

@@ -36,12 +36,32 @@ proc pin_faces {unit} {
     return [list $top $bottom]
 }
 
-proc unit_height {unit} {
-    set height 0.0
-    foreach item $unit {
-        set height [expr {$height + [height_of [lindex $item 0]]}]
+# Two masters back to back would join their Metal4 supply straps, which run to both edges, VDD
+# of one on VSS of the other. The upper macro then starts on the first row boundary clear of the
+# lower one.
+set supply_spacing [microns [[[ord::get_db_tech] findLayer Metal4] getSpacing]]
+
+# offsets of the macros of a unit from its bottom, bottom first, and the unit height
+proc stack_offsets {unit} {
+    set offsets {}
+    set top 0.0
+    set below ""
+    foreach item [lreverse $unit] {
+        set role [lindex $item 0]
+        set master [[[dict get $::macros $role] getMaster] getName]
+        set bottom $top
+        if {$below ne "" && $master ne $below} {
+            set bottom [expr {$::row_height * ceil(($top + $::supply_spacing) / $::row_height)}]
+        }
+        lappend offsets $bottom
+        set top [expr {$bottom + [height_of $role]}]
+        set below $master
     }
-    return $height
+    return [list $offsets $top]
+}
+
+proc unit_height {unit} {
+    return [lindex [stack_offsets $unit] 1]
 }
 
 # macro footprint with the halo on its pin edge
@@ -234,10 +254,9 @@ foreach item $stack {
         set y [expr {max($core_y0, $y)}]
         set cursor $y
         set above $y
-        foreach macro [lreverse $value] {
+        foreach macro [lreverse $value] offset [lindex [stack_offsets $value] 0] {
             lassign $macro role orient
-            lappend placements [list $role $core_x0 $y $orient]
-            set y [expr {$y + [height_of $role]}]
+            lappend placements [list $role $core_x0 [expr {$y + $offset}] $orient]
         }
     }
 }
@@ -283,7 +302,8 @@ foreach placement $placements {
     puts [format "macros: %-5s %-3s at (%8.2f, %8.2f) %s" $role $orient $x $y [$inst getName]]
 }
 
-# rows that touch a macro would put their rail on its obstruction
-cut_rows -halo_width_x 0 -halo_width_y 0.5 -row_min_width 20
+# rows that touch a macro would put their rail on its obstruction. The Metal1 obstruction of the
+# kit's SRAMs reaches their side edges, so rows also stop one site short of those.
+cut_rows -halo_width_x 0.48 -halo_width_y 0.5 -row_min_width 20
 
 write_db [stage_path macros.odb]

@@ -13,31 +13,75 @@ read_sdc $::env(SDC)
 setup_routing
 
 # gate on the global route
-set overflow_cells 0
+# The congestion report gives each crowded gcell edge against the adjusted capacity, and detailed
+# routing cleared 735 such edges in run D6. Only an edge whose demand exceeds the real tracks of
+# its layers stops the stage.
+set tech [ord::get_db_tech]
+set grid [[ord::get_db_block] getGCellGrid]
+set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set short_edges 0
 set report [stage_path groute_congestion.rpt]
 if {[file exists $report]} {
     set channel [open $report]
-    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+    set text [read $channel]
     close $channel
+    set pattern {violation type: (\w+) congestion\n[^\n]*\n\s*comment: capacity:\d+ usage:(\d+)[^\n]*\n\s*bbox = \(([\d.]+), ([\d.]+)\)}
+    foreach {- direction usage x y} [regexp -all -inline $pattern $text] {
+        set layers [expr {$direction eq "Horizontal" ? {Metal3 Metal5} : {Metal2 Metal4}}]
+        set column [expr {round([dbu $x] / double($gcell))}]
+        set row [expr {round([dbu $y] / double($gcell))}]
+        set tracks 0
+        foreach layer_name $layers {
+            set tracks [expr {$tracks + [$grid getCapacity [$tech findLayer $layer_name] $column $row]}]
+        }
+        if {$usage > $tracks} {
+            incr short_edges
+        }
+    }
 }
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -max]
-puts [format "route: %d congested gcells, setup slack %.3f ns on the global routes" $overflow_cells $setup_slack]
-if {$overflow_cells > 0 || $setup_slack < -0.13} {
+puts [format "route: %d gcell edges short of real tracks, setup slack %.3f ns on the global routes" $short_edges $setup_slack]
+# Setup on the global routes read 0.35 and 0.70 ns worse than after extraction in runs D6 and
+# D7. A limit of -0.22 ns still leaves 0.13 ns (2% of the period) at the smaller of the two.
+if {$short_edges > 0 || $setup_slack < -0.22} {
     puts "route: FAIL, the global route is not ready for detailed routing"
     exit 1
 }
 
 # a route that still has violations after 30 iterations is not converging
-detailed_route -output_drc [stage_path route_drc.rpt] -droute_end_iter 30 -verbose 1
+set drc_report [stage_path route_drc.rpt]
+detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
+set channel [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "route: $violations violations after detailed routing"
 
+# the router's patches are lost in extraction, so the layout is written first
+write_db [stage_path route.odb]
+write_def [stage_path route.def]
+
+# timing on the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [stage_path route.spef]
+read_spef [stage_path route.spef]
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
 }
 report_tns -max
 report_tns -min
+puts [format "route: setup slack %.3f ns, hold slack %.3f ns after extraction" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-write_db [stage_path route.odb]
-write_def [stage_path route.def]
+if {$violations > 0} {
+    puts "route: FAIL, the detailed route is not clean"
+    exit 1
+}
+
+# hold is not repaired after routing yet, so any negative slack stops the flow here
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    puts [format "route: FAIL, negative slack after extraction (setup %.3f ns, hold %.3f ns)" $setup_slack $hold_slack]
+    exit 1
+}

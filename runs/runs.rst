@@ -26,7 +26,10 @@ routes G6 in detail in a scratch folder with the gate of ``flow/route.tcl``
 lifted, because G6 overflows the adjusted capacity but leaves no gcell edge
 short of real tracks. D6 stopped after 6 rounds with 239 violations, 113 of
 them shorts, at the west edge of the east double rows and along one Metal4
-line at y = 976 um, in 18 s on 8 threads.
+line at y = 976 um, in 18 s on 8 threads. Its timing is read after
+extraction (setup at the slow corner, hold at the fast one). D7 routes clean
+once the causes of ``runs/D6.rst`` are fixed. Hold is not repaired after
+routing yet.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -100,7 +103,13 @@ G5   2026-12-25  59201a5        5  global route        -1.77     -1.81     -1.13
 S6   2026-12-25  0d4d1cd        5  scan stitch         +0.16     0         n/a     n/a       n/a        n/a
 C6   2026-12-25  0d4d1cd        5  clock tree, repair  >= 0      0         0       n/a       n/a        2,186,217
 G6   2026-12-25  0d4d1cd        5  global route        +0.20     0         -0.18   1,092     n/a        2,186,217
-D6   2026-12-25  0d4d1cd        5  detailed route      +0.20     0         -0.18   n/a       239        2,186,217
+D6   2026-12-25  0d4d1cd        5  detailed route      +0.55     0         -0.01   n/a       239        2,186,217
+S7   2026-12-25  0d4d1cd        5  scan stitch         -0.87     -1.68     n/a     n/a       n/a        n/a
+C7   2026-12-25  0d4d1cd        5  clock tree, repair  +0.36     0         +0.10   n/a       n/a        2,187,440
+G7   2026-12-25  0d4d1cd        5  global route        -0.16     -0.17     -0.02   296       n/a        2,187,440
+D7   2026-12-25  0d4d1cd        5  detailed route      +0.54     0         -0.02   n/a       0          2,187,440
+G8   2026-12-25  0d4d1cd        5  global route        +0.52     0         0.00    353       n/a        n/a
+F7   2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a     17        n/a        n/a
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -144,4 +153,8 @@ R3             R1 with the strips north of the spine held to 40% as well
 S5, C5, G5     arrangement of P5 (the flow as committed before F5), scan chains, clock tree, global route
 S6, C6, G6     F5 arrangement through scan chains, clock tree and global route
 D6             G6 routed in detail with the gate of route.tcl lifted, in a scratch folder
+S7, C7, G7     F5 with rows cut one site short of macro sides and LOG on the first row clear of DL_A
+D7             G7 routed in detail by ``make route``
+G8             C7 with setup repair on the global routes (not kept)
+F7             trial route of the S7 floorplan
 =============  ===============================================================================

@@ -37,3 +37,6 @@ SCAN_SIM = $(SIM) --timescale 1ns/1ps --top scan_shift_tb -f
 
 # commands the flow cannot run without
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# the router's own hold repair options for the post-route hold fix
+export PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only -skip_cell_moves

@@ -92,10 +92,15 @@ estimate_parasitics -placement
 report_corners "before repair"
 
 # timing repair
-# hold into the srams needs a margin, because their hold times at the slow corner reach 1.03 ns
+# hold into the srams needs a margin, because their hold times at the slow corner reach 1.03 ns.
+# Routing took another 0.14 ns from their data inputs in run D7, so a hold uncertainty on the
+# macro clock pins raises their margin to 0.2 ns during the repair and is taken off after it.
 repair_design
 repair_timing -setup -setup_margin 0.05
+set sram_hold_extra 0.1
+set_clock_uncertainty -hold $sram_hold_extra $sram_pins
 repair_timing -hold -hold_margin 0.1
+unset_clock_uncertainty -hold $sram_pins
 global_connect
 detailed_placement
 check_placement

@@ -49,28 +49,34 @@ if {$short_edges > 0 || $setup_slack < -0.22} {
     exit 1
 }
 
-# a route that still has violations after 30 iterations is not converging
-set drc_report [stage_path route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
-set channel [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $channel]]
-close $channel
-puts "route: $violations violations after detailed routing"
+proc route_in_detail {} {
+    set drc_report [stage_path route_drc.rpt]
+    detailed_route -output_drc $drc_report -droute_end_iter 30 -verbose 1
+    set channel [open $drc_report]
+    set violations [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $violations
+}
 
 # the router's patches are lost in extraction, so the layout is written first
-write_db [stage_path route.odb]
-write_def [stage_path route.def]
-
-# timing on the extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [stage_path route.spef]
-read_spef [stage_path route.spef]
-foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
-    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+proc write_and_extract {} {
+    write_db [stage_path route.odb]
+    write_def [stage_path route.def]
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef [stage_path route.spef]
+    read_spef [stage_path route.spef]
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    }
+    report_tns -max
+    report_tns -min
 }
-report_tns -max
-report_tns -min
+
+# a route that still has violations after 30 iterations is not converging
+set violations [route_in_detail]
+puts "route: $violations violations after detailed routing"
+write_and_extract
 puts [format "route: setup slack %.3f ns, hold slack %.3f ns after extraction" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {$violations > 0} {
@@ -78,7 +84,59 @@ if {$violations > 0} {
     exit 1
 }
 
-# hold is not repaired after routing yet, so any negative slack stops the flow here
+# post-route hold repair
+# Placement and global-route estimates overstate the long nets from the aud_data ports to the
+# audio FIFOs, so a few of their data inputs can still miss hold once extracted. Only the nets
+# that the repair or the legalizer touched are routed again, and the new nets are timed on
+# estimates until the layout is extracted once more.
+if {[sta::worst_slack -min] < 0} {
+    set block [ord::get_db_block]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+
+    # the router's own options (PNR_HOLD_REPAIR_OPTIONS) keep ends that meet the margin and the
+    # placed cells as they are, which took the repair from 1,014 hold buffers to 13 on run D7
+    set hold_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : ""}]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    detailed_placement
+    check_placement
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "route: [dict size $touched] nets routed again after hold repair"
+    global_route -end_incremental
+
+    set violations [route_in_detail]
+    puts "route: $violations violations after hold repair"
+    write_and_extract
+    puts [format "route: setup slack %.3f ns, hold slack %.3f ns after hold repair" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    if {$violations > 0} {
+        puts "route: FAIL, the detailed route is not clean after hold repair"
+        exit 1
+    }
+}
+
+# any negative slack left stops the flow here
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 if {$setup_slack < 0 || $hold_slack < 0} {

@@ -28,8 +28,8 @@ short of real tracks. D6 stopped after 6 rounds with 239 violations, 113 of
 them shorts, at the west edge of the east double rows and along one Metal4
 line at y = 976 um, in 18 s on 8 threads. Its timing is read after
 extraction (setup at the slow corner, hold at the fast one). D7 routes clean
-once the causes of ``runs/D6.rst`` are fixed. Hold is not repaired after
-routing yet.
+once the causes of ``runs/D6.rst`` are fixed, and H2 repairs the last hold
+misses after routing.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -110,6 +110,8 @@ G7   2026-12-25  0d4d1cd        5  global route        -0.16     -0.17     -0.02
 D7   2026-12-25  0d4d1cd        5  detailed route      +0.54     0         -0.02   n/a       0          2,187,440
 G8   2026-12-25  0d4d1cd        5  global route        +0.52     0         0.00    353       n/a        n/a
 F7   2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a     17        n/a        n/a
+H1   2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02   n/a       0          2,188,795
+H2   2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -157,4 +159,6 @@ S7, C7, G7     F5 with rows cut one site short of macro sides and LOG on the fir
 D7             G7 routed in detail by ``make route``
 G8             C7 with setup repair on the global routes (not kept)
 F7             trial route of the S7 floorplan
+H1             F5 as D7 with SRAM inputs repaired to 0.2 ns of hold in the clock-tree stage
+H2             H1 with hold repaired after routing in the route stage
 =============  ===============================================================================

@@ -29,7 +29,12 @@ them shorts, at the west edge of the east double rows and along one Metal4
 line at y = 976 um, in 18 s on 8 threads. Its timing is read after
 extraction (setup at the slow corner, hold at the fast one). D7 routes clean
 once the causes of ``runs/D6.rst`` are fixed, and H2 repairs the last hold
-misses after routing.
+misses after routing. The sign-off timing group on H2 found 90 ports with no
+buffer. B1 put a buffer on every port at placement (153 inputs, 341 outputs,
+all ``sg13g2_buf_1``), and setup on the global routes fell to -0.61 ns, on a
+register read from ``u_regif.cap_addr[9]`` to ``g_out[3].u_editor.rdata_q[20]``
+whose ``nor2_1`` drives 175 fF with a 2.2 ns slew. The route gate stopped it,
+and the change was not kept.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -112,6 +117,7 @@ G8   2026-12-25  0d4d1cd        5  global route        +0.52     0         0.00 
 F7   2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a     17        n/a        n/a
 H1   2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02   n/a       0          2,188,795
 H2   2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
+B1   2026-12-25  0d4d1cd        5  global route        -0.61     n/a       n/a     n/a       n/a        n/a
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -161,4 +167,5 @@ G8             C7 with setup repair on the global routes (not kept)
 F7             trial route of the S7 floorplan
 H1             F5 as D7 with SRAM inputs repaired to 0.2 ns of hold in the clock-tree stage
 H2             H1 with hold repaired after routing in the route stage
+B1             H2 with buffer_ports on every input and output at placement (not kept)
 =============  ===============================================================================

@@ -57,3 +57,27 @@ placed design of commit 59201a5, verdict SIGNOFF PARTIAL::
                mbist_start, rst_n, rst_reg_n
    PASS  sdc          21 of 21 items passed
    figures: timed_endpoints=77056 exceptions=16 excepted_endpoints=24218
+
+T1: timing on the routed design
+===============================
+
+``signoff run signoff/vychegda_rpt.toml --only timing -j 4`` on
+``build/flow/route.def`` of run H2 (flow of commit 6e21601), both modes, slow
+and fast corners, parasitics extracted by the sign-off command, verdict
+SIGNOFF FAIL on one item::
+
+   FAIL  electrical   18 of 19 items passed
+         fail port_buffers: 90 ports meet logic with no buffer or pad between:
+              aud_data[127], aud_data[31], aud_data[63], aud_data[95],
+              aud_ready[1] and 85 more
+   PASS  parasitics   3 of 3 items passed
+   PASS  corners      12 of 12 items passed
+         note: IHP_rcx_patterns.rules is nominal only: max and min RC are its
+               capacitance times 1.12 and 0.88
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   figures: period_ns=6.666 setup_slack_ns=0.17061 hold_slack_ns=0.053586
+            timed_endpoints=77120 exceptions=16 excepted_endpoints=24218

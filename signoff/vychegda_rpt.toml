@@ -3,6 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vychegda_rpt.v"
+def = "build/flow/route.def"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -81,3 +81,19 @@ SIGNOFF FAIL on one item::
    PASS  sdc          21 of 21 items passed
    figures: period_ns=6.666 setup_slack_ns=0.17061 hold_slack_ns=0.053586
             timed_endpoints=77120 exceptions=16 excepted_endpoints=24218
+
+V1: coverage and gate-level simulation
+======================================
+
+``signoff run signoff/vychegda_rpt.toml --only coverage,gatesim -j 8`` on
+commit 65a8424, with the routed design of run H2 as the final netlist,
+verdict SIGNOFF PARTIAL::
+
+   PASS  coverage   3 of 3 items passed
+     lines     99.351 % (at least 90), 1378 of 1387 covered
+     branches  99.205 % (at least 90), 624 of 629 covered; not
+               rtl/island_scheduler.v:227 (elsif), rtl/mbist.v:198 (case),
+               rtl/reg_if.v:198 (else), rtl/sram_1p_64x64.v:85 (if)
+   PASS  gatesim    22 of 22 items passed
+     synth/test=smoke ... synth/test=edges   passes from seed1, seed2, seed3, ones
+     final/test=smoke ... final/test=edges   passes from seed1, seed2, seed3, ones

@@ -34,7 +34,10 @@ buffer. B1 put a buffer on every port at placement (153 inputs, 341 outputs,
 all ``sg13g2_buf_1``), and setup on the global routes fell to -0.61 ns, on a
 register read from ``u_regif.cap_addr[9]`` to ``g_out[3].u_editor.rdata_q[20]``
 whose ``nor2_1`` drives 175 fF with a 2.2 ns slew. The route gate stopped it,
-and the change was not kept.
+and the change was not kept. B2 put the buffers in before global placement,
+so the placer saw them, and gave -0.60 ns at global route. Both runs point at
+the register read paths from ``u_regif`` to the editors' read data, which
+cross the die in one clock and move with every change of placement.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -118,6 +121,7 @@ F7   2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a  
 H1   2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02   n/a       0          2,188,795
 H2   2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
 B1   2026-12-25  0d4d1cd        5  global route        -0.61     n/a       n/a     n/a       n/a        n/a
+B2   2026-12-25  0d4d1cd        5  global route        -0.60     n/a       n/a     n/a       n/a        n/a
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -168,4 +172,5 @@ F7             trial route of the S7 floorplan
 H1             F5 as D7 with SRAM inputs repaired to 0.2 ns of hold in the clock-tree stage
 H2             H1 with hold repaired after routing in the route stage
 B1             H2 with buffer_ports on every input and output at placement (not kept)
+B2             B1 with the port buffers put in before global placement (not kept)
 =============  ===============================================================================

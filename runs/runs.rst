@@ -35,9 +35,10 @@ all ``sg13g2_buf_1``), and setup on the global routes fell to -0.61 ns, on a
 register read from ``u_regif.cap_addr[9]`` to ``g_out[3].u_editor.rdata_q[20]``
 whose ``nor2_1`` drives 175 fF with a 2.2 ns slew. The route gate stopped it,
 and the change was not kept. B2 put the buffers in before global placement,
-so the placer saw them, and gave -0.60 ns at global route. Both runs point at
-the register read paths from ``u_regif`` to the editors' read data, which
-cross the die in one clock and move with every change of placement.
+so the placer saw them, and gave -0.60 ns at global route, from
+``g_out[3].u_editor.host_request_q`` to ``g_out[3].u_editor.rdata_q[9]``.
+Both runs end at the register read data of an editor (``rdata_q``), whose
+paths are long and move with every change of placement.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)

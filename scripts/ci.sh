@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Landing checks: bench through sign-off, synthesis, equivalence, the layout
-# flow as far as it goes, the floorplan rules and the early sign-off.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

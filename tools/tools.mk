@@ -8,7 +8,7 @@ SLOW_LIBS := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 
 # synthesis
 # words: source list, NUM_OUTPUTS, output folder, threads
-SYNTH_FILES := tools/tools.mk tools/synth.tcl
+SYNTH_FILES := tools/synth.tcl
 SYNTH = gatesyn tools/synth.tcl
 
 # reference for equivalence
@@ -19,7 +19,7 @@ REFERENCE = gatesyn ref --top vychegda_rpt $(addprefix --lib ,$(SLOW_LIBS)) --th
 # equivalence
 # the job file is filled in from a template. the checker refuses a path
 # through a symbolic link, so it runs in the real folder of build/eq
-EQUIV_FILES := tools/tools.mk tools/eqcheck.job.in
+EQUIV_FILES := tools/eqcheck.job.in
 EQUIV_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.job.in
 EQUIV = eqcheck --config job.yaml
 
@@ -40,3 +40,8 @@ TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
 # the router's own hold repair options for the post-route hold fix
 export PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only -skip_cell_moves
+
+# four-state reset simulation
+# words: file list. no initial-value option is given, because every register
+# and memory must start unknown
+RESET_SIM = $(SIM) --timescale 1ns/1ps --top reset_x_tb --seed 1 -nospecify -G NUM_OUTPUTS=$(NUM_OUTPUTS) -f

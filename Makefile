@@ -23,7 +23,7 @@ UNIT_MODULES := rx_frontend pkt_capture delay_line csr reg_if mbist tx_editor re
 synth: $(SYNTH_DIR)/vychegda_rpt.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS))
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) constraints/func.sdc $(SYNTH_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS) $(SYNTH) $(SLOW_LIBS))
 
 $(SYNTH_DIR)/vychegda_rpt.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
@@ -45,14 +45,14 @@ EQ_DIR := build/eq
 equiv: $(EQ_DIR)/passed
 
 $(EQ_DIR)/reference.sha256: FORCE
-	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQUIV_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS))
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQUIV_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS) $(SLOW_LIBS))
 
 $(EQ_DIR)/in/reference.v: $(EQ_DIR)/reference.sha256
 	mkdir -p $(@D)
 	$(call REFERENCE,$(RTL_LIST),$(NUM_OUTPUTS),$@) > $(EQ_DIR)/reference.log 2>&1 || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 
 $(EQ_DIR)/inputs.sha256: $(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/reference.v FORCE
-	$(call content_stamp,$(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/reference.v $(EQUIV_FILES))
+	$(call content_stamp,$(SYNTH_DIR)/vychegda_rpt.v $(EQ_DIR)/in/reference.v $(EQUIV_FILES),$(EQUIV))
 
 $(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
 	rm -f $@
@@ -82,7 +82,7 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
 	$(FLOW_ENV) $(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl tools/tools.mk)
+	$(call content_stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(PNR))
 
 $(FLOW_DIR)/macros.sha256: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/floorplan.sha256 flow/macros.tcl)
@@ -113,7 +113,7 @@ check_floorplan: $(FLOW_DIR)/spares.odb
 # make scan_sim SCAN_STAGE=cts
 SCAN_STAGE := scan_stitch
 SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim/$(SCAN_STAGE)
-SCAN_SIM_FILES := scripts/scan_shift_sim.sh scripts/scan_shift_sim.py scripts/scan_shift_sim.tcl tools/tools.mk
+SCAN_SIM_FILES := scripts/scan_shift_sim.sh scripts/scan_shift_sim.py scripts/scan_shift_sim.tcl
 
 .PHONY: scan_stitch scan_sim cts groute route
 scan_stitch: $(FLOW_DIR)/scan_stitch.odb
@@ -126,16 +126,16 @@ $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/spares.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/spares.sha256 flow/scan_stitch.tcl $(FLOW_SDC))
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl $(FLOW_SDC))
+	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl $(FLOW_SDC),$(PNR_CTS_OPTIONS))
 
 $(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/cts.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/cts.sha256 flow/groute.tcl)
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/groute.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/groute.sha256 flow/route.tcl)
+	$(call content_stamp,$(FLOW_DIR)/groute.sha256 flow/route.tcl,$(PNR_HOLD_REPAIR_OPTIONS))
 
 $(SCAN_SIM_DIR)/inputs.sha256: $(FLOW_DIR)/$(SCAN_STAGE).odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/$(SCAN_STAGE).sha256 $(FLOW_DIR)/scan_chains.txt $(SCAN_SIM_FILES))
+	$(call content_stamp,$(FLOW_DIR)/$(SCAN_STAGE).sha256 $(FLOW_DIR)/scan_chains.txt $(SCAN_SIM_FILES),$(SCAN_SIM))
 
 $(SCAN_SIM_DIR)/passed: $(SCAN_SIM_DIR)/inputs.sha256
 	rm -f $@
@@ -156,3 +156,12 @@ model:
 .PHONY: check_tools
 check_tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# four-state reset simulation
+# another copy of the RTL runs with RESET_SIM_LIST and RESET_SIM_DIR set
+RESET_SIM_LIST ?= $(RTL_LIST)
+RESET_SIM_DIR ?= build/reset_sim
+
+.PHONY: reset_sim
+reset_sim:
+	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)

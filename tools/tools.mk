@@ -45,3 +45,10 @@ export PNR_HOLD_REPAIR_OPTIONS = -hold_missed_only -skip_cell_moves
 # words: file list. no initial-value option is given, because every register
 # and memory must start unknown
 RESET_SIM = $(SIM) --timescale 1ns/1ps --top reset_x_tb --seed 1 -nospecify -G NUM_OUTPUTS=$(NUM_OUTPUTS) -f
+
+# equivalence of the routed netlist
+# words of REFERENCE_CUT: those of REFERENCE, then the output ports that the
+# layout netlist is checked without
+REFERENCE_CUT = $(call REFERENCE,$(1),$(2),$(3)) $(addprefix --remove-port ,$(4))
+EQUIV_ROUTED_FILES := tools/eqcheck_routed.job.in
+EQUIV_ROUTED_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_routed.job.in

@@ -115,10 +115,11 @@ SCAN_STAGE := scan_stitch
 SCAN_SIM_DIR = $(FLOW_DIR)/scan_sim/$(SCAN_STAGE)
 SCAN_SIM_FILES := scripts/scan_shift_sim.sh scripts/scan_shift_sim.py scripts/scan_shift_sim.tcl
 
-.PHONY: scan_stitch scan_sim cts groute route
+.PHONY: scan_stitch scan_sim cts decap groute route
 scan_stitch: $(FLOW_DIR)/scan_stitch.odb
 scan_sim: $(SCAN_SIM_DIR)/passed
 cts: $(FLOW_DIR)/cts.odb
+decap: $(FLOW_DIR)/decap.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 
@@ -128,8 +129,11 @@ $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/spares.odb FORCE
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/scan_stitch.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl $(FLOW_SDC),$(PNR_CTS_OPTIONS))
 
-$(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/cts.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/cts.sha256 flow/groute.tcl)
+$(FLOW_DIR)/decap.sha256: $(FLOW_DIR)/cts.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/cts.sha256 flow/decap.tcl)
+
+$(FLOW_DIR)/groute.sha256: $(FLOW_DIR)/decap.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/decap.sha256 flow/groute.tcl)
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/groute.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/groute.sha256 flow/route.tcl,$(PNR_HOLD_REPAIR_OPTIONS))

@@ -5,7 +5,7 @@ foreach lib $slow_libs {
     read_liberty -corner slow $lib
     read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
 }
-read_db [stage_path cts.odb]
+read_db [stage_path decap.odb]
 setup_timing
 set_propagated_clock [all_clocks]
 
@@ -31,6 +31,39 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
+report_tns -max
+report_tns -min
+
+# repair on the global routes
+# Placement estimates miss the long nets of the register read data and of the port buffers,
+# which read up to 0.6 ns worse once routed (runs B1, B2). They are repaired here on the global
+# routes, with the hold margins of the clock tree stage, and only the moved cells' nets are routed again.
+set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfbbp_*]
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+set_clock_uncertainty -hold 0.1 $sram_pins
+repair_timing -hold -hold_margin 0.1
+unset_clock_uncertainty -hold $sram_pins
+detailed_placement
+check_placement
+file delete -force $report
+global_route -end_incremental -congestion_report_file $report -allow_congestion
+estimate_parasitics -global_routing
+
+# antennas
+repair_antennas -ratio_margin 30
+check_placement
+estimate_parasitics -global_routing
+
+set overflow_cells 0
+if {[file exists $report]} {
+    set channel [open $report]
+    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+}
+puts "groute: $overflow_cells congested gcells after repair"
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
     report_checks -path_delay min -scenes $corner -group_path_count 1 -format end

@@ -15,6 +15,11 @@ set density [expr {min(0.9, $cell_area / $free_area + 0.06)}]
 puts [format "place: %.0f um2 of cells over %.0f um2 of free rows (%.1f%%), target density %.2f" \
     $cell_area $free_area [expr {100.0 * $cell_area / $free_area}] $density]
 
+# port buffers
+# every port meets a buffer of its own, so the board load and drive stay off the logic. They go in
+# ahead of global placement so that the placer puts them beside their pins.
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement

@@ -136,9 +136,17 @@ if {[sta::worst_slack -min] < 0} {
     }
 }
 
+# antennas after routing
+set antenna_nets [check_antennas -report_file [stage_path route_antenna.rpt]]
+puts "route: $antenna_nets nets break the antenna rules"
+
 # any negative slack left stops the flow here
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+if {$antenna_nets > 0} {
+    puts "route: FAIL, antenna violations remain"
+    exit 1
+}
 if {$setup_slack < 0 || $hold_slack < 0} {
     puts [format "route: FAIL, negative slack after extraction (setup %.3f ns, hold %.3f ns)" $setup_slack $hold_slack]
     exit 1

@@ -146,6 +146,28 @@ $(SCAN_SIM_DIR)/passed: $(SCAN_SIM_DIR)/inputs.sha256
 	PNR="$(PNR)" SCAN_SIM="$(SCAN_SIM)" scripts/scan_shift_sim.sh $(FLOW_DIR)/$(SCAN_STAGE).odb $(FLOW_DIR)/scan_chains.txt $(@D)
 	touch $@
 
+# layout checks
+# check_decap reads the DEF of DECAP_STAGE, so the routed layout can be checked with
+# make check_decap DECAP_STAGE=route. check_clocks times each corner and mode in a session
+# of its own, as sign-off does.
+DECAP_STAGE := decap
+CLOCK_CORNERS := slow fast
+CLOCK_MODES := func shift
+BAD_INPUTS_DIR = $(FLOW_DIR)/bad_inputs
+
+.PHONY: check_decap check_clocks check_bad_inputs
+check_decap: $(FLOW_DIR)/$(DECAP_STAGE).odb
+	CHECK_DEF=$(FLOW_DIR)/$(DECAP_STAGE).def $(PNR) scripts/check_decap.tcl
+
+check_clocks: $(FLOW_DIR)/route.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		CHECK_DB=$(FLOW_DIR)/route.odb CHECK_SPEF=$(FLOW_DIR)/route.spef CHECK_CORNER=$$corner \
+		CHECK_SDC=constraints/$$mode.sdc $(PNR) scripts/check_clocks.tcl || status=1; \
+	done; done; exit $$status
+
+check_bad_inputs: $(FLOW_DIR)/route.odb
+	PNR="$(PNR)" scripts/check_bad_inputs.sh $(FLOW_DIR) $(BAD_INPUTS_DIR)
+
 # landing checks
 .PHONY: ci
 ci:

@@ -168,6 +168,48 @@ check_clocks: $(FLOW_DIR)/route.odb
 check_bad_inputs: $(FLOW_DIR)/route.odb
 	PNR="$(PNR)" scripts/check_bad_inputs.sh $(FLOW_DIR) $(BAD_INPUTS_DIR)
 
+# equivalence of the routed netlist
+# EQ_STAGE names the stage database that is checked, so the finish stage is checked with
+# make equiv_routed EQ_STAGE=finish. EQ_ROUTED_EDIT is a sed script for the checked copy, which
+# shows that a changed gate fails the check (tools/README.rst).
+EQ_STAGE := route
+EQ_ROUTED_DIR := build/eq_routed
+EQ_ROUTED_PORTS := scan_out
+EQ_ROUTED_EDIT :=
+EQ_ROUTED_SCRIPT := scripts/write_netlist.tcl
+EQ_ROUTED_NETLIST = $(EQ_ROUTED_DIR)/$(EQ_STAGE).v
+EQ_ROUTED_CUT = $(EQ_ROUTED_DIR)/$(EQ_STAGE)_cut.v
+
+.PHONY: equiv_routed
+equiv_routed: $(EQ_ROUTED_DIR)/passed
+
+$(EQ_ROUTED_DIR)/reference.sha256: FORCE
+	$(call content_stamp,$(RTL_LIST) $(RTL_FILES) $(EQUIV_ROUTED_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS) $(SLOW_LIBS) $(EQ_ROUTED_PORTS))
+
+$(EQ_ROUTED_DIR)/in/reference.v: $(EQ_ROUTED_DIR)/reference.sha256
+	mkdir -p $(@D)
+	$(call REFERENCE_CUT,$(RTL_LIST),$(NUM_OUTPUTS),$@,$(EQ_ROUTED_PORTS)) > $(EQ_ROUTED_DIR)/reference.log 2>&1 || { tail -20 $(EQ_ROUTED_DIR)/reference.log; exit 1; }
+
+$(EQ_ROUTED_DIR)/netlist.sha256: $(FLOW_DIR)/$(EQ_STAGE).odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/$(EQ_STAGE).odb $(EQ_ROUTED_SCRIPT),$(EQ_ROUTED_PORTS) $(PNR))
+
+$(EQ_ROUTED_CUT): $(EQ_ROUTED_DIR)/netlist.sha256
+	NETLIST_DB=$(FLOW_DIR)/$(EQ_STAGE).odb NETLIST=$(EQ_ROUTED_NETLIST) NETLIST_CUT=$@ NETLIST_CUT_PORTS="$(EQ_ROUTED_PORTS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(EQ_ROUTED_SCRIPT) > $(EQ_ROUTED_DIR)/netlist.log 2>&1 || { rm -f $@; tail -20 $(EQ_ROUTED_DIR)/netlist.log; exit 1; }
+	grep '^netlist:' $(EQ_ROUTED_DIR)/netlist.log
+
+$(EQ_ROUTED_DIR)/inputs.sha256: $(EQ_ROUTED_CUT) $(EQ_ROUTED_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(EQ_ROUTED_CUT) $(EQ_ROUTED_DIR)/in/reference.v $(EQUIV_ROUTED_FILES),$(EQUIV) $(EQ_ROUTED_EDIT))
+
+# an edit that matches nothing would check the netlist unchanged, so it stops the run
+$(EQ_ROUTED_DIR)/passed: $(EQ_ROUTED_DIR)/inputs.sha256
+	rm -f $@
+	sed -e '$(EQ_ROUTED_EDIT)' $(EQ_ROUTED_CUT) > $(EQ_ROUTED_DIR)/in/vychegda_rpt.v
+	$(if $(EQ_ROUTED_EDIT),! cmp -s $(EQ_ROUTED_CUT) $(EQ_ROUTED_DIR)/in/vychegda_rpt.v)
+	$(EQUIV_ROUTED_JOB) > $(EQ_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(EQ_ROUTED_DIR))" && $(EQUIV)
+	touch $@
+
 # landing checks
 .PHONY: ci
 ci:

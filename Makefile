@@ -233,3 +233,15 @@ RESET_SIM_DIR ?= build/reset_sim
 .PHONY: reset_sim
 reset_sim:
 	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)
+
+# mutant proof
+# MUTANT names the island_scheduler register whose reset is removed in the compared copy.
+# MUTANT_SCOPE=ports leaves every input free, and MUTANT_SCOPE=editor holds stream_live and
+# host_pending_slot at zero until the first clock after reset, as tx_editor drives them.
+MUTANT := armed
+MUTANT_SCOPE := editor
+MUTANT_DIR = build/formal/$(MUTANT_SCOPE)_$(MUTANT)
+
+.PHONY: prove_mutant
+prove_mutant:
+	scripts/prove_mutant.sh $(MUTANT_SCOPE) "/^ *$(MUTANT) <= [0-9]*'s\{0,1\}[bd]0;$$/d" $(MUTANT_DIR)

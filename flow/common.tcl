@@ -14,6 +14,26 @@ proc read_slow_libs {} {
     }
 }
 
+# slow and fast corners, each with the cells' and the SRAMs' views
+proc read_corner_libs {} {
+    define_corners slow fast
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
+    }
+}
+
+# gcells over the adjusted capacity in a congestion report of the global router
+proc congested_gcells {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 proc stage_path {name} {
     return [file join $::env(FLOW_DIR) $name]
 }

@@ -1,15 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# slow and fast corners
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    set fast_lib [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
-    read_liberty -corner fast $fast_lib
-}
+read_corner_libs
 read_db [stage_path scan_stitch.odb]
 setup_timing
-set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfbbp_*]
+set_dont_use $repair_dont_use
 
 proc register_clock_pins {clock} {
     set pins {}

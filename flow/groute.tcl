@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
-}
+read_corner_libs
 read_db [stage_path decap.odb]
 setup_timing
 set_propagated_clock [all_clocks]
@@ -18,12 +14,7 @@ set report [stage_path groute_congestion.rpt]
 file delete -force $report
 global_route -congestion_report_file $report -allow_congestion -verbose
 
-set overflow_cells 0
-if {[file exists $report]} {
-    set channel [open $report]
-    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set overflow_cells [congested_gcells $report]
 puts "groute: $overflow_cells congested gcells"
 
 # timing on the global routes, port budgets from the tree
@@ -38,7 +29,7 @@ report_tns -min
 # Placement estimates miss the long nets of the register read data and of the port buffers,
 # which read up to 0.6 ns worse once routed (runs B1, B2). They are repaired here on the global
 # routes, with the hold margins of the clock tree stage, and only the moved cells' nets are routed again.
-set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfbbp_*]
+set_dont_use $repair_dont_use
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
 repair_design
@@ -57,12 +48,7 @@ repair_antennas -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
 
-set overflow_cells 0
-if {[file exists $report]} {
-    set channel [open $report]
-    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set overflow_cells [congested_gcells $report]
 puts "groute: $overflow_cells congested gcells after repair"
 foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -group_path_count 1 -format end

@@ -13,12 +13,7 @@ file delete -force $report
 global_route -congestion_report_file $report -verbose
 
 # the router may accept a route over the adjusted capacity, so its own report decides
-set overflow_cells 0
-if {[file exists $report]} {
-    set channel [open $report]
-    set overflow_cells [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-}
+set overflow_cells [congested_gcells $report]
 puts "groute_trial: $overflow_cells congested gcells"
 
 write_db [stage_path groute_trial.odb]

@@ -37,9 +37,13 @@ proc pin_faces {unit} {
 }
 
 # Two masters back to back would join their Metal4 supply straps, which run to both edges, VDD
-# of one on VSS of the other. The upper macro then starts on the first row boundary clear of the
-# lower one.
+# of one on VSS of the other, and even two of the same master break the Metal2 spacing rule at
+# the seam, because their Metal2 reaches within 0.025 um of the edge. The upper macro of a stack
+# therefore starts on the first row boundary clear of the lower one. Side by side, the Metal1 of
+# each lies 0.06 um inside its edge, 0.12 um apart against the 0.18 um rule, so pairs in a row
+# stand one site apart.
 set supply_spacing [microns [[[ord::get_db_tech] findLayer Metal4] getSpacing]]
+set pair_gap [microns [$site getWidth]]
 
 # offsets of the macros of a unit from its bottom, bottom first, and the unit height
 proc stack_offsets {unit} {
@@ -50,7 +54,7 @@ proc stack_offsets {unit} {
         set role [lindex $item 0]
         set master [[[dict get $::macros $role] getMaster] getName]
         set bottom $top
-        if {$below ne "" && $master ne $below} {
+        if {$below ne ""} {
             set bottom [expr {$::row_height * ceil(($top + $::supply_spacing) / $::row_height)}]
         }
         lappend offsets $bottom
@@ -121,7 +125,7 @@ for {set first 0} {$first < $outputs} {incr first 2} {
     if {$first + 1 < $outputs} {
         set second [expr {$first + 1}]
         set seam [row_snap [expr {$core_y1 - $second * $band_height}]]
-        lappend rows [list $first MX $seam] [list $second R0 [expr {$seam - [height_of "AF $second"]}]]
+        lappend rows [list $first MX $seam] [list $second R0 [expr {$seam - $row_height - [height_of "AF $second"]}]]
     } else {
         set top [row_snap [expr {$core_y1 - $first * $band_height}]]
         lappend rows [list $first R0 [expr {$top - [height_of "AF $first"]}]]
@@ -175,13 +179,13 @@ puts [format "macros: density balance at x %.1f, boundary at x %.1f" $balance $b
 
 # double rows flush with the east edge leave the whole width between them and the west macros
 # to the corridor
-set row_width [expr {[width_of "AF 0"] + [width_of "KB 0"]}]
+set row_width [expr {[width_of "AF 0"] + $pair_gap + [width_of "KB 0"]}]
 set row_left [expr {$core_x1 - $row_width}]
 set placements {}
 foreach row $rows {
     lassign $row output orient y
     lappend placements [list "AF $output" $row_left $y $orient]
-    lappend placements [list "KB $output" [expr {$row_left + [width_of "AF $output"]}] $y $orient]
+    lappend placements [list "KB $output" [expr {$row_left + [width_of "AF $output"] + $pair_gap}] $y $orient]
 }
 
 # the odd last store stands on the south edge under its own FIFO and reaches west into the
@@ -302,8 +306,48 @@ foreach placement $placements {
     puts [format "macros: %-5s %-3s at (%8.2f, %8.2f) %s" $role $orient $x $y [$inst getName]]
 }
 
-# rows that touch a macro would put their rail on its obstruction. The Metal1 obstruction of the
-# kit's SRAMs reaches their side edges, so rows also stop one site short of those.
-cut_rows -halo_width_x 0.48 -halo_width_y 0.5 -row_min_width 20
+# gaps inside macro pairs
+# A gap of a site or a row inside a pair would open a channel that the global router counts as a
+# few tracks and then crowds, so it is obstructed on the layers that the macros block.
+set placed {}
+foreach placement $placements {
+    lassign $placement role x y
+    lappend placed [list $x $y [expr {$x + [width_of $role]}] [expr {$y + [height_of $role]}]]
+}
+set gap_layers {}
+foreach layer_name {Metal1 Metal2 Metal3 Metal4} {
+    lappend gap_layers [[ord::get_db_tech] findLayer $layer_name]
+}
+set gap_count 0
+for {set first 0} {$first < [llength $placed]} {incr first} {
+    lassign [lindex $placed $first] a_left a_bottom a_right a_top
+    for {set second [expr {$first + 1}]} {$second < [llength $placed]} {incr second} {
+        lassign [lindex $placed $second] b_left b_bottom b_right b_top
+        set left [expr {max($a_left, $b_left)}]
+        set right [expr {min($a_right, $b_right)}]
+        set bottom [expr {max($a_bottom, $b_bottom)}]
+        set top [expr {min($a_top, $b_top)}]
+        set gap ""
+        if {$right > $left && $bottom > $top && $bottom - $top <= $row_height + 1e-6} {
+            set gap [list $left $top $right $bottom]
+        } elseif {$top > $bottom && $left > $right && $left - $right <= $row_height + 1e-6} {
+            set gap [list $right $bottom $left $top]
+        }
+        if {$gap eq ""} {
+            continue
+        }
+        lassign $gap left bottom right top
+        foreach layer $gap_layers {
+            odb::dbObstruction_create $block $layer [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+        }
+        incr gap_count
+    }
+}
+puts "macros: $gap_count gaps inside macro pairs obstructed"
+
+# rows that touch a macro would put their rail on its obstruction. Beside a macro's side the
+# cells' n-well reaches 0.24 um past their outline, and one site left a notch under the kit's
+# 0.62 um n-well spacing, so rows stop two sites short of a side.
+cut_rows -halo_width_x 0.96 -halo_width_y 0.5 -row_min_width 20
 
 write_db [stage_path macros.odb]

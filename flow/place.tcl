@@ -5,8 +5,7 @@ read_db [stage_path pdn.odb]
 setup_timing
 setup_routing
 
-# repair keeps every register on the one scan flop that the chains and the checks expect
-set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2]
+set_dont_use $repair_dont_use
 
 # target density a few points over the rows' average, so that no zone is packed while another stays empty
 set cell_area [cell_area]

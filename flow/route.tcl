@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
-}
+read_corner_libs
 read_db [stage_path groute.odb]
 setup_timing
 set_propagated_clock [all_clocks]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_slow_libs
 read_db [stage_path spares.odb]
 setup_timing
-set_dont_use [list sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfrbp_2 sg13g2_sdfbbp_*]
+set_dont_use $repair_dont_use
 
 set block [ord::get_db_block]
 set db [ord::get_db]

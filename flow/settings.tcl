@@ -24,6 +24,8 @@ set aspect_ratio 1.5
 set core_margin_x 40.32
 set core_margin_y 41.58
 set scan_flop sg13g2_sdfrbp_1
+# repair keeps every register on the one scan flop that the chains and the checks expect
+set repair_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2}
 
 # macros
 set halo 40.0

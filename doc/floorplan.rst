@@ -91,14 +91,27 @@ or MX with its pins facing up, so that the pins face the logic they serve.
 Macros are found in the netlist by master and RTL path, and the number of
 editor bands is the number of kept buffers found. Every macro lies on the
 manufacturing grid and on the site grid, with one horizontal edge on a row
-boundary or on the edge of the macro it abuts. Rows under macros and rows that
-touch them are cut, and rows stop one site (0.48 um) short of a macro's side
-edge, because a rail ending on the edge shorts to the SRAM's Metal1
-obstruction, which covers the whole macro (run D6). Every SRAM also carries
-vertical Metal4 supply straps from edge to edge. Two macros of different
-masters that would abut on a horizontal edge (LOG on DL_A) have different
-strap pitches, so the upper one starts on the first row boundary at least the
-Metal4 spacing (0.21 um) above the lower one.
+boundary. Rows under macros and rows that touch them are cut. Rows stop two
+sites (0.96 um) short of a macro's side edge: a rail ending on the edge shorts
+to the SRAM's Metal1 obstruction, which covers the whole macro (run D6), and
+one site left the cells' n-well, which reaches 0.24 um past their outline,
+closer to the SRAM's than the kit's 0.62 um n-well spacing (rule NW.b, run
+G1).
+
+No two macros abut. Every SRAM draws Metal2 within 0.025 um of its horizontal
+edges, so two macros back to back break the 0.21 um Metal2 spacing (M2.b) all
+along the seam, and two masters with different strap pitches would also join
+their Metal4 supply straps. The upper macro of a stack therefore starts on the
+first row boundary at least the Metal4 spacing (0.21 um) above the lower one,
+which leaves a gap of 2.7 to 3.8 um. Side by side, each SRAM's Metal1 lies
+0.06 um inside its edge, 0.12 um apart against the 0.18 um rule (M1.b), and
+its n-well reaches the edge, so the audio FIFO and the kept buffer of a row
+stand two sites (0.96 um) apart, over the 0.62 um n-well spacing (NW.b). The
+Metal1 and Metal2 rules were found by the kit's DRC on the first merged layout
+(run G1), and the n-well rule on a layout with the macros one site apart
+(run K0).
+The gaps inside a pair are obstructed on Metal1 to Metal4, so the router
+treats the pair as one block.
 
 West part
 ---------
@@ -115,13 +128,13 @@ cell over nets of at most 20 pins.
 
 The host stores of the northern editors (output k with k < NUM_OUTPUTS / 2,
 integer division) stand above the spine as back-to-back pairs, MX over R0 with
-the pinless edges abutted. The host stores of the other editors stand below
+the pinless edges facing each other. The host stores of the other editors stand below
 the spine, each MX with its pins facing north, and the lowest stands at the
 south edge of the core. Each of these bands lies north of its store, so a
 store facing north sends its read data towards its own editor. The store of
 an odd last editor leaves the column (see `East part`_).
 
-The log abuts a delay-line macro back to back, because capture writes it four
+The log stands back to back with a delay-line macro, because capture writes it four
 words at a time. It goes on the half with fewer host stores, and on a tie on
 the south half, which keeps the strips by the register block in the north to
 one pin edge each. The store on the south edge counts for the south half.
@@ -161,9 +174,10 @@ East part
 
 The editors take equal bands from north to south in transmitter order. The
 audio FIFO and the kept buffer of an editor stand side by side, AF west of
-KB, with their pinless side edges abutted. The rows of editors 0 and 1 form a
-double row at the boundary between their bands, MX above R0 with the pinless
-edges abutted, so that each row's pins face its own editor's logic. Editors 2
+KB, with their pinless side edges facing each other. The rows of editors 0 and
+1 form a double row at the boundary between their bands, MX above R0 with the
+pinless edges facing each other, so that each row's pins face its own editor's
+logic. Editors 2
 and 3 form the second double row. An odd last editor gets a single R0 row at
 the top of its band. The rows are flush with the east edge of the core, which
 leaves the whole width between them and the west macros to the corridor.

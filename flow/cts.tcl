@@ -89,6 +89,7 @@ report_corners "before repair"
 # hold into the srams needs a margin, because their hold times at the slow corner reach 1.03 ns.
 # Routing took another 0.14 ns from their data inputs in run D7, so a hold uncertainty on the
 # macro clock pins raises their margin to 0.2 ns during the repair and is taken off after it.
+set_max_transition $repair_max_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05
 set sram_hold_extra 0.1

@@ -32,11 +32,14 @@ report_tns -min
 set_dont_use $repair_dont_use
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
+set_max_transition $repair_max_slew [current_design]
 repair_design
 repair_timing -setup -setup_margin 0.05
 set_clock_uncertainty -hold 0.1 $sram_pins
 repair_timing -hold -hold_margin 0.1
 unset_clock_uncertainty -hold $sram_pins
+# hold buffers can load a setup path, so setup is repaired once more
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 check_placement
 file delete -force $report

@@ -10,7 +10,7 @@ global_placement -routability_driven -density $density
 
 set report [stage_path groute_trial_congestion.rpt]
 file delete -force $report
-global_route -congestion_report_file $report -verbose
+global_route -congestion_report_file $report -allow_congestion -verbose
 
 # the router may accept a route over the adjusted capacity, so its own report decides
 set overflow_cells [congested_gcells $report]

@@ -40,10 +40,10 @@ proc pin_faces {unit} {
 # of one on VSS of the other, and even two of the same master break the Metal2 spacing rule at
 # the seam, because their Metal2 reaches within 0.025 um of the edge. The upper macro of a stack
 # therefore starts on the first row boundary clear of the lower one. Side by side, the Metal1 of
-# each lies 0.06 um inside its edge, 0.12 um apart against the 0.18 um rule, so pairs in a row
-# stand one site apart.
+# each lies 0.06 um inside its edge, 0.12 um apart against the 0.18 um rule, and the n-well of
+# each reaches its edge, so pairs in a row stand two sites apart, over the 0.62 um n-well spacing.
 set supply_spacing [microns [[[ord::get_db_tech] findLayer Metal4] getSpacing]]
-set pair_gap [microns [$site getWidth]]
+set pair_gap [expr {2 * [microns [$site getWidth]]}]
 
 # offsets of the macros of a unit from its bottom, bottom first, and the unit height
 proc stack_offsets {unit} {

@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $density
 
 estimate_parasitics -placement
+set_max_transition $repair_max_slew [current_design]
 repair_design
 global_connect
 detailed_placement

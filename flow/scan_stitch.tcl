@@ -324,6 +324,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+set_max_transition $repair_max_slew [current_design]
 repair_design
 read_sdc $::env(SDC)
 global_connect

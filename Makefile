@@ -168,6 +168,31 @@ check_clocks: $(FLOW_DIR)/route.odb
 check_bad_inputs: $(FLOW_DIR)/route.odb
 	PNR="$(PNR)" scripts/check_bad_inputs.sh $(FLOW_DIR) $(BAD_INPUTS_DIR)
 
+# fill and GDS
+# the merge runs in KLayout's Python module, which the kit's DRC also uses
+LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+GDS_FILES := scripts/gds_merge.py
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/lef/%.lef)
+GDS_LIBRARIES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:%=$(KIT_REF)/sg13g2_sram/gds/%.gds)
+
+.PHONY: finish gds
+finish: $(FLOW_DIR)/finish.odb
+gds: $(FLOW_DIR)/vychegda_rpt.gds
+
+$(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/route.sha256 flow/finish.tcl $(FLOW_SDC))
+
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/finish.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/finish.sha256 $(GDS_FILES))
+
+$(FLOW_DIR)/vychegda_rpt.gds: $(FLOW_DIR)/gds.sha256
+	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(FLOW_DIR)/finish.def --platform $(PLATFORM_DIR) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --densities --out $@ \
+		> $(FLOW_DIR)/gds.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/gds.log; exit 1; }
+
 # equivalence of the routed netlist
 # EQ_STAGE names the stage database that is checked, so the finish stage is checked with
 # make equiv_routed EQ_STAGE=finish. EQ_ROUTED_EDIT is a sed script for the checked copy, which

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vychegda_rpt.v"
-def = "build/flow/route.def"
+def = "build/flow/finish.def"
+gds = "build/flow/vychegda_rpt.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

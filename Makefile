@@ -259,6 +259,30 @@ RESET_SIM_DIR ?= build/reset_sim
 reset_sim:
 	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)
 
+# sign-off
+# every project check runs on the final layout, failing or not, and then the sign-off command
+SIGNOFF_OUT := build/signoff/vychegda_rpt
+SIGNOFF_JOBS := 8
+SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan "check_decap DECAP_STAGE=finish" \
+	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds
+	@status=0; for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
+	done; \
+	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
+# layout picture
+PICTURE_STAGE := finish
+
+.PHONY: picture
+picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
+	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE=doc/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
 # mutant proof
 # MUTANT names the island_scheduler register whose reset is removed in the compared copy.
 # MUTANT_SCOPE=ports leaves every input free, and MUTANT_SCOPE=editor holds stream_live and

@@ -83,9 +83,13 @@ The status column says where the case stands in the current design.
      - serious
      - A fill counter, cleared by reset and BIST, forces control characters
        and holds off islands and audio until 256 words have been written.
-     - Four-state reset simulation; ``resets`` with rst_n in mid-island and
-       mid-video and the framing checker from the first cycle after release.
-     - fixed in the specification
+     - Four-state reset simulation (``make reset_sim``, ``tb/reset_x_tb.sv``);
+       ``resets`` with rst_n in mid-island and mid-video and the framing
+       checker from the first cycle after release.
+     - fixed; the four-state simulation finds no output and no editor input
+       from the delay line unknown from the first clock of reset to 4,000
+       clocks after release, and a copy of the RTL without the fill flag's
+       reset fails it
    * - DR-7
      - The drawn band row of audio FIFO, kept buffer and host store does not
        fit the core height, stacked macros leave the bands far fuller than the

@@ -653,6 +653,38 @@ times that power. Static drop scales with current, so at the workload's own
 power, the figure that sign-off measures, the limit is 2% / 1.25 = 1.6%, or
 19.2 mV of the 1.2 V supply.
 
+Outline
+-------
+
+The outline is sized from the synthesized netlist of the frozen RTL, at 62%
+utilization and an aspect ratio of 1.5, with the height rounded to whole rows
+(3.78 um) and the width to whole sites (0.48 um). Every register is counted at
+the size of its scan twin (``sg13g2_sdfrbp_1``, 68.95 um2, against 52.62 um2
+for ``sg13g2_dfrbp_1``), because the layout swaps all 11,927 of them before
+placement. The areas are those that the floorplan stage measures
+(``flow/floorplan.tcl``, runs F5 and K1)::
+
+   A_cells  = 842,863 um2 as synthesized, 1,037,782 um2 at scan size
+   A_macros = 990,353 um2 (18 SRAMs)
+   A_core   = (1,037,782 + 990,353) / 0.62 = 3,271,186 um2
+   H        = sqrt(3,271,186 / 1.5) = 1476.8 um, 391 rows = 1477.98 um
+   W        = 1.5 x 1477.98 = 2217.0 um, 4619 sites = 2217.12 um
+
+The core is 2217.12 x 1477.98 um (61.9% after rounding). The die adds
+40.32 um in x and 41.58 um in y on each side for the supply ring, which gives
+2297.76 x 1561.14 um. The derivation of the macro arrangement inside it is in
+``doc/floorplan.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f444e24, the last commit that changed ``rtl/``.
+At that point line coverage was 99.35% and branch coverage 99.21% (sign-off
+run V1), both over the 90% bar, and coverage runs in CI from then on. Every
+mutant of the last mutant run is caught but one, which ``tb/README.rst``
+lists with its analysis. A later change of ``rtl/`` needs a reason from a
+report, a review or a failing test, and is listed here with that reason.
+
 Verification
 ============
 

@@ -172,6 +172,7 @@ check_bad_inputs: $(FLOW_DIR)/route.odb
 # the merge runs in KLayout's Python module, which the kit's DRC also uses
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 GDS_FILES := scripts/gds_merge.py
+FILL_FILES := scripts/metal_fill.py scripts/gds_merge.py
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -182,8 +183,11 @@ GDS_LIBRARIES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_MASTERS:
 finish: $(FLOW_DIR)/finish.odb
 gds: $(FLOW_DIR)/vychegda_rpt.gds
 
+# the finish stage draws the lower metal fill with scripts/metal_fill.py in KLayout's Python
+$(FLOW_DIR)/finish.odb: FLOW_ENV += LAYOUT_PYTHON=$(LAYOUT_PYTHON)
+
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/route.sha256 flow/finish.tcl $(FLOW_SDC))
+	$(call content_stamp,$(FLOW_DIR)/route.sha256 flow/finish.tcl $(FLOW_SDC) $(FILL_FILES),$(LAYOUT_PYTHON))
 
 $(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/finish.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/finish.sha256 $(GDS_FILES))

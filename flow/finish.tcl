@@ -1,10 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-    read_liberty -corner fast [string map {stdcell_slow_1p08V_125C stdcell_fast_1p32V_m40C slow_1p08V_125C fast_1p32V_m55C} $lib]
-}
+read_corner_libs
 read_db [stage_path route.odb]
 setup_timing
 set_propagated_clock [all_clocks]
@@ -28,10 +24,46 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $fillers filler cells"
 
-# metal fill over the whole die, so the margins outside the power ring count too
+# top metal fill
+# density_fill fills the whole die, so the margins outside the power ring count too. Its
+# Metal1 to Metal5 shapes keep 1 um from the LEF views and miss the kit's density, so they
+# are replaced below.
 set die [$block getDieArea]
 density_fill -rules $platform/fill.json \
     -area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+
+set lower_metals {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach fill [$block getFills] {
+    if {[lsearch -exact $lower_metals [[$fill getTechLayer] getName]] >= 0} {
+        odb::dbFill_destroy $fill
+    }
+}
+
+# lower metal fill
+# The fill is drawn between the real shapes of every cell and SRAM, which only the merged
+# layout holds, so a DEF of this database is merged with the kit's layouts first.
+write_def [stage_path finish_cells.def]
+set fill_args [list --def [stage_path finish_cells.def] --platform $platform --out [stage_path metal_fill.txt]]
+foreach lef [list $tech_lef $cell_lef {*}$sram_lefs] {
+    lappend fill_args --lef $lef
+}
+lappend fill_args --gds $pdk/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+foreach master $sram_masters {
+    lappend fill_args --gds $pdk/libs.ref/sg13g2_sram/gds/$master.gds
+}
+exec $::env(LAYOUT_PYTHON) [file join [file dirname [info script]] .. scripts metal_fill.py] {*}$fill_args >@ stdout 2>@ stderr
+
+set tech [ord::get_db_tech]
+set fill_file [open [stage_path metal_fill.txt]]
+while {[gets $fill_file line] >= 0} {
+    lassign $line layer_name x1 y1 x2 y2
+    if {![info exists layers($layer_name)]} {
+        set layers($layer_name) [$tech findLayer $layer_name]
+    }
+    odb::dbFill_create $block 0 0 $layers($layer_name) $x1 $y1 $x2 $y2
+}
+close $fill_file
+file delete [stage_path finish_cells.def]
 
 set fill_counts [dict create]
 foreach fill [$block getFills] {

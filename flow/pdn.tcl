@@ -31,7 +31,8 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
-# supply taps on the TopMetal2 ring, five per rail, alternating along the north and south edges
+# supply taps on the TopMetal2 ring, five per rail, alternating along the north and south edges.
+# Their centres are rounded to 0.1 um, because the kit's deck flags pins off its grid.
 set die_width [microns [[$block getDieArea] xMax]]
 set core_y0 [microns [[$block getCoreArea] yMin]]
 set core_y1 [microns [[$block getCoreArea] yMax]]
@@ -69,7 +70,7 @@ foreach side {north south} taps [list $north_taps $south_taps] {
             $bterm setSpecial
         }
         set ring [ring_side $net_name $side]
-        set center [expr {$die_width * (2 * $index + 1) / 10.0}]
+        set center [expr {round($die_width * (2 * $index + 1)) / 10.0}]
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer [dbu [expr {$center - $tap_length / 2}]] [$ring yMin] \
             [dbu [expr {$center + $tap_length / 2}]] [$ring yMax]

@@ -197,6 +197,18 @@ $(FLOW_DIR)/vychegda_rpt.gds: $(FLOW_DIR)/gds.sha256
 		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --densities --out $@ \
 		> $(FLOW_DIR)/gds.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/gds.log; exit 1; }
 
+# wells of the merged layout
+# sign-off reads the kit's SRAMs as black boxes, whose wells then lose their ties, so the kit's
+# n-well and n-buried-layer tables also run on the whole merged layout. check_wells_bad adds an
+# unconnected n-well beside an SRAM, which must fail.
+.PHONY: check_wells check_wells_bad
+check_wells: $(FLOW_DIR)/vychegda_rpt.gds
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON) scripts/check_wells.sh $< $(FLOW_DIR)/wells
+
+check_wells_bad: $(FLOW_DIR)/vychegda_rpt.gds
+	$(LAYOUT_PYTHON) scripts/wells_bad_input.py $< $(FLOW_DIR)/wells_bad.gds
+	! LAYOUT_PYTHON=$(LAYOUT_PYTHON) scripts/check_wells.sh $(FLOW_DIR)/wells_bad.gds $(FLOW_DIR)/wells_bad
+
 # equivalence of the routed netlist
 # EQ_STAGE names the stage database that is checked, so the finish stage is checked with
 # make equiv_routed EQ_STAGE=finish. EQ_ROUTED_EDIT is a sed script for the checked copy, which
@@ -267,8 +279,9 @@ reset_sim:
 # every project check runs on the final layout, failing or not, and then the sign-off command
 SIGNOFF_OUT := build/signoff/vychegda_rpt
 SIGNOFF_JOBS := 8
+SIGNOFF_FLAGS :=
 SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan "check_decap DECAP_STAGE=finish" \
-	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim
+	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim check_wells check_wells_bad
 
 .PHONY: signoff
 signoff:
@@ -276,7 +289,7 @@ signoff:
 	@status=0; for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # layout picture

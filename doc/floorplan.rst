@@ -192,25 +192,25 @@ of that output sits. In the corridor its pins face the logic of its own
 editor.
 
 ======  =======  =======  ======  =====================================
-macro   x (um)   y (um)   orient  position in F5
+macro   x (um)   y (um)   orient  position in K1
 ======  =======  =======  ======  =====================================
-HS0     40.32    1338.22  MX      north pair, upper
+HS0     40.32    1341.90  MX      north pair, upper
 HS1     40.32    1273.86  R0      north pair, lower
 LOG     40.32    979.02   MX      back to back with DL_A, one row up
 DL_A    40.32    839.16   R0      above the spine
 DL_B    40.32    400.68   MX      below the spine
-HS2     40.32    219.24   MX      south half, upper
-HS3     40.32    41.58    MX      south half, on the south edge
-HS4     1056.32  41.58    MX      south edge, under AF4
-AF0     1424.16  1224.72  MX      first double row, upper
+HS2     40.32    223.02   MX      south half, upper
+HS3     40.32    45.36    MX      south half, on the south edge
+HS4     1055.36  41.58    MX      south edge, under AF4
+AF0     1423.20  1224.72  MX      first double row, upper
 KB0     1840.80  1224.72  MX      first double row, upper
-AF1     1424.16  1105.94  R0      first double row, lower
-KB1     1840.80  1105.94  R0      first double row, lower
-AF2     1424.16  631.26   MX      second double row, upper
+AF1     1423.20  1102.16  R0      first double row, lower
+KB1     1840.80  1102.16  R0      first double row, lower
+AF2     1423.20  631.26   MX      second double row, upper
 KB2     1840.80  631.26   MX      second double row, upper
-AF3     1424.16  512.48   R0      second double row, lower
-KB3     1840.80  512.48   R0      second double row, lower
-AF4     1424.16  217.64   R0      single row at the top of band 4
+AF3     1423.20  508.70   R0      second double row, lower
+KB3     1840.80  508.70   R0      second double row, lower
+AF4     1423.20  217.64   R0      single row at the top of band 4
 KB4     1840.80  217.64   R0      single row at the top of band 4
 ======  =======  =======  ======  =====================================
 

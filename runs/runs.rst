@@ -38,7 +38,15 @@ and the change was not kept. B2 put the buffers in before global placement,
 so the placer saw them, and gave -0.60 ns at global route, from
 ``g_out[3].u_editor.host_request_q`` to ``g_out[3].u_editor.rdata_q[9]``.
 Both runs end at the register read data of an editor (``rdata_q``), whose
-paths are long and move with every change of placement.
+paths are long and move with every change of placement. B3 repairs them on
+the global routes (``runs/B3.rst``). G1 and G2 add fill and the GDS
+(``runs/G1.rst``, ``runs/G2.rst``); their DRC counts are markers of the kit's
+tables that were run, density included for G1 and metal tables alone for G2.
+K0 and K1 take the floorplan clear of those markers and the flow to a filled
+GDS (``runs/K1.rst``); the sign-off runs on K1 are Z1 and Z2 in
+``runs/signoff.rst``. From B3 on, WNS and hold are read after extraction at
+the last stage reached, and the overflow is that of the trial route of the
+same floorplan.
 
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
@@ -123,6 +131,11 @@ H1   2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02
 H2   2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
 B1   2026-12-25  0d4d1cd        5  global route        -0.61     n/a       n/a     n/a       n/a        n/a
 B2   2026-12-25  0d4d1cd        5  global route        -0.60     n/a       n/a     n/a       n/a        n/a
+B3   2026-12-25  fd44bd6        5  route, hold repair  +0.674    0         +0.071  33        0          n/a
+G1   2026-12-25  6e21601        5  fill, GDS           +0.31     0         +0.05   n/a       1,544      n/a
+G2   2026-12-25  fd44bd6        5  fill, GDS           +0.592    0         +0.079  n/a       4,385      n/a
+K0   2026-12-25  5e37314        5  fill, GDS           +0.430    0         +0.066  160       725        n/a
+K1   2026-12-25  945babf        5  fill, GDS           +0.681    0         +0.051  21        see Z2     2,117,520
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -174,4 +187,9 @@ H1             F5 as D7 with SRAM inputs repaired to 0.2 ns of hold in the clock
 H2             H1 with hold repaired after routing in the route stage
 B1             H2 with buffer_ports on every input and output at placement (not kept)
 B2             B1 with the port buffers put in before global placement (not kept)
+B3             B2 with timing and antenna repair on the global routes, with and without decap
+G1             H2 with filler cells, metal fill and the GDS merge
+G2             B3 with the lower metal fill drawn from the merged layout
+K0             B3 with the macro pairs one site apart and rows two sites short of a macro side
+K1             K0 with side-by-side pairs two sites apart, repair slews held to 1 ns, taps on grid
 =============  ===============================================================================

@@ -3,8 +3,8 @@ Sign-off excerpts
 ===================
 
 Short excerpts of the sign-off command's reports. Each section names the
-command and the commit it ran on. Only the checks named in ``--only`` ran;
-the rest of sign-off has not been run on this design yet.
+command and the commit it ran on. Z1 and Z2 are whole runs; the others ran
+only the checks named in ``--only``.
 
 W1: bench
 =========
@@ -97,3 +97,39 @@ verdict SIGNOFF PARTIAL::
    PASS  gatesim    22 of 22 items passed
      synth/test=smoke ... synth/test=edges   passes from seed1, seed2, seed3, ones
      final/test=smoke ... final/test=edges   passes from seed1, seed2, seed3, ones
+
+Z1: first whole run
+===================
+
+``signoff run signoff/vychegda_rpt.toml -j 8`` on commit 2d242d3 with the
+finish and GDS scripts of b10a186, on the K1 layout before the tap and fill
+changes that followed it (the first fill, from ``density_fill``), verdict SIGNOFF FAIL, 27 checks passed, 1,801 s to
+the last check but the DRC::
+
+   PASS  lvs          12 of 12 items passed
+         note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+               RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+   PASS  ir           2 of 2 items passed
+     drop/VDD  0.44867 % (at most 1.6), 5.38 mV
+     drop/VSS  0.48017 % (at most 1.6), 5.76 mV
+   PASS  mutants      2 of 2 items passed
+     all      100 % (at least 85), 30 of 30 caught
+     control  95 % (at least 70), 19 of 20 caught
+   FAIL  electrical   19 of 20 items passed
+         fail pending/port_buffers: nothing fails under the pending row
+              vychegda_rpt:electrical:port_buffers: remove the row
+   FAIL  drc
+     rule/M1.j ... rule/M5.j     1 each (global density under 35%)
+     rule/M2Fil.h, M3Fil.h, M5Fil.h  11, 5, 2 (800 um windows)
+     rule/NW.b1                  204
+     rule/NBL.c, rule/NBL.d      82, 205
+     rule/topmetal2_pin_Offgrid  32
+   ERROR record   runs/signoff.csv has no row for vychegda_rpt
+   figures: setup_slack_ns=0.71196 hold_slack_ns=0.055246 power_mw=110.08
+            cell_area_um2=1.2234e+06 wire_length_um=5.0513e+06
+
+Each failure got a fix or a row of ``signoff/pending``: the port-buffer row
+was dropped, the taps were rounded to the grid, the lower metal fill was drawn
+again from the merged layout (run G2), and the n-well and n-buried-layer
+markers, which all lie on the edges of the black-boxed SRAMs, became 'tool:'
+rows with ``make check_wells`` in their place.

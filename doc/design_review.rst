@@ -100,11 +100,11 @@ The status column says where the case stands in the current design.
        a trial global route, zone densities within 5 points of the average.
      - Trial global route of the macro arrangement before the outline is
        fixed; zone-density check of ``scripts/check_floorplan.tcl`` in CI.
-     - open: zone densities pass and the placed design routes clean in
-       detail (run D7), but the trial route of the best arrangement is 17
-       tracks over the adjusted capacity (run F7); the logic came in at half
-       the planned size, so the macros fill 30% of the core; listed in
-       ``signoff/pending``
+     - open: zone densities pass and every placed design routes clean in
+       detail (runs D7, H2, K1), but the trial route is 21 tracks over the
+       adjusted capacity on the final floorplan (run K1, 17 at best in run
+       F7); the logic came in at half the planned size, so the macros fill
+       30% of the core; listed in ``signoff/pending``
    * - DR-8
      - A packet that becomes complete just before its slot begins cannot be
        read in time, because the first character pair carries bits of every

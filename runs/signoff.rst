@@ -133,3 +133,38 @@ was dropped, the taps were rounded to the grid, the lower metal fill was drawn
 again from the merged layout (run G2), and the n-well and n-buried-layer
 markers, which all lie on the edges of the black-boxed SRAMs, became 'tool:'
 rows with ``make check_wells`` in their place.
+
+Z2: whole run on the filled layout
+==================================
+
+``signoff run signoff/vychegda_rpt.toml -j 8 --record`` on commit 945babf,
+on the layout of run K1, verdict SIGNOFF OPEN, 28 checks passed, about
+80 minutes, most of it in the DRC's extra rules. ``runs/signoff.csv`` holds
+the 17 figures that this run recorded; the sign-off command writes it with
+``--record``::
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  ir           2 of 2 items passed
+     drop/VDD  0.44867 % (at most 1.6), 5.38 mV
+     drop/VSS  0.47933 % (at most 1.6), 5.75 mV
+   PASS  power        4 of 4 items passed
+     total  110.1 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  drc          3 of 6 items passed
+     rule/NW.b1   204 (pending, 'tool:')
+     rule/NBL.c    82 (pending, 'tool:')
+     rule/NBL.d   205 (pending, 'tool:')
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: setup_slack_ns=0.711958 hold_slack_ns=0.055246 power_mw=110.08
+            placed_cells=52161 cell_area_um2=1223446 utilisation_pct=67.6
+            wire_length_um=5051332 router_violations=0 ir_drop_pct=0.479
+
+The density, offgrid, front-end, back-end and extra-rule tables found no
+marker. The three open rules are sign-off reading the kit's SRAMs as black
+boxes. The kit's own n-well and n-buried-layer tables on the whole merged
+layout find no marker (``make check_wells``, run on the same GDS), and fail
+with 3 markers on a copy with an unconnected n-well beside an SRAM (``make
+check_wells_bad``).

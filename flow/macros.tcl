@@ -39,11 +39,12 @@ proc pin_faces {unit} {
 # Two masters back to back would join their Metal4 supply straps, which run to both edges, VDD
 # of one on VSS of the other, and even two of the same master break the Metal2 spacing rule at
 # the seam, because their Metal2 reaches within 0.025 um of the edge. The upper macro of a stack
-# therefore starts on the first row boundary clear of the lower one. Side by side, the Metal1 of
-# each lies 0.06 um inside its edge, 0.12 um apart against the 0.18 um rule, and the n-well of
-# each reaches its edge, so pairs in a row stand two sites apart, over the 0.62 um n-well spacing.
+# therefore starts on the first row boundary clear of the lower one by the n-well spacing. Side by
+# side, pairs stand the n-well spacing apart, rounded up to whole sites.
 set supply_spacing [microns [[[ord::get_db_tech] findLayer Metal4] getSpacing]]
-set pair_gap [expr {2 * [microns [$site getWidth]]}]
+set stack_gap [expr {max($supply_spacing, $well_spacing + $macro_well_overhang)}]
+set site_width [microns [$site getWidth]]
+set pair_gap [expr {$site_width * ceil($well_spacing / $site_width - 1e-9)}]
 
 # offsets of the macros of a unit from its bottom, bottom first, and the unit height
 proc stack_offsets {unit} {
@@ -55,7 +56,7 @@ proc stack_offsets {unit} {
         set master [[[dict get $::macros $role] getMaster] getName]
         set bottom $top
         if {$below ne ""} {
-            set bottom [expr {$::row_height * ceil(($top + $::supply_spacing) / $::row_height)}]
+            set bottom [expr {$::row_height * ceil(($top + $::stack_gap) / $::row_height)}]
         }
         lappend offsets $bottom
         set top [expr {$bottom + [height_of $role]}]
@@ -345,9 +346,12 @@ for {set first 0} {$first < [llength $placed]} {incr first} {
 }
 puts "macros: $gap_count gaps inside macro pairs obstructed"
 
-# rows that touch a macro would put their rail on its obstruction. Beside a macro's side the
-# cells' n-well reaches 0.24 um past their outline, and one site left a notch under the kit's
-# 0.62 um n-well spacing, so rows stop two sites short of a side.
-cut_rows -halo_width_x 0.96 -halo_width_y 0.5 -row_min_width 20
+# row keep-outs
+# rows stop where the cells' n-well keeps the n-well spacing from a macro's n-well
+set keepout_x [expr {$well_spacing + $cell_well_overhang_x}]
+set keepout_y [expr {$well_spacing + $macro_well_overhang + $cell_well_overhang_y}]
+puts [format "macros: pair gap %.2f um, stack gap %.3f um, row keep-outs %.2f um beside and %.3f um above and below" \
+    $pair_gap $stack_gap $keepout_x $keepout_y]
+cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y -row_min_width 20
 
 write_db [stage_path macros.odb]

@@ -194,6 +194,33 @@ odb::dbBPin_destroy $bpin
 write_def $::env(BAD_OUT)
 EOF
 
+cat > "$out/macro_gap.tcl" <<'EOF'
+source [file join $::env(FLOW_SCRIPTS) common.tcl]
+read_kit_lefs
+read_def $::env(BAD_IN)
+set kept [dict get [find_macros] "KB 0"]
+lassign [$kept getLocation] x y
+$kept setPlacementStatus PLACED
+$kept setLocation [expr {$x - [dbu 0.96]}] $y
+puts "bad: [$kept getName] moved 0.96 um towards its audio FIFO"
+write_def $::env(BAD_OUT)
+EOF
+
+cat > "$out/row_keepout.tcl" <<'EOF'
+source [file join $::env(FLOW_SCRIPTS) common.tcl]
+read_kit_lefs
+read_def $::env(BAD_IN)
+set block [ord::get_db_block]
+set log [dict get [find_macros] LOG]
+set box [$log getBBox]
+set row [lindex [$block getRows] 0]
+set site [$row getSite]
+set x [expr {[$box xMax] + [dbu 0.96]}]
+odb::dbRow_create $block bad_row $site $x [expr {[$box yMin] + 10 * [$site getHeight]}] R0 HORIZONTAL 40 [$site getWidth]
+puts [format "bad: a row starts 0.96 um east of %s" [$log getName]]
+write_def $::env(BAD_OUT)
+EOF
+
 # clock faults are routed and extracted again, so only the fault differs from the good layout
 cat > "$out/route_edit.tcl" <<'EOF'
 source [file join $::env(FLOW_SCRIPTS) common.tcl]
@@ -345,7 +372,7 @@ echo "bad_inputs: building bad layouts in $out"
 for name in decap_window decap_share decap_on_cell; do
     build $name $name BAD_IN="$flow/decap.def" BAD_OUT="$out/$name.def"
 done
-for name in spare_group topmetal2_strap supply_tap; do
+for name in spare_group topmetal2_strap supply_tap macro_gap row_keepout; do
     build $name $name BAD_IN="$flow/spares.def" BAD_OUT="$out/$name.def"
 done
 for fault in bypass fanout delay; do
@@ -369,6 +396,8 @@ expect_fail decap_on_cell decaps_on_cells_or_halos env CHECK_DEF="$out/decap_on_
 expect_fail spare_group spare_worst_distance_um env CHECK_DEF="$out/spare_group.def" $PNR "$floorplan_check"
 expect_fail topmetal2_strap topmetal2_closest_wide_lines_um env CHECK_DEF="$out/topmetal2_strap.def" $PNR "$floorplan_check"
 expect_fail supply_tap supply_taps_VDD env CHECK_DEF="$out/supply_tap.def" $PNR "$floorplan_check"
+expect_fail macro_gap macro_well_gap_um env CHECK_DEF="$out/macro_gap.def" $PNR "$floorplan_check"
+expect_fail row_keepout rows_in_well_keepouts env CHECK_DEF="$out/row_keepout.def" $PNR "$floorplan_check"
 expect_fail clock_bypass clk_reg_sinks_on_port env $clocks CHECK_DB="$out/clock_bypass.odb" \
     CHECK_SPEF="$out/clock_bypass.spef" $PNR "$clock_check"
 expect_fail clock_fanout clk_nets_over_fanout env $clocks CHECK_DB="$out/clock_fanout.odb" \

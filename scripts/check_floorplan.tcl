@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set aspect [expr {$core_width / $core_height}]
-figure aspect_ratio [format %.3f $aspect] [expr {abs($aspect - 1.5) <= 0.015}] "1.5 +-1%"
+# the aspect ratio is the die's, within row and site rounding
+set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+figure die_aspect_ratio [format %.4f $aspect] [expr {abs($aspect - 1.5) <= 0.003}] "1.5 +-0.2%"
+figure die_um [format "%.2f x %.2f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]] 1 ""
+figure core_um [format "%.2f x %.2f" $core_width $core_height] 1 ""
 figure floorplan_utilization_setting $utilization [expr {$utilization == 0.62}] "0.62"
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 figure placed_utilization_pct [format %.1f $placed_utilization] [expr {$placed_utilization <= 70.0}] "<= 70"
@@ -146,6 +149,48 @@ foreach inst [$block getInsts] {
     }
 }
 figure cells_in_keepouts $cells_in_halos [expr {$cells_in_halos == 0}] "0"
+
+# well keep-outs
+# macros facing each other keep the n-well spacing, and every row keeps the keep-outs that
+# flow/macros.tcl derives from it
+set keepout_x [expr {$well_spacing + $cell_well_overhang_x}]
+set keepout_y [expr {$well_spacing + $macro_well_overhang + $cell_well_overhang_y}]
+proc box_gap {a b} {
+    lassign $a a_left a_bottom a_right a_top
+    lassign $b b_left b_bottom b_right b_top
+    set dx [expr {max($b_left - $a_right, $a_left - $b_right, 0.0)}]
+    set dy [expr {max($b_bottom - $a_top, $a_bottom - $b_top, 0.0)}]
+    return [list $dx $dy]
+}
+set close_macros 0
+set least_macro_gap ""
+for {set first 0} {$first < [llength $macro_boxes]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $macro_boxes]} {incr second} {
+        lassign [box_gap [lindex $macro_boxes $first] [lindex $macro_boxes $second]] dx dy
+        set gap [expr {hypot($dx, $dy)}]
+        if {$least_macro_gap eq "" || $gap < $least_macro_gap} {
+            set least_macro_gap $gap
+        }
+        if {$gap < $well_spacing + $macro_well_overhang - 1e-6 && !($dy == 0.0 && $gap >= $well_spacing - 1e-6)} {
+            incr close_macros
+            puts [format "  macros %d and %d stand %.3f um apart" $first $second $gap]
+        }
+    }
+}
+figure macro_well_gap_um [format %.3f $least_macro_gap] [expr {$close_macros == 0}] "$well_spacing beside, [expr {$well_spacing + $macro_well_overhang}] above"
+set close_rows 0
+foreach row [$block getRows] {
+    set row_box [box_of $row]
+    foreach box $macro_boxes {
+        lassign [box_gap $row_box $box] dx dy
+        if {($dy == 0.0 && $dx < $keepout_x - 1e-6) || ($dx == 0.0 && $dy < $keepout_y - 1e-6) \
+            || ($dx > 0.0 && $dy > 0.0 && hypot($dx - $cell_well_overhang_x, $dy - $cell_well_overhang_y - $macro_well_overhang) < $well_spacing - 1e-6)} {
+            incr close_rows
+            puts [format "  row %s stands %.3f / %.3f um from a macro" [$row getName] $dx $dy]
+        }
+    }
+}
+figure rows_in_well_keepouts $close_rows [expr {$close_rows == 0}] [format "%.2f um beside, %.3f um above and below" $keepout_x $keepout_y]
 
 # zones, the west part up to the middle of the corridor and one band per editor. The corridor
 # runs from the west column to the rows, so a store on the south edge does not move it.

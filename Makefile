@@ -279,8 +279,8 @@ reset_sim:
 # every project check runs on the final layout, failing or not, and then the sign-off command
 SIGNOFF_OUT := build/signoff/vychegda_rpt
 SIGNOFF_JOBS := 8
-SIGNOFF_FLAGS :=
-SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan "check_decap DECAP_STAGE=finish" \
+SIGNOFF_FLAGS := --record
+SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan groute_trial "check_decap DECAP_STAGE=finish" \
 	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim check_wells check_wells_bad
 
 .PHONY: signoff

@@ -49,24 +49,18 @@ mkdir -p build/ci
 step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
 step reset_sim make reset_sim
 
+# fill, the GDS merge, sign-off on the filled layout, the trial route and the bad-input runs
+# belong to make signoff
 if step synthesis make synth; then
     step equivalence make equiv
-    step groute_trial make groute_trial
     if step placement make place; then
         step floorplan make check_floorplan
         step early signoff_step build/ci/early --early build/flow/spares.def
         if step scan_stitch make scan_stitch; then
             step scan_sim make scan_sim
             if step cts make cts && step decap make decap && step groute make groute && step route make route; then
-                step clocks make check_clocks
                 step equiv_routed make equiv_routed
                 step scan_sim_routed make scan_sim SCAN_STAGE=route
-                if step finish make finish; then
-                    step decap_final make check_decap DECAP_STAGE=finish
-                    step timing signoff_step build/ci/timing --only timing,routing,antenna -j 4
-                    step gds make gds
-                fi
-                step bad_inputs make check_bad_inputs
             fi
         fi
     fi

@@ -6,6 +6,9 @@ The plan was reviewed before design work by working concrete cases through
 it, and the faults found were fixed in the plan and in ``spec.rst`` before the
 RTL was written. A second review of the plan followed (rows R2-1 to R2-5), and
 the protocol models of ``models.rst`` added two more cases (rows M-1 and M-2).
+The change of the outline to a die at 1.5:1 and the well keep-outs around
+the SRAMs were reviewed against the kit's rules and the placed layout of run
+N1 (rows R3-1 to R3-7).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -101,10 +104,10 @@ The status column says where the case stands in the current design.
      - Trial global route of the macro arrangement before the outline is
        fixed; zone-density check of ``scripts/check_floorplan.tcl`` in CI.
      - open: zone densities pass and every placed design routes clean in
-       detail (runs D7, H2, K1), but the trial route is 21 tracks over the
-       adjusted capacity on the final floorplan (run K1, 17 at best in run
-       F7); the logic came in at half the planned size, so the macros fill
-       30% of the core; listed in ``signoff/pending``
+       detail (runs D7, H2, K1, N1), but the trial route is 19 tracks over
+       the adjusted capacity on the die at 1.5:1 (run N1; 21 in K1, 17 at
+       best in run F7); the logic came in at half the planned size, so the
+       macros fill 30% of the core; listed in ``signoff/pending``
    * - DR-8
      - A packet that becomes complete just before its slot begins cannot be
        read in time, because the first character pair carries bits of every
@@ -232,3 +235,68 @@ The status column says where the case stands in the current design.
      - ``island_framing`` model; ``edges``: the VSYNC leading edge on the
        HSYNC edge right after the last active line, with kept packets ready.
      - fixed in the RTL (commit 065bf6c)
+   * - R3-1
+     - The cells' n-well reaches up to 0.30 um past a cell's side
+       (``sg13g2_slgcp_1``; 0.29 um in ``o21ai_1``, 0.27 um in ``nor2b_1``),
+       not 0.24 um. A row ending 2.04 to 2.09 um from a macro passes a
+       2.04 um keep-out, and a clock gate at its end leaves 1.74 to 1.79 um
+       of p-well against the 1.8 um of NW.b1.
+     - moderate
+     - The cell overhang is 0.30 um, so rows keep 2.10 um beside a macro.
+       No row of N1 moved (the closest end 2.24 um from a macro).
+     - ``rows_in_well_keepouts`` of ``scripts/check_floorplan.tcl``, its
+       bad input ``row_keepout`` in ``make check_bad_inputs``; sign-off DRC
+       rules NW.b1, NBL.c and NBL.d
+     - fixed in the floorplan
+   * - R3-2
+     - The die-area goal leaves 4,965 um2 on the N1 outline. A netlist
+       2,027 um2 larger at scan size rounds to 388 rows and a die of
+       3,602,727 um2, over the 3,590,000 um2 goal.
+     - low
+     - None. The RTL and so the netlist are frozen, and sign-off measures
+       the die area against the goal on every run.
+     - sign-off figure ``die_area_um2``
+     - accepted
+   * - R3-3
+     - ``A_cells`` at scan size (1,037,782 um2) does not follow from the
+       stated 842,863 um2 and 11,927 registers (1,037,626 um2).
+     - low
+     - The floorplan stage measures LEF outlines, 843,019 um2 as synthesized,
+       and the 842,863 um2 is the synthesis report's Liberty area. The
+       specification gives both.
+     - floorplan stage log of run N1
+     - fixed in the specification
+   * - R3-4
+     - The odd last host store stood at x = 1075.52 um, off the site grid by
+       two thirds of a site, against the rule that every macro lies on it.
+     - low
+     - Its origin is rounded down to the site grid (1075.20 um), and the
+       floorplan check tests the site grid as well.
+     - ``macro_off_grid`` of ``scripts/check_floorplan.tcl``
+     - fixed in the floorplan
+   * - R3-5
+     - The stated stack gaps (2.2 to 3.7 um) do not match N1, where the audio
+       and kept double rows stand 3.78 um apart.
+     - low
+     - Corrected to 2.89 to 3.78 um.
+     - ``flow/macros.tcl`` log of run N1
+     - fixed in the floorplan document
+   * - R3-6
+     - With two pin edges facing each other in a stack (lower MX, upper
+       R0), both n-wells reach 0.225 um into the gap, and a gap of 2.025 um
+       leaves 1.575 um of p-well against NW.b1.
+     - low
+     - The stack gap is 1.8 um plus 0.225 um for each facing pin edge, in
+       the stack rule and in the check. No stack of N1 faces a pin edge.
+     - ``macro_well_gap_um`` of ``scripts/check_floorplan.tcl``, its bad
+       input ``macro_gap``
+     - fixed in the floorplan
+   * - R3-7
+     - The specification cited runs P2, P4 and P5 in the floorplan document,
+       which lists F2, F4 and F5, and the floorplan document gave the F5
+       macro height as if current.
+     - low
+     - The citation names ``runs/runs.rst``, and the floorplan document
+       gives the N1 figures beside those of F5.
+     - none needed
+     - fixed in the documents

@@ -50,18 +50,23 @@ per-layer values (``setRC.tcl``), and timing uses the slow Liberty views
 Outline
 =======
 
-The core is sized for 62% utilization at an aspect ratio of 1.5, with the
-height rounded to whole rows (3.78 um) and the width to whole sites (0.48 um)::
+The die, which the chip top receives, is held at an aspect ratio of 1.5, and
+the core inside it is sized for 62% starting utilization. The supply ring
+takes margins of m_x = 40.32 um and m_y = 41.58 um on each side (whole sites
+and whole rows, both on the track grid). The core height is rounded to whole
+rows (3.78 um) and the core width to whole sites (0.48 um)::
 
    A_core = (A_cells + A_macros) / 0.62
-   H      = sqrt(A_core / 1.5)
-   W      = 1.5 H
+   (1.5 H_die - 2 m_x)(H_die - 2 m_y) = A_core
+   H_core = H_die - 2 m_y, rounded to rows
+   W_core = 1.5 (H_core + 2 m_y) - 2 m_x, rounded to sites
 
 ``A_cells`` counts every register at the size of ``sg13g2_sdfrbp_1``
 (68.95 um2) rather than ``sg13g2_dfrbp_1`` (52.62 um2), because every
-register is swapped to its scan twin before placement. The die adds 40.32 um
-in x and 41.58 um in y on each side (whole sites and whole rows, both on the
-track grid), which holds the supply ring.
+register is swapped to its scan twin before placement. The runs up to K1 held
+the core rather than the die at 1.5:1. Run N1 holds the die, with the same
+netlist as F5: core 2238.24 x 1462.86 um, die 2318.88 x 1546.02 um (1.4999:1,
+3,585,035 um2).
 
 =======================================  ===============  ===============  ===============
 figure                                   F5               F4               F2
@@ -80,7 +85,7 @@ utilization after rounding               61.9%            61.9%            61.9%
 F5 places 45,030 cells against the 95,000 of the plan, while the macros keep
 their size. The 18 macros therefore take 30.2% of the core instead of the 20%
 the plan assumed, and the west column below carries 596 um of macros in a
-core 1478 um high.
+core 1478 um high (602 um with the stack gaps in a core 1463 um high in N1).
 
 Macro arrangement
 =================
@@ -91,27 +96,70 @@ or MX with its pins facing up, so that the pins face the logic they serve.
 Macros are found in the netlist by master and RTL path, and the number of
 editor bands is the number of kept buffers found. Every macro lies on the
 manufacturing grid and on the site grid, with one horizontal edge on a row
-boundary. Rows under macros and rows that touch them are cut. Rows stop two
-sites (0.96 um) short of a macro's side edge: a rail ending on the edge shorts
-to the SRAM's Metal1 obstruction, which covers the whole macro (run D6), and
-one site left the cells' n-well, which reaches 0.24 um past their outline,
-closer to the SRAM's than the kit's 0.62 um n-well spacing (rule NW.b, run
-G1).
+boundary. Rows under macros are cut. A rail ending on a macro's edge shorts to
+the SRAM's Metal1 obstruction, which covers the whole macro (run D6), and the
+wells set how far rows keep off a macro (see `Well keep-outs`_).
 
 No two macros abut. Every SRAM draws Metal2 within 0.025 um of its horizontal
 edges, so two macros back to back break the 0.21 um Metal2 spacing (M2.b) all
 along the seam, and two masters with different strap pitches would also join
-their Metal4 supply straps. The upper macro of a stack therefore starts on the
-first row boundary at least the Metal4 spacing (0.21 um) above the lower one,
-which leaves a gap of 2.7 to 3.8 um. Side by side, each SRAM's Metal1 lies
-0.06 um inside its edge, 0.12 um apart against the 0.18 um rule (M1.b), and
-its n-well reaches the edge, so the audio FIFO and the kept buffer of a row
-stand two sites (0.96 um) apart, over the 0.62 um n-well spacing (NW.b). The
-Metal1 and Metal2 rules were found by the kit's DRC on the first merged layout
-(run G1), and the n-well rule on a layout with the macros one site apart
-(run K0).
+their Metal4 supply straps. Side by side, each SRAM's Metal1 lies 0.06 um
+inside its edge, 0.12 um apart against the 0.18 um rule (M1.b). The Metal1 and
+Metal2 rules were found by the kit's DRC on the first merged layout (run G1).
+The upper macro of a stack starts on the first row boundary at least 1.8 um
+above the lower one, plus 0.225 um for each pin edge that faces the gap, which
+leaves gaps of 2.89 to 3.78 um in run N1, and the audio FIFO and the kept
+buffer of a row stand four sites (1.92 um) apart. Both gaps are set by the
+n-wells.
 The gaps inside a pair are obstructed on Metal1 to Metal4, so the router
 treats the pair as one block.
+
+Well keep-outs
+--------------
+
+The n-well of each SRAM is tied inside the macro, and the n-well of the cells
+is tied by the cells, so the two are different nets, and so are the n-wells of
+two SRAMs. The kit's rules between wells of different nets are 1.8 um of
+p-well between n-wells (NW.b1), 3.2 um between n-buried-layer regions (NBL.c)
+and 2.2 um between an n-buried-layer region and an n-well (NBL.d). The
+n-buried layer is generated from every n-well wider than 2.99 um, shrunk by
+1.0 um. The drawn wells, read from the kit's layouts of the three SRAM
+masters and the cells, are:
+
+===================================  =========================================================
+shape                                extent
+===================================  =========================================================
+SRAM n-well                          reaches the side edges and the upper edge, and 0.225 um
+                                     below the lower (pin) edge, in all three masters
+SRAM generated n-buried layer        1.0 um inside the side edges, 7.285 um above the lower
+                                     edge, 3.845 to 4.920 um below the upper edge
+SRAM drawn n-buried layer            none
+cell n-well                          up to 0.30 um past a side (``sg13g2_slgcp_1``; 0.24 um
+                                     in most cells), from 1.6 to 1.75 um above the rail to
+                                     0.39 um past the upper edge of the row (R0)
+cell generated n-buried layer        only where two rows share an n-well, 1.0 um inside it
+===================================  =========================================================
+
+The n-well spacing binds everywhere, because the generated layers lie 1 um
+inside their wells and NBL.c and NBL.d then need less than NW.b1::
+
+   macro beside macro     gap >= 1.8                          -> 4 sites = 1.92 um
+   macro above macro      gap >= 1.8 + 0.225 per facing pin edge
+   row beside a macro     keep-out >= 1.8 + 0.30              =  2.10 um
+   row above or below     keep-out >= 1.8 + 0.225 + 0.39      =  2.415 um
+   NBL.c beside a macro   1.0 + gap + 1.0 >= 3.2 needs gap >= 1.2
+   NBL.d beside a macro   1.0 + gap >= 2.2 needs gap >= 1.2
+
+``flow/settings.tcl`` holds the four well extents and ``flow/macros.tcl``
+derives the gaps and the row keep-outs from them (``cut_rows -halo_width_x
+2.10 -halo_width_y 2.415``). ``scripts/check_floorplan.tcl`` measures the
+least gap between macros and the distance of every row from every macro
+against them. Up to run K1 pairs stood two sites (0.96 um) apart and rows
+stopped two sites short of a macro's side, which kept only the same-net
+spacing (NW.b, 0.62 um), and sign-off's DRC found 204 NW.b1, 82 NBL.c and 205
+NBL.d markers along SRAM edges (run Z1). Sign-off reads the SRAMs as black
+boxes, so their wells lose the ties inside them. A layout that keeps the
+different-net distances is clean whether a checker sees those ties or not.
 
 West part
 ---------
@@ -143,22 +191,22 @@ those of the spine gets an equal share of the remaining height, and at least
 one halo depth. The west macros are flush with the west edge of the core, so
 each strip of logic opens to the east.
 
-For NUM_OUTPUTS 5 the heights are::
+For NUM_OUTPUTS 5 the heights in run N1 are (stack gaps included)::
 
-   macros   = 2 x 136.97 + 5 x 64.36                     = 595.7 um
-   spine    = 170,494 um2 / (0.553 x 1383.84 um) + 2 x 40 = 302.6 um
-   share    = (1477.98 - 595.7 - 302.6 - 5 x 40) / 5     = 75.9 um
+   macros   = 2 x 136.97 + 5 x 64.36 + 2.89 + 3.68        = 602.3 um
+   spine    = 170,494 um2 / (0.554 x 1403.04 um) + 2 x 40 = 299.3 um
+   share    = (1462.86 - 602.3 - 299.3 - 5 x 40) / 5      = 72.3 um
 
 ==================================  ===========  ===========================================
-west column in F5, north to south   height (um)  contents
+west column in N1, north to south   height (um)  contents
 ==================================  ===========  ===========================================
-strip                               117.0        HS0 pin edge
-HS0 (MX) and HS1 (R0)               128.7        host stores of outputs 0 and 1
-strip                               233.4        HS1 and LOG pin edges
-LOG (MX) and DL_A (R0)              201.3        packet log, delay line bits 31:0
-spine                               301.5        input, decoder, capture, read registers
+strip                               113.3        HS0 pin edge
+HS0 (MX) and HS1 (R0)               132.4        host stores of outputs 0 and 1
+strip                               222.9        HS1 and LOG pin edges
+LOG (MX) and DL_A (R0)              204.2        packet log, delay line bits 31:0
+spine                               297.7        input, decoder, capture, read registers
 DL_B (MX)                           137.0        delay line bits 63:32
-strip                               117.1        HS2 pin edge
+strip                               113.3        HS2 pin edge
 HS2 (MX)                            64.4         host store of output 2
 strip                               113.3        HS3 pin edge
 HS3 (MX)                            64.4         host store of output 3, on the south edge
@@ -192,26 +240,26 @@ of that output sits. In the corridor its pins face the logic of its own
 editor.
 
 ======  =======  =======  ======  =====================================
-macro   x (um)   y (um)   orient  position in K1
+macro   x (um)   y (um)   orient  position in N1
 ======  =======  =======  ======  =====================================
-HS0     40.32    1341.90  MX      north pair, upper
-HS1     40.32    1273.86  R0      north pair, lower
-LOG     40.32    979.02   MX      back to back with DL_A, one row up
-DL_A    40.32    839.16   R0      above the spine
-DL_B    40.32    400.68   MX      below the spine
-HS2     40.32    223.02   MX      south half, upper
-HS3     40.32    45.36    MX      south half, on the south edge
-HS4     1055.36  41.58    MX      south edge, under AF4
-AF0     1423.20  1224.72  MX      first double row, upper
-KB0     1840.80  1224.72  MX      first double row, upper
-AF1     1423.20  1102.16  R0      first double row, lower
-KB1     1840.80  1102.16  R0      first double row, lower
-AF2     1423.20  631.26   MX      second double row, upper
-KB2     1840.80  631.26   MX      second double row, upper
-AF3     1423.20  508.70   R0      second double row, lower
-KB3     1840.80  508.70   R0      second double row, lower
-AF4     1423.20  217.64   R0      single row at the top of band 4
-KB4     1840.80  217.64   R0      single row at the top of band 4
+HS0     40.32    1326.78  MX      north pair, upper
+HS1     40.32    1258.74  R0      north pair, lower
+LOG     40.32    971.46   MX      back to back with DL_A
+DL_A    40.32    831.60   R0      above the spine
+DL_B    40.32    396.90   MX      below the spine
+HS2     40.32    219.24   MX      south half, upper
+HS3     40.32    41.58    MX      south half, on the south edge
+HS4     1075.20  41.58    MX      south edge, under AF4
+AF0     1443.36  1213.38  MX      first double row, upper
+KB0     1861.92  1213.38  MX      first double row, upper
+AF1     1443.36  1090.82  R0      first double row, lower
+KB1     1861.92  1090.82  R0      first double row, lower
+AF2     1443.36  627.48   MX      second double row, upper
+KB2     1861.92  627.48   MX      second double row, upper
+AF3     1443.36  504.92   R0      second double row, lower
+KB3     1861.92  504.92   R0      second double row, lower
+AF4     1443.36  213.86   R0      single row at the top of band 4
+KB4     1861.92  213.86   R0      single row at the top of band 4
 ======  =======  =======  ======  =====================================
 
 Coordinates are the lower-left corners of the macros in the die.

@@ -44,7 +44,13 @@ Per-output throughput does not depend on it. The register map, the BIST macro
 numbering and the floorplan bands follow it. It is set to 5, the value whose
 placed cell count comes nearest the planned 95,000: the first placements gave
 22,348 cells at 2 outputs, 36,886 at 4 and 44,800 at 5 (runs P2, P4 and P5 of
-``floorplan.rst``). With 5 outputs the block holds 18 macros.
+``runs/runs.rst``). With 5 outputs the block holds 18 macros.
+
+The planned size is corrected to the measured one. At 5 outputs the routed
+layout holds 52,161 placed cells as sign-off counts them, without fill and
+decap (sign-off run Z2 on the layout of run K1), so the plan is 52,000 placed
+cells, and the cell ceiling of the limits is twice that, 104,000. The 95,000
+of the first plan assumed about twice the logic per output that the RTL needs.
 
 Character coding
 ================
@@ -657,23 +663,30 @@ Outline
 -------
 
 The outline is sized from the synthesized netlist of the frozen RTL, at 62%
-utilization and an aspect ratio of 1.5, with the height rounded to whole rows
-(3.78 um) and the width to whole sites (0.48 um). Every register is counted at
+starting utilization of the core, with the die at an aspect ratio of 1.5,
+because the die is what the chip top receives. Every register is counted at
 the size of its scan twin (``sg13g2_sdfrbp_1``, 68.95 um2, against 52.62 um2
 for ``sg13g2_dfrbp_1``), because the layout swaps all 11,927 of them before
-placement. The areas are those that the floorplan stage measures
-(``flow/floorplan.tcl``, runs F5 and K1)::
+placement. Cell areas are LEF outlines (the synthesis report's Liberty area is
+842,863 um2). The supply ring takes margins of m_x = 40.32 um (84 sites) and
+m_y = 41.58 um (11 rows) on each side. The die height H solves
+(1.5 H - 2 m_x)(H - 2 m_y) = A_core, and the core is then rounded to whole
+rows (3.78 um) and sites (0.48 um). The areas are those that the floorplan
+stage measures (``flow/floorplan.tcl``, run N1)::
 
-   A_cells  = 842,863 um2 as synthesized, 1,037,782 um2 at scan size
+   A_cells  = 843,019 um2 as synthesized, 1,037,782 um2 at scan size
    A_macros = 990,353 um2 (18 SRAMs)
    A_core   = (1,037,782 + 990,353) / 0.62 = 3,271,186 um2
-   H        = sqrt(3,271,186 / 1.5) = 1476.8 um, 391 rows = 1477.98 um
-   W        = 1.5 x 1477.98 = 2217.0 um, 4619 sites = 2217.12 um
+   H        = 1545.3 um, core height 1545.3 - 83.16 = 1462.1 um, 387 rows = 1462.86 um
+   H_die    = 1462.86 + 83.16 = 1546.02 um
+   W_core   = 1.5 x 1546.02 - 80.64 = 2238.39 um, 4663 sites = 2238.24 um
+   W_die    = 2238.24 + 80.64 = 2318.88 um
 
-The core is 2217.12 x 1477.98 um (61.9% after rounding). The die adds
-40.32 um in x and 41.58 um in y on each side for the supply ring, which gives
-2297.76 x 1561.14 um. The derivation of the macro arrangement inside it is in
-``doc/floorplan.rst``.
+The core is 2238.24 x 1462.86 um (61.9% after rounding) and the die
+2318.88 x 1546.02 um, 1.4999:1 and 3,585,035 um2, inside the outline goal
+of 3,590,000 um2. Until run N1 the core, not the die, was held at 1.5:1
+(die 2297.76 x 1561.14 um, 1.472:1). The derivation of the macro arrangement
+inside the core is in ``doc/floorplan.rst``.
 
 RTL freeze
 ----------

@@ -39,10 +39,10 @@ proc pin_faces {unit} {
 # Two masters back to back would join their Metal4 supply straps, which run to both edges, VDD
 # of one on VSS of the other, and even two of the same master break the Metal2 spacing rule at
 # the seam, because their Metal2 reaches within 0.025 um of the edge. The upper macro of a stack
-# therefore starts on the first row boundary clear of the lower one by the n-well spacing. Side by
-# side, pairs stand the n-well spacing apart, rounded up to whole sites.
+# therefore starts on the first row boundary clear of the lower one by the n-well spacing, plus
+# the n-well overhang of each pin edge that faces the gap. Side by side, pairs stand the n-well
+# spacing apart, rounded up to whole sites.
 set supply_spacing [microns [[[ord::get_db_tech] findLayer Metal4] getSpacing]]
-set stack_gap [expr {max($supply_spacing, $well_spacing + $macro_well_overhang)}]
 set site_width [microns [$site getWidth]]
 set pair_gap [expr {$site_width * ceil($well_spacing / $site_width - 1e-9)}]
 
@@ -52,15 +52,16 @@ proc stack_offsets {unit} {
     set top 0.0
     set below ""
     foreach item [lreverse $unit] {
-        set role [lindex $item 0]
-        set master [[[dict get $::macros $role] getMaster] getName]
+        lassign $item role orient
         set bottom $top
         if {$below ne ""} {
-            set bottom [expr {$::row_height * ceil(($top + $::stack_gap) / $::row_height)}]
+            set pin_edges [expr {($below eq "MX") + ($orient eq "R0")}]
+            set gap [expr {max($::supply_spacing, $::well_spacing + $pin_edges * $::macro_well_overhang)}]
+            set bottom [expr {$::row_height * ceil(($top + $gap) / $::row_height)}]
         }
         lappend offsets $bottom
         set top [expr {$bottom + [height_of $role]}]
-        set below $master
+        set below $orient
     }
     return [list $offsets $top]
 }
@@ -193,6 +194,7 @@ foreach row $rows {
 # corridor, so the kept buffer faces open rows at the east edge, where the encoder sits
 if {$south_store ne ""} {
     set x [expr {$row_left + [width_of "AF 0"] - [width_of $south_store]}]
+    set x [expr {$core_x0 + $site_width * floor(($x - $core_x0) / $site_width + 1e-9)}]
     lappend placements [list $south_store $x $core_y0 MX]
 }
 
@@ -350,8 +352,8 @@ puts "macros: $gap_count gaps inside macro pairs obstructed"
 # rows stop where the cells' n-well keeps the n-well spacing from a macro's n-well
 set keepout_x [expr {$well_spacing + $cell_well_overhang_x}]
 set keepout_y [expr {$well_spacing + $macro_well_overhang + $cell_well_overhang_y}]
-puts [format "macros: pair gap %.2f um, stack gap %.3f um, row keep-outs %.2f um beside and %.3f um above and below" \
-    $pair_gap $stack_gap $keepout_x $keepout_y]
+puts [format "macros: pair gap %.2f um, row keep-outs %.2f um beside and %.3f um above and below" \
+    $pair_gap $keepout_x $keepout_y]
 cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y -row_min_width 20
 
 write_db [stage_path macros.odb]

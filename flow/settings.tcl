@@ -35,12 +35,13 @@ set halo 40.0
 
 # wells
 # An SRAM's n-well reaches its side and top edges and 0.225 um past its bottom edge, and a cell's
-# n-well reaches 0.24 um past its sides and 0.39 um past its row edge. The kit's 1.8 um between
-# n-wells of different nets (NW.b1) then sets the macro gaps and the row keep-outs, and the
-# n-buried-layer rules (NBL.c, NBL.d) need less, because the generated layer lies 1 um inside.
+# n-well reaches up to 0.30 um past its sides (sg13g2_slgcp_1) and 0.39 um past its row edge.
+# The kit's 1.8 um between n-wells of different nets (NW.b1) then sets the macro gaps and the row
+# keep-outs, and the n-buried-layer rules (NBL.c, NBL.d) need less, because the generated layer
+# lies 1 um inside.
 set well_spacing 1.8
 set macro_well_overhang 0.225
-set cell_well_overhang_x 0.24
+set cell_well_overhang_x 0.30
 set cell_well_overhang_y 0.39
 
 # spares

@@ -33,6 +33,7 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 set macros [find_macros]
 set outputs [output_count $macros]
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
 # outline and utilization
 set cell_area 0.0
@@ -94,9 +95,10 @@ dict for {role inst} $macros {
         puts "  $role [$inst getName] is $orient"
     }
     set location [$inst getLocation]
-    if {[lindex $location 0] % $grid || [lindex $location 1] % $grid} {
+    set site_steps [expr {([lindex $location 0] - [dbu $core_x0]) / double([dbu $site_width])}]
+    if {[lindex $location 0] % $grid || [lindex $location 1] % $grid || abs($site_steps - round($site_steps)) > 1e-6} {
         incr off_grid
-        puts "  $role [$inst getName] is off the manufacturing grid"
+        puts "  $role [$inst getName] is off the manufacturing or site grid"
     }
     set box [box_of $inst]
     lassign $box left bottom right top
@@ -130,7 +132,7 @@ dict for {role inst} $macros {
     }
 }
 figure macro_orientation_misses $bad_orient [expr {$bad_orient == 0}] "R0 or MX"
-figure macro_off_grid $off_grid [expr {$off_grid == 0}] "0"
+figure macro_off_grid $off_grid [expr {$off_grid == 0}] "0, manufacturing and site grid"
 figure macro_off_row $off_row [expr {$off_row == 0}] "0"
 figure halo_misses $halo_misses [expr {$halo_misses == 0}] "pin edges only, $halo um"
 
@@ -162,6 +164,22 @@ proc box_gap {a b} {
     set dy [expr {max($b_bottom - $a_top, $a_bottom - $b_top, 0.0)}]
     return [list $dx $dy]
 }
+set macro_orients {}
+dict for {role inst} $macros {
+    lappend macro_orients [$inst getOrient]
+}
+# the pin edge of an R0 macro is its lower edge and that of an MX macro its upper edge, and the
+# n-well reaches past it
+proc needed_gap {first second dx dy} {
+    if {$dy == 0.0} {
+        return $::well_spacing
+    }
+    set boxes [list [lindex $::macro_boxes $first] [lindex $::macro_boxes $second]]
+    set orients [list [lindex $::macro_orients $first] [lindex $::macro_orients $second]]
+    set lower [expr {[lindex $boxes 0 1] < [lindex $boxes 1 1] ? 0 : 1}]
+    set pin_edges [expr {([lindex $orients $lower] eq "MX") + ([lindex $orients [expr {1 - $lower}]] eq "R0")}]
+    return [expr {$::well_spacing + $pin_edges * $::macro_well_overhang}]
+}
 set close_macros 0
 set least_macro_gap ""
 for {set first 0} {$first < [llength $macro_boxes]} {incr first} {
@@ -171,13 +189,14 @@ for {set first 0} {$first < [llength $macro_boxes]} {incr first} {
         if {$least_macro_gap eq "" || $gap < $least_macro_gap} {
             set least_macro_gap $gap
         }
-        if {$gap < $well_spacing + $macro_well_overhang - 1e-6 && !($dy == 0.0 && $gap >= $well_spacing - 1e-6)} {
+        set needed [needed_gap $first $second $dx $dy]
+        if {$gap < $needed - 1e-6} {
             incr close_macros
-            puts [format "  macros %d and %d stand %.3f um apart" $first $second $gap]
+            puts [format "  macros %d and %d stand %.3f um apart, %.3f um needed" $first $second $gap $needed]
         }
     }
 }
-figure macro_well_gap_um [format %.3f $least_macro_gap] [expr {$close_macros == 0}] "$well_spacing beside, [expr {$well_spacing + $macro_well_overhang}] above"
+figure macro_well_gap_um [format %.3f $least_macro_gap] [expr {$close_macros == 0}] "$well_spacing, plus $macro_well_overhang for each facing pin edge"
 set close_rows 0
 foreach row [$block getRows] {
     set row_box [box_of $row]

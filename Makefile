@@ -96,8 +96,11 @@ $(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/pins.odb FORCE
 $(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/scan_swap.sha256 flow/pdn.tcl)
 
-$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/pdn.sha256 flow/place.tcl $(FLOW_SDC))
+$(FLOW_DIR)/decap_pattern.sha256: $(FLOW_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/pdn.sha256 flow/decap_pattern.tcl)
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/decap_pattern.odb FORCE
+	$(call content_stamp,$(FLOW_DIR)/decap_pattern.sha256 flow/place.tcl $(FLOW_SDC))
 
 $(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/place.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/place.sha256 flow/spares.tcl)

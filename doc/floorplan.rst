@@ -403,6 +403,42 @@ grid (um)                            123.2 x     119.4 x     122.5 x
 farthest logic cell (um, Manhattan)  142.3       129.6       121.7
 ===================================  ==========  ==========  ==========
 
+Decap
+=====
+
+Decap is placed in two steps. Before global placement,
+``flow/decap_pattern.tcl`` sets down fixed ``sg13g2_decap_4`` cells that
+placement cannot crowd out. After the clock tree, ``flow/decap.tcl`` fills
+free sites until every 50 um tile holds 6% of its logic area, the pattern
+included. The pattern puts a cell at each end of every row that faces a macro
+or a halo. Every stretch of a row with no free row directly above or below it
+(beside a halo, a macro, a macro gap or the core edge) gets a cell at each end
+and cells on a grid of pitch p between them. One row in k gets cells at its
+ends and on the same grid, which starts at the core origin. For a window of
+side L = 100 um, a cell width w = 1.92 um and rows of h = 3.78 um::
+
+   k = floor((L - h) / h)                     = 25 rows (94.50 um)
+   p = L - 2 w, rounded down to 0.48 um sites = 96.00 um
+
+Every window then spans a whole row of the grid. Along any row of the pattern
+it holds a whole cell, because the cells stand at most L - w apart even where
+a grid cell gives way to an end or edge cell. The row-end cells keep every
+logic cell farther from a macro side than the pattern cell, so a window that
+takes in only a few um of row ends still holds one, and the edge rows do the
+same for a window that takes in only the rows beside a halo. The cells are
+fixed and joined to the supply by ``global_connect``, and they keep their
+places from placement through routing.
+
+``scripts/check_decap.tcl`` counts cells by their centres in 100 um windows
+whose lower-left corners lie on a 10 um grid from the core origin. It fails if
+decap is under 4% of the logic area over the core, or if any window that
+holds logic holds no decap. The decap layout of run K1 fails it with 201 such
+windows. On the floorplan of commit 9ae4f38 in a scratch folder (run DO,
+``make route`` at 4 threads), the pattern held 961 cells (6,975 um2, 0.38% of
+the free rows), decap after routing was 6.47% of logic, no window of 22,885
+lacked decap, and the least share of a window was 0.38%, in a window that
+catches only packed rows beside a halo.
+
 Placement
 =========
 
@@ -536,13 +572,17 @@ miss. ``make check_floorplan`` runs it on ``build/flow/spares.def``.
 =========================================  =================================================
 check                                      rule
 =========================================  =================================================
-aspect ratio of the core                   1.5 within 1%
+aspect ratio of the die                    1.5 within 0.2%
 utilization setting                        0.62
 placed utilization                         at most 70%, which leaves room for the clock tree
                                            and timing repair
 macro orientation                          R0 or MX
-macro position                             on the manufacturing grid, one horizontal edge on
-                                           a row boundary or on another macro
+macro position                             on the manufacturing and site grids, one
+                                           horizontal edge on a row boundary or on another
+                                           macro
+well keep-outs                             macros 1.8 um apart, plus 0.225 um for each
+                                           facing pin edge; rows 2.10 um beside and
+                                           2.415 um above and below a macro
 halos                                      a blockage of the halo depth on every pin edge
                                            (less where the core ends), none on a pinless edge
 cells in blockages                         none

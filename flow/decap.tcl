@@ -68,17 +68,28 @@ proc add_area {table key area} {
     dict set sums $key $area
 }
 
+# the fixed pattern laid before placement counts as decap already there
 set logic [dict create]
 set logic_area 0.0
+set decap [dict create]
+set pattern_count 0
+set pattern_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    if {[$master isBlock]} {
         continue
     }
     set box [$inst getBBox]
     set area [expr {[microns [$box getDX]] * [microns [$box getDY]]}]
-    add_area logic [tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $area
-    set logic_area [expr {$logic_area + $area}]
+    set key [tile_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+        add_area decap $key $area
+        incr pattern_count
+        set pattern_area [expr {$pattern_area + $area}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
+        add_area logic $key $area
+        set logic_area [expr {$logic_area + $area}]
+    }
 }
 
 # decap slots
@@ -121,13 +132,6 @@ foreach row $rows_in_order {
     }
 }
 
-# decap share
-# The stage aims at 6% of the logic area in every tile, against the 4% that check_decap asks
-# of every 100 um window. The margin is kept for the hold buffers and legalizer moves of the
-# route stage and for later ECO cells, which add logic but no decap.
-set decap_share 0.06
-set decap [dict create]
-
 # takes free slots of a tile in row order until need is met, and returns what is left of it
 proc take_slots {key need} {
     if {![dict exists $::slots $key]} {
@@ -150,6 +154,12 @@ dict for {key area} $logic {
         continue
     }
     set need [expr {$decap_share * $area}]
+    if {[dict exists $decap $key]} {
+        set need [expr {$need - [dict get $decap $key]}]
+    }
+    if {$need <= 0} {
+        continue
+    }
     set candidates [dict get $slots $key]
     set offered 0.0
     foreach slot $candidates {
@@ -247,9 +257,11 @@ for {set column 0} {$column < $columns} {incr column} {
         }
     }
 }
-puts [format "decap: %d cells, %d sg13g2_decap_8 and %d sg13g2_decap_4, %.0f um2" \
+puts [format "decap: %d cells added, %d sg13g2_decap_8 and %d sg13g2_decap_4, %.0f um2" \
     $count $count_8 [expr {$count - $count_8}] $decap_area]
-puts [format "decap: %.2f%% of %.0f um2 of logic" [expr {100.0 * $decap_area / $logic_area}] $logic_area]
+puts [format "decap: %d cells of the fixed pattern, %.0f um2" $pattern_count $pattern_area]
+puts [format "decap: %.2f%% of %.0f um2 of logic with the pattern" \
+    [expr {100.0 * ($decap_area + $pattern_area) / $logic_area}] $logic_area]
 puts [format "decap: %d windows of logic, %d under %.0f%%, the lowest %.2f%% at %s" \
     $windows $short [expr {100.0 * $decap_share}] $worst $worst_at]
 

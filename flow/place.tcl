@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_slow_libs
-read_db [stage_path pdn.odb]
+read_db [stage_path decap_pattern.odb]
 setup_timing
 setup_routing
 

@@ -48,6 +48,15 @@ set cell_well_overhang_y 0.39
 set spare_reach 150.0
 set spare_pitch 125.0
 
+# decap
+# The fixed pattern is sized so that every window of decap_window um holds a whole cell of it.
+# The stage after the clock tree aims at decap_share of the logic area in every tile, against the
+# 4% that the check asks, and keeps the margin for the hold buffers and legalizer moves of the
+# route stage and for later ECO cells, which add logic but no decap.
+set decap_window 100.0
+set decap_pattern_master sg13g2_decap_4
+set decap_share 0.06
+
 # routing
 # Metal1 is left to rails and pin access. Metal2 is held back hardest because a crowded Metal2
 # slows detailed routing most.

@@ -99,6 +99,43 @@ puts "bad: $removed of $index decaps taken out"
 write_def $::env(BAD_OUT)
 EOF
 
+cat > "$out/decap_halo_rows.tcl" <<'EOF'
+source [file join $::env(FLOW_SCRIPTS) common.tcl]
+read_kit_lefs
+read_def $::env(BAD_IN)
+set block [ord::get_db_block]
+set reach [expr {3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set decaps {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend decaps [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set fullest {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set members {}
+    foreach decap $decaps {
+        lassign $decap inst x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && (($y >= [$box yMin] - $reach && $y < [$box yMin])
+                || ($y >= [$box yMax] && $y < [$box yMax] + $reach))} {
+            lappend members $inst
+        }
+    }
+    if {[llength $members] > [llength [lindex $fullest 1]]} {
+        set fullest [list $box $members]
+    }
+}
+lassign $fullest box members
+foreach inst $members {
+    odb::dbInst_destroy $inst
+}
+puts [format "bad: %d decaps taken out of the three rows beside the halo at (%.2f, %.2f) um" [llength $members] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+write_def $::env(BAD_OUT)
+EOF
+
 cat > "$out/decap_on_cell.tcl" <<'EOF'
 source [file join $::env(FLOW_SCRIPTS) common.tcl]
 read_kit_lefs
@@ -369,7 +406,7 @@ write_spef $::env(BAD_OUT).spef
 EOF
 
 echo "bad_inputs: building bad layouts in $out"
-for name in decap_window decap_share decap_on_cell; do
+for name in decap_window decap_halo_rows decap_share decap_on_cell; do
     build $name $name BAD_IN="$flow/decap.def" BAD_OUT="$out/$name.def"
 done
 for name in spare_group topmetal2_strap supply_tap macro_gap row_keepout; do
@@ -390,7 +427,8 @@ expect_pass good_floorplan env CHECK_DEF="$flow/spares.def" $PNR "$floorplan_che
 expect_pass good_clocks env $clocks CHECK_DB="$flow/route.odb" CHECK_SPEF="$flow/route.spef" $PNR "$clock_check"
 
 # bad inputs
-expect_fail decap_window worst_grid_window_pct env CHECK_DEF="$out/decap_window.def" $PNR "$decap_check"
+expect_fail decap_window windows_without_decap env CHECK_DEF="$out/decap_window.def" $PNR "$decap_check"
+expect_fail decap_halo_rows windows_without_decap env CHECK_DEF="$out/decap_halo_rows.def" $PNR "$decap_check"
 expect_fail decap_share decap_share_pct env CHECK_DEF="$out/decap_share.def" $PNR "$decap_check"
 expect_fail decap_on_cell decaps_on_cells_or_halos env CHECK_DEF="$out/decap_on_cell.def" $PNR "$decap_check"
 expect_fail spare_group spare_worst_distance_um env CHECK_DEF="$out/spare_group.def" $PNR "$floorplan_check"

@@ -314,3 +314,108 @@ MUTANT_DIR = build/formal/$(MUTANT_SCOPE)_$(MUTANT)
 .PHONY: prove_mutant
 prove_mutant:
 	scripts/prove_mutant.sh $(MUTANT_SCOPE) "/^ *$(MUTANT) <= [0-9]*'s\{0,1\}[bd]0;$$/d" $(MUTANT_DIR)
+
+# hand-off views
+# make views writes the views of one finished layout into VIEWS_DIR and builds nothing before it.
+# The ECO's views, for example: make views VIEWS_DB=build/eco/eco.odb VIEWS_DEF=build/eco/eco.def
+# VIEWS_GDS=build/eco/vychegda_rpt.gds VIEWS_NAME=vychegda_rpt_eco
+VIEWS_DB := $(FLOW_DIR)/finish.odb
+VIEWS_DEF := $(FLOW_DIR)/finish.def
+VIEWS_GDS := $(FLOW_DIR)/vychegda_rpt.gds
+VIEWS_NAME := vychegda_rpt
+VIEWS_DIR = build/views/$(VIEWS_NAME)
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_SCRIPT := scripts/write_views.tcl
+VIEWS_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEWS_LOGS = $(VIEWS_DIR)/logs
+VIEWS_CHECKS := check_liberty_model check_lef_pins check_views_sdc_bad check_liberty_model_bad check_lef_pins_bad
+
+.PHONY: views check_liberty_model check_liberty_model_bad check_lef_pins check_lef_pins_bad check_views_sdc_bad
+views: $(VIEWS_DIR)/done
+
+$(VIEWS_DIR)/inputs.sha256: FORCE
+	@for file in $(VIEWS_DB) $(VIEWS_DEF) $(VIEWS_GDS); do [ -s $$file ] || { echo "views: $$file missing"; exit 1; }; done
+	$(call content_stamp,$(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SCRIPT) $(FLOW_COMMON) constraints/func.sdc constraints/shift.sdc,$(PNR) $(VIEWS_CORNERS) $(VIEWS_MODES))
+
+# each step runs in a session of its own, every Liberty model with one corner loaded, and the
+# written constraints are read back on the written netlist and parasitics
+$(VIEWS_DIR)/done: $(VIEWS_DIR)/inputs.sha256
+	rm -rf $@ $(VIEWS_LOGS)
+	mkdir -p $(VIEWS_LOGS)
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/vychegda_rpt.gds
+	$(VIEWS_ENV) VIEWS_STEP=layout $(PNR) $(VIEWS_SCRIPT) > $(VIEWS_LOGS)/layout.log 2>&1 || { tail -20 $(VIEWS_LOGS)/layout.log; exit 1; }
+	@for mode in $(VIEWS_MODES); do \
+		$(VIEWS_ENV) VIEWS_STEP=sdc VIEWS_MODE=$$mode $(PNR) $(VIEWS_SCRIPT) > $(VIEWS_LOGS)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_LOGS)/sdc_$$mode.log; exit 1; }; \
+		for corner in $(VIEWS_CORNERS); do \
+			log=$(VIEWS_LOGS)/liberty_$${mode}_$$corner.log; \
+			$(VIEWS_ENV) VIEWS_STEP=liberty VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(PNR) $(VIEWS_SCRIPT) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		done; \
+		$(VIEWS_ENV) VIEWS_STEP=readback VIEWS_MODE=$$mode $(PNR) $(VIEWS_SCRIPT) > $(VIEWS_LOGS)/readback_$$mode.log 2>&1 || { tail -20 $(VIEWS_LOGS)/readback_$$mode.log; exit 1; }; \
+	done
+	@grep -h '^views:' $(VIEWS_LOGS)/layout.log $(VIEWS_MODES:%=$(VIEWS_LOGS)/readback_%.log)
+	touch $@
+
+# the read-back must refuse constraints with one budget changed
+check_views_sdc_bad: $(VIEWS_DIR)/done
+	sed -e '/\[get_ports {rx_data\[0\]}\]$$/s/^set_input_delay 3\.0000 /set_input_delay 3.5000 /' \
+		$(VIEWS_DIR)/vychegda_rpt_func.sdc > $(VIEWS_LOGS)/func_bad.sdc
+	! cmp -s $(VIEWS_DIR)/vychegda_rpt_func.sdc $(VIEWS_LOGS)/func_bad.sdc
+	! $(VIEWS_ENV) VIEWS_STEP=readback VIEWS_MODE=func VIEWS_SDC=$(VIEWS_LOGS)/func_bad.sdc $(PNR) $(VIEWS_SCRIPT) \
+		> $(VIEWS_LOGS)/readback_bad.log 2>&1
+	grep 'FAIL, .* differs from the constraints' $(VIEWS_LOGS)/readback_bad.log
+
+# Liberty models against the routed block
+# words of liberty_check: mode, corner, model, work folder
+LIBERTY_CHECK_DIR = $(VIEWS_LOGS)/check_liberty_model
+define liberty_check
+CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STEP=block CHECK_DB=$(VIEWS_DB) \
+	CHECK_SPEF=$(VIEWS_DIR)/vychegda_rpt_$(2).spef CHECK_SDC=$(VIEWS_DIR)/vychegda_rpt_$(1).sdc \
+	$(PNR) scripts/check_liberty_model.tcl > $(4)/block.log 2>&1 && \
+CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DIR=$(4) PLATFORM_DIR=$(PLATFORM_DIR) CHECK_STEP=model CHECK_MODEL=$(3) \
+	$(PNR) scripts/check_liberty_model.tcl > $(4)/model.log 2>&1; \
+code=$$?; grep -h -E ' (pass|FAIL|info) |^check_liberty_model: .*miss|^  ' $(4)/block.log $(4)/model.log; [ $$code -eq 0 ]
+endef
+
+check_liberty_model: $(VIEWS_DIR)/done
+	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		work=$(LIBERTY_CHECK_DIR)/$${mode}_$$corner; mkdir -p $$work; \
+		{ $(call liberty_check,$$mode,$$corner,$(VIEWS_DIR)/vychegda_rpt_$${mode}_$$corner.lib,$$work); } || status=1; \
+	done; done; exit $$status
+
+# bad models: the fast one timed at the slow corner, and the slow one with both rising setup
+# tables of LIBERTY_BAD_PIN raised by 0.1 ns
+LIBERTY_BAD_PIN := rx_data[0]
+LIBERTY_BAD_EDIT = index($$0, "pin(\"$(LIBERTY_BAD_PIN)\")") { pin = 1 } \
+	pin && /timing_type : setup_rising/ { arc = 1 } \
+	arc && /(rise|fall)_constraint/ { rows = 1; print; next } \
+	rows && /}/ { rows = 0; if (++tables == 2) arc = pin = 0 } \
+	rows { line = $$0; out = ""; while (match(line, /-?[0-9]+\.[0-9]+/)) { out = out substr(line, 1, RSTART - 1) \
+		sprintf("%.5f", substr(line, RSTART, RLENGTH) + 0.1); line = substr(line, RSTART + RLENGTH) } $$0 = out line } \
+	{ print }
+
+check_liberty_model_bad: $(VIEWS_DIR)/done
+	mkdir -p $(LIBERTY_CHECK_DIR)/bad_corner $(LIBERTY_CHECK_DIR)/bad_arc
+	! { $(call liberty_check,func,slow,$(VIEWS_DIR)/vychegda_rpt_func_fast.lib,$(LIBERTY_CHECK_DIR)/bad_corner); }
+	grep -q '^port_slacks_over .* FAIL' $(LIBERTY_CHECK_DIR)/bad_corner/model.log
+	awk '$(LIBERTY_BAD_EDIT)' $(VIEWS_DIR)/vychegda_rpt_func_slow.lib > $(LIBERTY_CHECK_DIR)/bad_arc/edited.lib
+	! cmp -s $(VIEWS_DIR)/vychegda_rpt_func_slow.lib $(LIBERTY_CHECK_DIR)/bad_arc/edited.lib
+	! { $(call liberty_check,func,slow,$(LIBERTY_CHECK_DIR)/bad_arc/edited.lib,$(LIBERTY_CHECK_DIR)/bad_arc); }
+	grep -q '^port_slacks_over .* FAIL' $(LIBERTY_CHECK_DIR)/bad_arc/model.log
+
+# LEF pins against the GDS and the DEF
+check_lef_pins: $(VIEWS_DIR)/done
+	$(LAYOUT_PYTHON) scripts/check_lef_pins.py --lef $(VIEWS_DIR)/vychegda_rpt.lef --gds $(VIEWS_DIR)/vychegda_rpt.gds --def $(VIEWS_DEF)
+
+# bad abstracts: one pin moved 0.2 um off the west edge, and one pin renamed
+check_lef_pins_bad: $(VIEWS_DIR)/done
+	sed -e '/^  PIN rx_data\[0\]$$/,/^  END rx_data\[0\]$$/s/RECT  0 /RECT  0.2 /' $(VIEWS_DIR)/vychegda_rpt.lef > $(VIEWS_LOGS)/moved.lef
+	sed -e 's/^\(  PIN\|  END\) tx_data\[0\]$$/\1 tx_data_renamed[0]/' $(VIEWS_DIR)/vychegda_rpt.lef > $(VIEWS_LOGS)/renamed.lef
+	@for lef in moved renamed; do \
+		! cmp -s $(VIEWS_DIR)/vychegda_rpt.lef $(VIEWS_LOGS)/$$lef.lef || { echo "check_lef_pins_bad: the $$lef copy is unchanged"; exit 1; }; \
+		if $(LAYOUT_PYTHON) scripts/check_lef_pins.py --lef $(VIEWS_LOGS)/$$lef.lef --gds $(VIEWS_DIR)/vychegda_rpt.gds \
+			--def $(VIEWS_DEF) > $(VIEWS_LOGS)/lef_pins_$$lef.log 2>&1; then \
+			echo "check_lef_pins_bad: the $$lef copy passes"; exit 1; fi; \
+		grep FAIL $(VIEWS_LOGS)/lef_pins_$$lef.log; \
+		grep -q '^signal_shapes .* FAIL' $(VIEWS_LOGS)/lef_pins_$$lef.log || { echo "check_lef_pins_bad: the $$lef copy fails for another reason"; exit 1; }; \
+	done

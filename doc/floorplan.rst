@@ -367,11 +367,17 @@ the macros alone, where it carries the supply from the macros' Metal4 pins
 because Metal5 is the only routing layer over a macro. ``VDD!`` and
 ``VDDARRAY!`` both join VDD.
 
-Each rail enters at five taps on the TopMetal2 ring, 20 um long, at x equal
-to 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width. The north edge carries
-VDD, VSS, VDD, VSS, VDD from west to east and the south edge VSS, VDD, VSS,
-VDD, VSS, so each rail has three taps on one edge and two on the other. The
-taps are the block's supply pins.
+Each rail enters at five taps on TopMetal2, 20 um wide, at x equal to 0.1,
+0.3, 0.5, 0.7 and 0.9 of the die width. The north edge carries VDD, VSS,
+VDD, VSS, VDD from west to east and the south edge VSS, VDD, VSS, VDD, VSS,
+so each rail has three taps on one edge and two on the other. The taps are
+the block's supply pins, and each runs from its own ring to the die edge, so
+that the chip top joins it there. VDD is the inner ring, so a VDD tap passes
+through a gap in the VSS ring, 5 um clear on each side. The VSS ring stays
+joined on both sides of each gap through the TopMetal1 stripes below it,
+and the VSS vias inside the gap are left out. Until run N1 the taps were
+drawn on the rings alone, and the VDD taps could not be reached from outside
+the block.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um. The closest such lines are the two ring wires,
@@ -591,8 +597,8 @@ zone density                               within 5 points of the core mean, wit
 port edges                                 as in the port table of the interface document
 transmit order                             every pin of output k north of every pin of
                                            output k+1
-supply taps                                5 per rail on TopMetal2, 3 on one of the north and
-                                           south edges and 2 on the other
+supply taps                                5 per rail on TopMetal2 reaching the die edge, 3 on
+                                           one of the north and south edges and 2 on the other
 TopMetal2 spacing                          5 um between lines wider than 5 um that run side
                                            by side for more than 50 um
 routing layers                             signal layers within Metal1 to Metal5 with

@@ -334,7 +334,8 @@ foreach bterm [$block getBTerms] {
             set side [side_of $x $y]
             set level [[$box getTechLayer] getRoutingLevel]
             if {[$bterm getSigType] in {POWER GROUND}} {
-                dict lappend supply_taps $name [list $side [[$box getTechLayer] getName]]
+                set on_edge [expr {[$box yMax] == [[$block getDieArea] yMax] || [$box yMin] == [[$block getDieArea] yMin]}]
+                dict lappend supply_taps $name [list $side [[$box getTechLayer] getName] $on_edge]
                 continue
             }
             if {$level > $max_layer} {
@@ -378,14 +379,14 @@ foreach net {VDD VSS} {
     set bad_layer 0
     if {[dict exists $supply_taps $net]} {
         foreach tap [dict get $supply_taps $net] {
-            lassign $tap side layer
+            lassign $tap side layer on_edge
             if {$side eq "top"} { incr north }
             if {$side eq "bottom"} { incr south }
-            if {$layer ne "TopMetal2"} { incr bad_layer }
+            if {$layer ne "TopMetal2" || !$on_edge} { incr bad_layer }
         }
     }
     set ok [expr {$north + $south == 5 && abs($north - $south) == 1 && $bad_layer == 0}]
-    figure "supply_taps_$net" "$north north, $south south" $ok "5 on TopMetal2, 3 and 2"
+    figure "supply_taps_$net" "$north north, $south south" $ok "5 on TopMetal2 at the die edge, 3 and 2"
 }
 
 # TopMetal2 lines over 5 um wide keep 5 um apart where they run side by side for over 50 um

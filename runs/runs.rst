@@ -136,6 +136,7 @@ G1   2026-12-25  6e21601        5  fill, GDS           +0.31     0         +0.05
 G2   2026-12-25  fd44bd6        5  fill, GDS           +0.592    0         +0.079  n/a       4,385      n/a
 K0   2026-12-25  5e37314        5  fill, GDS           +0.430    0         +0.066  160       725        n/a
 K1   2026-12-25  945babf        5  fill, GDS           +0.681    0         +0.051  21        see Z2     2,117,520
+W1   2026-12-25  945babf        5  power, IR on K1     n/a       n/a       n/a     n/a       n/a        n/a
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -192,4 +193,5 @@ G1             H2 with filler cells, metal fill and the GDS merge
 G2             B3 with the lower metal fill drawn from the merged layout
 K0             B3 with the macro pairs one site apart and rows two sites short of a macro side
 K1             K0 with side-by-side pairs two sites apart, repair slews held to 1 ns, taps on grid
+W1             K1 layout, power and IR over the workload's steady state (``runs/W1.rst``)
 =============  ===============================================================================

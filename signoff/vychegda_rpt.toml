@@ -97,3 +97,8 @@ reason = "the layout swaps in scan flip-flops and stitches the chains, and the n
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "register addresses are byte addresses of 32-bit words, so the two low bits are ignored"
+
+# averaged over the workload's steady state, between two horizontal blank starts
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"

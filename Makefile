@@ -130,7 +130,7 @@ $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/spares.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/spares.sha256 flow/scan_stitch.tcl $(FLOW_SDC))
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/scan_stitch.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl $(FLOW_SDC),$(PNR_CTS_OPTIONS))
+	$(call content_stamp,$(FLOW_DIR)/scan_stitch.sha256 flow/cts.tcl flow/clock_trunk.tcl $(FLOW_SDC),$(PNR_CTS_OPTIONS))
 
 $(FLOW_DIR)/decap.sha256: $(FLOW_DIR)/cts.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/cts.sha256 flow/decap.tcl)

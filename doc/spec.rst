@@ -514,6 +514,173 @@ the sticky ``ERROR.REFUSED`` bit, so the host bus never hangs, and nothing is
 forwarded to the ``clk`` domain. An integration rule holds ``rst_n`` asserted
 while the PHY is out of lock.
 
+Clock tree
+==========
+
+``clk`` enters on the west edge beside the spine and clocks 11,859 pins in
+K1: 7,223 registers and 40 SRAM clock pins directly, and 4,596 registers
+behind 153 clock gates. Its tree has a designed upper part and leaves made by
+the tree builder. The upper part carries the clock on strong buffers and wide
+wires from the port to 33 taps, each at the centre of the sinks of one tile,
+and the tree builder makes the leaves under each tap. ``flow/clock_trunk.tcl``
+builds it inside the clock tree stage and finds every sink, macro and region
+by query, so it serves any outline. ``clk_reg`` has 108 registers in the
+north and is left to the tree builder. The settings are in the clock tree
+group of ``flow/settings.tcl``.
+
+=================  ===================  =====  =========================================================
+level              cell                 cells  place
+=================  ===================  =====  =========================================================
+root               ``sg13g2_buf_16``    1      next to the clk port
+trunk repeater     ``sg13g2_buf_16``    1      halfway from the root to the hub
+hub                ``sg13g2_buf_16``    1      at the centre of the clk sinks
+branch repeater    ``sg13g2_buf_16``    6      halfway along each branch
+branch buffer      ``sg13g2_buf_16``    6      where the longest tap feed of its region is shortest
+feed repeater      ``sg13g2_buf_16``    66     two along each tap feed, evenly spaced
+tap                ``sg13g2_buf_16``    33     at the centre of the sinks of its tile
+pad                ``sg13g2_buf_2``     142    in front of a tap, the one next to the tap resized
+leaves             tree builder         2,694  under the taps and the clock gates
+=================  ===================  =====  =========================================================
+
+The counts are those of run T7 (``build/ct``, K1 placement). Of the 142 pads,
+113 stayed ``sg13g2_buf_2`` and 29 were resized between ``sg13g2_buf_1`` and
+``sg13g2_buf_16``. With the 153 clock gates the tree has 3,103 cells, against
+2,442 for the tree builder alone in K1.
+
+Regions and taps
+----------------
+
+The sinks fall into six regions by position. The west region is the macro
+column, every macro that starts within a halo (40 um) of the core's west edge,
+and reaches x = 824.8 um in K1. East of it, each output has a band of equal
+height, as the editor zones of ``doc/floorplan.rst``. A region is cut into
+tiles no larger than the tap span of 300 um, and into no more tiles than the
+fanout limit of 8, because one branch buffer drives all taps of a region. A
+tap stands at the centre of the sinks of its tile, so each leaf tree stays
+within about 300 um of its tap and holds 60 to 906 registers.
+
+======  =====  ====  ============
+region  sinks  taps  tile (um)
+======  =====  ====  ============
+west    1,843  8     387 x 351
+band 0  1,049  5     283 x 292
+band 1  1,190  5     285 x 292
+band 2  1,320  5     285 x 296
+band 3  1,401  5     284 x 293
+band 4  613    5     283 x 293
+======  =====  ====  ============
+
+Trunk and branches
+------------------
+
+The hub stands at the centre of the clk sinks, (1300, 816) um in K1, in the
+corridor. The trunk runs 1,277 um from the root at the port along the spine to
+the hub. Each branch buffer stands where the longest feed to its taps is
+shortest, found on a grid of 20 by 20 points over its taps. Vertical wires run
+on Metal4, which the SRAMs block, so every path turns into its vertical leg
+where no macro lies between its two heights, and its horizontal legs run on
+Metal5, which passes over the SRAMs between their supply stripes.
+
+The branches run 226 um (band 2) to 896 um (band 4), and the tap feeds 39 um
+to 1,425 um, the longest round the west column to its north-west tap. Every
+branch carries the same number of repeaters, and every tap feed the same
+number, set by the longest path of its level at one repeater per 650 um. That
+gives one repeater on each branch and two on each feed.
+
+All levels use ``sg13g2_buf_16``, the strongest buffer of the kit, with a
+4.8 pF limit and 16 fF of input. Over 650 um of the wide wire a stage takes
+0.155 ns at the slow corner and leaves a 0.065 ns edge at its far end (root
+and trunk repeater in T7). The hub drives six branches and reaches them with a
+0.127 ns edge.
+
+Wires and estimates
+-------------------
+
+The 223 nets above the taps take the rule ``clock_trunk``, twice the width and
+twice the spacing on every layer. The power grid leaves Metal4 and Metal5 free
+over the standard cells, because Metal5 is striped over the SRAMs only, so the
+global route holds every clock net above the leaves to Metal4 and Metal5
+(``flow/groute.tcl``, ``flow/route.tcl``). In T7 these nets have 20.5 mm of
+wire, 13.9 mm on Metal5, 5.5 mm on Metal4 and the rest in pin access.
+Extraction gives the 19 nets longer than 300 um 0.144 fF/um and 0.295 ohm/um,
+against 0.086 fF/um and 0.68 ohm/um for a single-width Metal5 wire in the
+platform's ``setRC.tcl``.
+
+The placement estimates price a clock net by the layer values of
+``setRC.tcl`` and its rule, and a signal net by the signal wire values
+(2.07 ohm/um and 0.173 fF/um). The clock wire values of ``set_wire_rc -clock``
+do not reach these nets. The trunk nets are therefore marked as clock nets.
+As signal nets their estimate reached the taps 0.16 ns later on average than
+routed (T2). In T7 the routed arrival at the 33 taps is 0.004 to 0.067 ns
+later than the placement estimate, 0.030 ns on average. Raising the Metal4
+and Metal5 capacitance of the estimates by a quarter removed the average but
+left the spread of about 0.05 ns (T2), so the platform's values stand.
+
+Leaves and balance
+------------------
+
+The tree builder first builds the trees behind the clock gates, deepest
+first, and then the tap trees, with clusters of 8 and the kit's fanout limit
+of 8 set on the design. Without that limit it hung up to 27 loads on a tap's
+own net (T1). Built in one run with the taps, gated registers came out up to
+0.9 ns later than the rest of their tap.
+
+A tap whose tile holds a deep gated tree comes out later than one without,
+by up to 0.69 ns at the estimate. Pads go in front of the earlier taps until
+the middle of each tap's register latencies, late at the slow corner, meets
+that of the latest tap, and the pad next to each tap is then resized to the
+nearest fit. A pad adds 0.099 ns at the slow corner, and the first one in
+front of a tap 0.153 ns. In T7, 142 pads left the taps between 0.040 ns early
+and 0.027 ns late at the estimate.
+
+The SRAM clock pins keep their lead. They carry a latency of -0.4 ns while
+the tap trees are built, and the tree builder turns it into skew inside each
+tap tree.
+
+Results
+-------
+
+The figures are those of ``make check_clocks`` on the routed layout. The
+func and shift modes give the same clock figures at each corner. Latency is
+the middle of the early and late arrival.
+
+=========================================  ========  ====================  ====================
+figure                                     corner    K1                    T7
+=========================================  ========  ====================  ====================
+clk insertion at the registers (ns)        slow      1.825 to 2.143        2.166 to 2.352
+clk insertion at the registers (ns)        fast      0.799 to 0.996        0.938 to 1.025
+clk skew (ns), bound 0.3                   slow      0.318                 0.185
+clk skew (ns), bound 0.3                   fast      0.197                 0.087
+worst clock slew at a tree pin (ns)        slow      0.198                 0.198
+worst clock slew at a tree pin (ns)        fast      0.159                 0.090
+SRAM clock pins against register mean      slow      -0.418 to -0.288      -0.405 to -0.330
+clk_reg skew (ns)                          slow      0.009                 0.010
+setup slack after routing (ns)             slow      +0.680                +0.581
+hold slack after routing (ns)              fast      +0.040                +0.028
+=========================================  ========  ====================  ====================
+
+The tree costs hold buffers. Before its hold repair the clock tree stage of
+T7 found 3,321 endpoints short of the hold margin, against 1,783 in K1, and
+inserted 2,533 hold buffers against 1,436, which took utilization after the
+stage from 67.8% to 70.0%. Registers under different taps share only the
+trunk, so the 5% derates act on most of each clock path, and that is the
+likely cause.
+
+The estimate at the clock tree stage put the register latencies of T7
+between 2.157 and 2.258 ns. Most of the routed spread comes from the leaves of
+the west column, whose tiles straddle macros, and which route up to 0.078 ns
+slower than estimated against 0.031 ns in the bands. The rest is the spread of
+0.063 ns in the routed arrival at the taps.
+
+Runs T1 to T7 each start from the K1 placement and go through the clock tree,
+decap, global and detailed routing in their own folder. T1 had 22 tap nets
+over the fanout limit (skew 0.181 ns slow). T2 set the fanout limit on the
+design (0.159 ns) but held the trunk to its layers by a command outside
+OpenROAD's set. T3 built the leaves from the 4, 8 and 16 drive buffers only
+(0.244 ns) and was dropped. T4 marked the trunk as clock nets and set the
+clock layers in the global route (0.185 ns), and T5 to T7 repeat it with
+plain names and the scripts as committed, with the same figures.
+
 Modes and test
 ==============
 

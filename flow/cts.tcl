@@ -24,11 +24,16 @@ set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*
 set_clock_latency -$sram_lead $sram_pins
 
 # clock trees
-# the kit's cells allow a fanout of 8, which binds the leaves and every level above them.
-# a distance between buffers is left to the tree builder, because 160 um doubled the latency
+# clk gets the trunk, branches and taps of clock_trunk.tcl, and the tree builder makes the leaves
+# under its taps. clk_reg, with few registers, is left to the tree builder. The kit's cells allow
+# a fanout of 8, which binds the leaves and every level above them. A distance between buffers is
+# left to the tree builder, because 160 um doubled the latency.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 {*}$tree_options
+set tree_clock clk
+source [file join [file dirname [info script]] clock_trunk.tcl]
+clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks clk_reg] sources]] \
+    -sink_clustering_size 8 {*}$tree_options
 unset_clock_latency $sram_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -7,8 +7,10 @@ set_propagated_clock [all_clocks]
 
 # routing layers
 # Metal3 keeps the 0.2 of the floorplan trial. Holding it back by 0.5, which speeds detailed
-# routing on routable blocks, raised the congested gcells from 646 to 1738 here
+# routing on routable blocks, raised the congested gcells from 646 to 1738 here. Clock nets above
+# the leaves keep to the clock tree layers.
 setup_routing
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
 
 set report [stage_path groute_congestion.rpt]
 file delete -force $report

@@ -7,6 +7,7 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 setup_routing
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_tree_layers
 
 # gate on the global route
 # The congestion report gives each crowded gcell edge against the adjusted capacity, and detailed

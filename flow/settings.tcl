@@ -48,6 +48,16 @@ set cell_well_overhang_y 0.39
 set spare_reach 150.0
 set spare_pitch 125.0
 
+# clock tree
+# clk runs from its port on strong buffers to the centre of its sinks and on to taps about a tile
+# apart, on wide wires in Metal4 and Metal5, and the tree builder makes the leaves under each tap
+set clock_tree_buffer sg13g2_buf_16
+set clock_tree_pad sg13g2_buf_2
+set clock_tree_tap_span 300.0
+set clock_tree_repeater_distance 650.0
+set clock_tree_layers Metal4-Metal5
+set clock_tree_ndr_scale *2
+
 # decap
 # The fixed pattern is sized so that every window of decap_window um holds a whole cell of it.
 # The stage after the clock tree aims at decap_share of the logic area in every tile, against the

@@ -1,0 +1,486 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+# placeable ground
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+set blocked_boxes $macro_boxes
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [microns [$box xMin]] [microns [$box xMax]]]
+}
+
+proc inside {x y boxes {margin 0.0}} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x > $left - $margin && $x < $right + $margin && $y > $bottom - $margin && $y < $top + $margin} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc placeable {x y} {
+    set row_bottom [dbu [expr {$::core_y0 + $::row_height * floor(($y - $::core_y0) / $::row_height)}]]
+    if {![dict exists $::row_spans $row_bottom]} {
+        return 0
+    }
+    foreach span [dict get $::row_spans $row_bottom] {
+        lassign $span left right
+        if {$x > $left + 10.0 && $x < $right - 10.0} {
+            return [expr {![inside $x $y $::blocked_boxes 10.0]}]
+        }
+    }
+    return 0
+}
+
+# nearest placeable point, searched on square rings of 5 um steps
+proc free_spot {x y} {
+    set step 5.0
+    for {set ring 0} {$ring < 100} {incr ring} {
+        set best ""
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                set px [expr {$x + $dx * $step}]
+                set py [expr {$y + $dy * $step}]
+                if {[placeable $px $py]} {
+                    set distance [expr {hypot($px - $x, $py - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $px $py]
+                    }
+                }
+            }
+        }
+        if {$best ne ""} {
+            return [lrange $best 1 2]
+        }
+    }
+    error "clock tree: no free site near ($x, $y)"
+}
+
+# Vertical wires run on Metal4, which the macros block, so the vertical leg of a path runs where no
+# macro lies between its two heights: between the two ends if it can, else at the nearest clear line
+proc leg_x {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set bottom [expr {min($y0, $y1)}]
+    set top [expr {max($y0, $y1)}]
+    set spans {}
+    foreach box $::macro_boxes {
+        lassign $box left low right high
+        if {$low < $top && $high > $bottom} {
+            lappend spans [list [expr {$left - 5.0}] [expr {$right + 5.0}]]
+        }
+    }
+    set best ""
+    for {set x $::core_x0} {$x <= $::core_x1} {set x [expr {$x + 5.0}]} {
+        set clear 1
+        foreach span $spans {
+            if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set cost [expr {abs($x - $x0) + abs($x - $x1) + 0.01 * abs($x - $x1)}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x]
+            }
+        }
+    }
+    return [expr {$best eq "" ? $x1 : [lindex $best 1]}]
+}
+
+proc route_points {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [leg_x $from $to]
+    return [list $from [list $leg $y0] [list $leg $y1] $to]
+}
+
+# the point from which the longest path to the given points is shortest, on a grid of 20 x 20
+proc branch_point {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $left}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom}]
+    set best ""
+    for {set i 0} {$i <= 20} {incr i} {
+        for {set j 0} {$j <= 20} {incr j} {
+            set candidate [list [expr {$left + $width * $i / 20.0}] [expr {$bottom + $height * $j / 20.0}]]
+            set longest 0.0
+            set total 0.0
+            foreach point $points {
+                set length [path_length [route_points $candidate $point]]
+                set longest [expr {max($longest, $length)}]
+                set total [expr {$total + $length}]
+            }
+            set cost [expr {$longest + 0.01 * $total}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $candidate]
+            }
+        }
+    }
+    return [free_spot {*}[lindex $best 1]]
+}
+
+proc path_length {points} {
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# the point at a given distance along a path
+proc point_at {points distance} {
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $step && $step > 0} {
+            set share [expr {$distance / $step}]
+            return [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+        }
+        set distance [expr {$distance - $step}]
+    }
+    return [lindex $points end]
+}
+
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [microns $x] [microns $y]]
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc is_tree_cell {inst} {
+    set cell [get_property $inst liberty_cell]
+    return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter] \
+        || [get_property $cell is_clock_gate])}]
+}
+
+# register clock pins behind an instance of the tree, the macros' pins left out
+proc registers_below {inst} {
+    set pins {}
+    set frontier [list $inst]
+    while {[llength $frontier]} {
+        set next {}
+        foreach cell $frontier {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {$net eq ""} {
+                    continue
+                }
+                foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                    set load_cell [get_property $load instance]
+                    if {[is_tree_cell $load_cell]} {
+                        lappend next $load_cell
+                    } elseif {![[[sta::sta_to_db_inst $load_cell] getMaster] isBlock]} {
+                        lappend pins $load
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $pins
+}
+
+set tree_buffers {}
+
+# One buffer of the tree in front of the given loads, at the nearest free site. The buffer and its
+# net take the plain names asked for, because the tree builder names its leaves after a tap's net.
+proc tree_buffer {name loads location {cell ""}} {
+    if {$cell eq ""} {
+        set cell $::clock_tree_buffer
+    }
+    set inst [insert_buffer -buffer_cell $cell -load_pins $loads -load_pins_on_diff_nets \
+        -location [free_spot {*}$location] -buffer_name $name -net_name ${name}_clk]
+    set db_inst [sta::sta_to_db_inst $inst]
+    [[$db_inst findITerm X] getNet] rename ${name}_clk
+    $db_inst rename $name
+    lappend ::tree_buffers $inst
+    return [get_pins -of_objects $inst -filter "direction == input"]
+}
+
+# repeaters evenly along a path from its parent, nearest the child first; returns the input that
+# the parent drives
+proc repeat_path {name loads points repeaters} {
+    set length [path_length $points]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+        set loads [tree_buffer ${name}_$index $loads [point_at $points [expr {$length * $index / ($repeaters + 1)}]]]
+    }
+    return $loads
+}
+
+proc repeaters_for {length} {
+    return [expr {max(0, int(ceil($length / $::clock_tree_repeater_distance)) - 1)}]
+}
+
+# sinks of the clock port
+set clock_port [get_property [get_clocks $tree_clock] sources]
+set port_net [get_nets -of_objects $clock_port]
+set sinks [get_pins -of_objects $port_net -filter "direction == input"]
+set port_box [[$block findBTerm [get_full_name $clock_port]] getBBox]
+set port_location [list [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]] \
+    [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]]
+
+# regions, the west macro column and one band per output east of it
+# the column is every macro that starts within a halo of the core's west edge
+set west_right $core_x0
+foreach box $macro_boxes {
+    if {[lindex $box 0] < $core_x0 + $halo} {
+        set west_right [expr {max($west_right, [lindex $box 2])}]
+    }
+}
+set outputs [output_count [find_macros]]
+set band_height [expr {($core_y1 - $core_y0) / $outputs}]
+set region_sinks [dict create]
+set sink_points {}
+foreach sink $sinks {
+    lassign [pin_location $sink] x y
+    lappend sink_points [list $x $y]
+    if {$x < $west_right} {
+        set region west
+    } else {
+        set region band_[expr {min($outputs - 1, int(($core_y1 - $y) / $band_height))}]
+    }
+    dict lappend region_sinks $region [list $sink $x $y]
+}
+
+# taps
+# each region is cut into tiles no larger than the tap span, and no more tiles than a driver may
+# feed, and a tap stands at the centre of the sinks of each tile
+set fanout_limit 8
+set taps [dict create]
+dict for {region members} $region_sinks {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set left [tcl::mathfunc::min {*}$xs]
+    set bottom [tcl::mathfunc::min {*}$ys]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1.0}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom + 1.0}]
+    set span $clock_tree_tap_span
+    while {[set columns [expr {int(ceil($width / $span))}]] * [set rows [expr {int(ceil($height / $span))}]] > $fanout_limit} {
+        set span [expr {$span * 1.05}]
+    }
+    set tiles [dict create]
+    foreach member $members {
+        lassign $member sink x y
+        dict lappend tiles "[expr {int(($x - $left) * $columns / $width)}] [expr {int(($y - $bottom) * $rows / $height)}]" $member
+    }
+    set index 0
+    foreach tile [lsort [dict keys $tiles]] {
+        set tile_members [dict get $tiles $tile]
+        set location [free_spot {*}[centroid [lmap member $tile_members {lrange $member 1 2}]]]
+        set input [tree_buffer clk_tap_${region}_$index [lmap member $tile_members {lindex $member 0}] $location]
+        dict set taps $region clk_tap_${region}_$index [list $input $location]
+        incr index
+    }
+    puts [format "clock tree: %-7s %5d sinks, %d taps on tiles of %.0f x %.0f um" $region [llength $members] \
+        $index [expr {$width / $columns}] [expr {$height / $rows}]]
+}
+set tap_buffers [lmap input [concat {*}[lmap {region region_taps} $taps {lmap {name tap} $region_taps {lindex $tap 0}}]] \
+    {get_property $input instance}]
+set tap_nets [lmap inst $tap_buffers {get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]}]
+
+# branches
+# a branch buffer stands where its longest feed is shortest, and every tap lies the same number of
+# repeaters away from it
+set branch_points [dict create]
+dict for {region region_taps} $taps {
+    dict set branch_points $region [branch_point [lmap {name tap} $region_taps {lindex $tap 1}]]
+}
+set tap_repeaters 0
+dict for {region region_taps} $taps {
+    dict for {name tap} $region_taps {
+        set length [path_length [route_points [dict get $branch_points $region] [lindex $tap 1]]]
+        set tap_repeaters [expr {max($tap_repeaters, [repeaters_for $length])}]
+    }
+}
+set hub_point [free_spot {*}[centroid $sink_points]]
+set branch_repeaters 0
+dict for {region point} $branch_points {
+    set branch_repeaters [expr {max($branch_repeaters, [repeaters_for [path_length [route_points $hub_point $point]]])}]
+}
+set branch_inputs {}
+dict for {region region_taps} $taps {
+    set point [dict get $branch_points $region]
+    set loads {}
+    dict for {name tap} $region_taps {
+        lassign $tap input location
+        lappend loads [repeat_path ${name}_feed $input [route_points $point $location] $tap_repeaters]
+    }
+    set input [tree_buffer clk_branch_$region $loads $point]
+    lappend branch_inputs [repeat_path clk_branch_${region}_feed $input [route_points $hub_point $point] $branch_repeaters]
+}
+
+# hub and trunk
+set hub_input [tree_buffer clk_hub $branch_inputs $hub_point]
+set root_point [free_spot {*}$port_location]
+set trunk [route_points $root_point $hub_point]
+set trunk_input [repeat_path clk_trunk $hub_input $trunk [repeaters_for [path_length $trunk]]]
+tree_buffer clk_root $trunk_input $root_point
+puts [format "clock tree: trunk %.0f um from the port to the hub at (%.0f, %.0f), repeaters %d on each branch and %d on each tap feed" \
+    [path_length $trunk] {*}$hub_point $branch_repeaters $tap_repeaters]
+
+# trunk wires
+# Every net above the taps gets a wide rule, and the global route holds clock nets above the
+# leaves to the clock tree layers. The nets are marked as clock nets, because the estimates price a
+# signal net by the signal wire values, 0.16 ns slower on average to the taps than routed.
+set trunk_nets {}
+foreach inst $tree_buffers {
+    if {$inst ni $tap_buffers} {
+        lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+    }
+}
+create_ndr -name clock_trunk -width $clock_tree_ndr_scale -spacing $clock_tree_ndr_scale
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+    [$block findNet $net] setSigType CLOCK
+}
+detailed_placement
+
+# leaves
+# Gated trees are built first, deepest first, so that the tap trees see the time behind each gate
+# and balance it. Built in one run with the taps, gated registers came out up to 0.9 ns later than
+# the rest of their tap.
+set gate_levels {}
+set level [lsearch -all -inline -not [lmap pin $sinks {
+    expr {[get_property [get_property [get_property $pin instance] liberty_cell] is_clock_gate] ? [get_property $pin instance] : ""}
+}] {}]
+while {[llength $level]} {
+    set nets [lmap gate $level {get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]}]
+    lappend gate_levels $nets
+    set level {}
+    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
+        set cell [get_property $load instance]
+        if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
+            lappend level $cell
+        }
+    }
+}
+
+# The tree builder keeps a tap's own net to the fanout limit only where the design carries one, and
+# the Liberty default alone let it hang up to 27 loads on a tap.
+set_max_fanout $fanout_limit [current_design]
+foreach nets [lreverse $gate_levels] {
+    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $fanout_limit {*}$tree_options
+}
+clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $fanout_limit {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# tap balance
+# A tap whose tile holds no deep gate comes out earlier than one that does. Pad buffers go in front
+# of the earlier taps until the middle of each tap's register arrivals, late at the slow corner,
+# meets that of the latest tap. The first round puts one pad before every early tap, each round
+# measures the delay that a pad adds, and the size of the pad next to each tap is picked last.
+set tap_registers [dict create]
+foreach inst $tap_buffers {
+    set pins [registers_below $inst]
+    if {[llength $pins]} {
+        dict set tap_registers $inst $pins
+    } else {
+        puts "clock tree: [get_full_name $inst] drives no register and is left as built"
+    }
+}
+
+proc tap_middle {inst} {
+    set late [lmap pin [dict get $::tap_registers $inst] {get_property $pin arrival_max_rise}]
+    return [expr {([tcl::mathfunc::min {*}$late] + [tcl::mathfunc::max {*}$late]) / 2}]
+}
+
+proc tap_deficits {} {
+    estimate_parasitics -placement
+    set middles [dict map {inst pins} $::tap_registers {tap_middle $inst}]
+    if {![info exists ::balance_target]} {
+        set ::balance_target [tcl::mathfunc::max {*}[dict values $middles]]
+    }
+    return [dict map {inst middle} $middles {expr {$::balance_target - $middle}}]
+}
+
+proc add_pad {inst} {
+    set input [get_pins -of_objects $inst -filter "direction == input"]
+    set count [expr {[dict exists $::pads $inst] ? [llength [dict get $::pads $inst]] : 0}]
+    tree_buffer [get_full_name $inst]_pad_$count $input [pin_location $input] $::clock_tree_pad
+    dict lappend ::pads $inst [lindex $::tree_buffers end]
+}
+
+set pads [dict create]
+set deficits [tap_deficits]
+set added [dict map {inst deficit} $deficits {expr {$deficit > 0.0}}]
+for {set round 0} {$round < 5} {incr round} {
+    dict for {inst count} $added {
+        for {} {$count > 0} {incr count -1} {
+            add_pad $inst
+        }
+    }
+    set before $deficits
+    set deficits [tap_deficits]
+    set steps {}
+    dict for {inst count} $added {
+        if {$count > 0} {
+            lappend steps [expr {([dict get $before $inst] - [dict get $deficits $inst]) / $count}]
+        }
+    }
+    if {![llength $steps]} {
+        break
+    }
+    set pad_delay [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+    set added [dict map {inst deficit} $deficits {expr {max(0, round($deficit / $pad_delay))}}]
+    puts [format "clock tree: balance round %d, %.3f ns a pad, taps %.3f to %.3f ns short of the latest" \
+        $round $pad_delay [tcl::mathfunc::min {*}[dict values $deficits]] [tcl::mathfunc::max {*}[dict values $deficits]]]
+}
+detailed_placement
+
+# pad sizes
+set pad_cells [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_*] {get_name $cell}]]
+dict for {inst chain} $pads {
+    set pad [lindex $chain end]
+    set best ""
+    foreach cell $pad_cells {
+        replace_cell $pad $cell
+        set deficit [expr {$balance_target - [tap_middle $inst]}]
+        if {$best eq "" || abs($deficit) < abs([lindex $best 0])} {
+            set best [list $deficit $cell]
+        }
+    }
+    replace_cell $pad [lindex $best 1]
+}
+detailed_placement
+set deficits [tap_deficits]
+puts [format "clock tree: %d pads, taps %.3f to %.3f ns short of the latest" [llength [concat {*}[dict values $pads]]] \
+    [tcl::mathfunc::min {*}[dict values $deficits]] [tcl::mathfunc::max {*}[dict values $deficits]]]
+set_dont_touch $tree_buffers

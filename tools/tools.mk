@@ -27,8 +27,8 @@ EQUIV = eqcheck --config job.yaml
 PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim --threads $(THREADS)
 
-# clock tree options beyond OpenROAD's, read by flow/cts.tcl: a skew limit of 0.3 ns, and the
-# SRAM clock pins' latency built as skew
+# clock tree options beyond OpenROAD's, for every tree that the builder makes in flow/cts.tcl and
+# flow/clock_trunk.tcl: a skew limit of 0.3 ns, and the SRAM clock pins' latency built as skew
 export PNR_CTS_OPTIONS = -max_skew 0.3 -latency_as_skew
 
 # scan shift simulation

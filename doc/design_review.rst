@@ -8,7 +8,8 @@ RTL was written. A second review of the plan followed (rows R2-1 to R2-5), and
 the protocol models of ``models.rst`` added two more cases (rows M-1 and M-2).
 The change of the outline to a die at 1.5:1 and the well keep-outs around
 the SRAMs were reviewed against the kit's rules and the placed layout of run
-N1 (rows R3-1 to R3-7).
+N1 (rows R3-1 to R3-7), and the designed clk tree against the requirements and
+the routed layout of run T7 (rows R4-1 to R4-4).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -300,3 +301,51 @@ The status column says where the case stands in the current design.
        gives the N1 figures beside those of F5.
      - none needed
      - fixed in the documents
+   * - R4-1
+     - Clock gates are not kept inside the tiles, so leaf trees are not held
+       within 300 um of their tap: 2,434 of 11,819 registers lie further
+       than that, 2,214 of them behind gates, and
+       ``u_capture.u_subpacket_gate`` spreads 224 registers over 793 x 389 um.
+       Taps with gated trees take 0.81 to 1.10 ns below the tap against 0.36
+       to 0.67 ns without, and 142 pads make up the difference.
+     - moderate
+     - Not changed: skew (0.185 ns slow in T7, 0.203 ns in N2), slew,
+       fanout and hold are met. Cloning each gate per tile would shorten the
+       gated trees and remove most pads, at the cost of a netlist change
+       after the RTL freeze. The specification now states that gated trees
+       reach beyond their tile.
+     - ``make check_clocks`` on every routed layout (skew, slew at every
+       tree pin, fanout)
+     - open, met as built
+   * - R4-2
+     - A region gets at most 8 taps, the fanout limit of its branch buffer,
+       so the west column (784 x 1,478 um) gets 8 tiles of 387 x 351 um, over
+       the 300 um span, and at NUM_OUTPUTS 4 a band would need 10 to 12
+       tiles. The claim that the structure serves any outline does not hold.
+     - moderate
+     - Not changed for NUM_OUTPUTS 5, which is fixed; the specification now
+       states the limit. A region needing more than 8 tiles needs a
+       sub-branch level.
+     - clock tree stage log (tiles per region), ``make check_clocks``
+     - open, met at NUM_OUTPUTS 5
+   * - R4-3
+     - The SRAM clock lead is worth 0.19 ns, not 0.4 ns, on the worst read
+       path: ``u_delay.u_ram_hi`` hangs on ``clk_tap_west_1`` and its read
+       register ``b_dout_q[4]`` on ``clk_tap_west_0``, which share the clock
+       only down to the west branch buffer. The scan flop's setup there is
+       0.340 ns, not the 0.15 ns of the budget.
+     - low
+     - Not changed: that path has +0.581 ns in T7 and +0.436 ns in N2 at the
+       slow corner with extraction. The lead and the budget in the
+       specification are stated as planned, with this finding beside them.
+     - sign-off timing (setup at both corners and modes)
+     - open, met as built
+   * - R4-4
+     - The specification gave the trunk alone as the common clock path of
+       registers under different taps. Pairs share the clock down to the hub
+       (0.54 ns slow) or to their branch buffer, and the extra hold buffers
+       come from the derates on the pads and the gated trees below them.
+     - low
+     - The specification's text is corrected.
+     - none needed
+     - fixed in the specification

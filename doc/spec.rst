@@ -524,7 +524,7 @@ the tree builder. The upper part carries the clock on strong buffers and wide
 wires from the port to 33 taps, each at the centre of the sinks of one tile,
 and the tree builder makes the leaves under each tap. ``flow/clock_trunk.tcl``
 builds it inside the clock tree stage and finds every sink, macro and region
-by query, so it serves any outline. ``clk_reg`` has 108 registers in the
+by query. ``clk_reg`` has 108 registers in the
 north and is left to the tree builder. The settings are in the clock tree
 group of ``flow/settings.tcl``.
 
@@ -556,8 +556,13 @@ and reaches x = 824.8 um in K1. East of it, each output has a band of equal
 height, as the editor zones of ``doc/floorplan.rst``. A region is cut into
 tiles no larger than the tap span of 300 um, and into no more tiles than the
 fanout limit of 8, because one branch buffer drives all taps of a region. A
-tap stands at the centre of the sinks of its tile, so each leaf tree stays
-within about 300 um of its tap and holds 60 to 906 registers.
+tap stands at the centre of the sinks of its tile and its tree holds 60 to
+906 registers. The registers behind a clock gate stay with the gate's tap
+wherever they lie, so a gated tree can reach past its tile (2,434 of the
+11,819 registers of T7 lie more than 300 um from their tap, 2,214 of them
+gated). A region with more than 8 tiles would need a sub-branch level, which
+the script does not build, so the west column of K1 gets 8 tiles of
+387 x 351 um.
 
 ======  =====  ====  ============
 region  sinks  taps  tile (um)
@@ -662,9 +667,10 @@ hold slack after routing (ns)              fast      +0.040                +0.02
 The tree costs hold buffers. Before its hold repair the clock tree stage of
 T7 found 3,321 endpoints short of the hold margin, against 1,783 in K1, and
 inserted 2,533 hold buffers against 1,436, which took utilization after the
-stage from 67.8% to 70.0%. Registers under different taps share only the
-trunk, so the 5% derates act on most of each clock path, and that is the
-likely cause.
+stage from 67.8% to 70.0%. Registers under different taps share the
+clock down to the hub or to their branch buffer, and the 5% derates act on
+the pads and the gated trees below it, which is the likely cause
+(``doc/design_review.rst``, R4-1 and R4-4).
 
 The estimate at the clock tree stage put the register latencies of T7
 between 2.157 and 2.258 ns. Most of the routed spread comes from the leaves of
@@ -814,7 +820,11 @@ BCH syndromes                          four unrolled register steps, two or thre
 The macros' input hold times are up to 1.03 ns at the slow corner and 0.40 ns
 at the fast one. The SRAM clocks are planned about 0.4 ns ahead of the
 register tree, which helps those holds and costs the read path nothing,
-because the read register is clocked later by the same amount.
+because the read register is clocked later by the same amount. In the
+designed tree a macro and its read registers can hang on different taps,
+which share the clock only down to their branch buffer, so on the worst read
+path of run T7 the lead is worth 0.19 ns and the register's setup is 0.34 ns
+(``doc/design_review.rst``, R4-3). That path meets with +0.58 ns.
 
 Power
 -----

@@ -361,18 +361,26 @@ switch $::env(BAD_FAULT) {
         puts "bad: [llength $moved] sinks of [$donor getName] moved to [$full getName], fanout [llength [loads_of $full]]"
     }
     delay {
-        # a slow delay gate drives one leaf in place of its buffer, and the cells it pushes aside are routed again
+        # a slow delay gate drives one tap of the clk tree in place of its buffer, and the cells it pushes
+        # aside are routed again. A leaf buffer would be enough where the tree has no taps.
         set leaf ""
-        foreach inst [$block getInsts] {
-            if {[string match clkbuf_leaf_*_clk [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"
-                    && ($leaf eq "" || [string compare [$inst getName] [$leaf getName]] < 0)} {
-                set leaf $inst
+        foreach pattern {{^clk_tap_[a-z]+_[0-9_]+$} {^clkbuf_leaf_.*_clk$}} {
+            foreach inst [$block getInsts] {
+                if {[regexp $pattern [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+                        && ![string match *_feed_* [$inst getName]] && ![string match *_pad_* [$inst getName]]
+                        && ($leaf eq "" || [string compare [$inst getName] [$leaf getName]] < 0)} {
+                    set leaf $inst
+                }
+            }
+            if {$leaf ne ""} {
+                break
             }
         }
         set places [dict create]
         foreach inst [$block getInsts] {
             dict set places $inst [$inst getLocation]
         }
+        $leaf setDoNotTouch 0
         $leaf swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
         detailed_placement
         check_placement

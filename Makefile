@@ -279,20 +279,43 @@ reset_sim:
 	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)
 
 # sign-off
-# every project check runs on the final layout, failing or not, and then the sign-off command
+# The frozen layout's sign-off run starts as soon as its GDS exists and runs beside the project
+# checks, the eco and the views. The eco's sign-off run starts once the eco and its checks are
+# done. Every check runs, failing or not, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/vychegda_rpt
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 6
 SIGNOFF_FLAGS := --record
 SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan groute_trial "check_decap DECAP_STAGE=finish" \
 	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim check_wells check_wells_bad
+ECO_VIEWS = VIEWS_DB=$(ECO_DIR)/eco.odb VIEWS_DEF=$(ECO_DIR)/eco.def VIEWS_GDS=$(ECO_DIR)/vychegda_rpt.gds \
+	VIEWS_NAME=vychegda_rpt_eco
 
 .PHONY: signoff
 signoff:
 	$(MAKE) gds
-	@status=0; for check in $(SIGNOFF_CHECKS); do \
+	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
+	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & frozen=$$!; \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
 	done; \
-	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	eco=""; \
+	if $(MAKE) eco_gds; then \
+		for check in $(ECO_SIGNOFF_CHECKS); do \
+			$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
+		done; \
+		signoff run signoff/vychegda_rpt_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) \
+			> $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
+	else \
+		echo "signoff: make eco_gds failed"; status=1; \
+	fi; \
+	for views in "" "$(ECO_VIEWS)"; do \
+		for check in views $(VIEWS_CHECKS); do \
+			$(MAKE) $$check $$views || { echo "signoff: make $$check $$views failed"; status=1; }; \
+		done; \
+	done; \
+	wait $$frozen || status=1; \
+	tail -n 3 $(SIGNOFF_OUT).log; \
+	if [ -n "$$eco" ]; then wait $$eco || status=1; tail -n 3 $(ECO_SIGNOFF_OUT).log; fi; \
 	exit $$status
 
 # layout picture

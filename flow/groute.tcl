@@ -35,7 +35,9 @@ set_dont_use $repair_dont_use
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
-repair_design
+# sign-off reads capacitance at 1.12 times the extracted value and with the fill in place, so 15%
+# of each capacitance limit is kept in hand (a sg13g2_buf_1 at 308.9 fF against 300 fF, run Z3)
+repair_design -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.05
 set_clock_uncertainty -hold 0.1 $sram_pins
 repair_timing -hold -hold_margin 0.1

@@ -28,6 +28,7 @@ set scan_flop sg13g2_sdfrbp_1
 # holds slews to 1 ns, well under the cells' own limits (up to 2.5 ns), because a 1.8 ns slew on
 # a long register-read select cost 0.6 ns of setup once the layout moved (run K1)
 set repair_max_slew 1.0
+set repair_cap_margin 15
 set repair_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2}
 
 # macros

@@ -40,12 +40,12 @@ repair_timing -setup -setup_margin 0.05
 set_clock_uncertainty -hold 0.1 $sram_pins
 repair_timing -hold -hold_margin 0.1
 unset_clock_uncertainty -hold $sram_pins
-# hold buffers can load a setup path, so setup is repaired once more
-repair_timing -setup -setup_margin 0.05
 # Sign-off reads capacitance at 1.12 times the extracted value with the fill in place, and a hold
 # buffer far from its driver left a sg13g2_buf_1 at 308.9 fF against 300 fF (run Z3), so the
-# last repair keeps 15% of each capacitance limit in hand.
+# repair after the hold buffers keeps 15% of each capacitance limit in hand. Hold buffers and
+# that repair can load a setup path, so setup is repaired once more.
 repair_design -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin 0.05
 detailed_placement
 check_placement
 file delete -force $report

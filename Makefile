@@ -303,7 +303,7 @@ signoff:
 		for check in $(ECO_SIGNOFF_CHECKS); do \
 			$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
 		done; \
-		signoff run signoff/vychegda_rpt_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) \
+		signoff run signoff/vychegda_rpt_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record $(ECO_SIGNOFF_FLAGS) \
 			> $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
 	else \
 		echo "signoff: make eco_gds failed"; status=1; \

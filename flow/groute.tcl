@@ -35,8 +35,10 @@ set_dont_use $repair_dont_use
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
+# buffers are not removed here, because a removal took the port buffer off aud_valid[4], which
+# sign-off's port_buffers check wants on every port
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 set_clock_uncertainty -hold 0.1 $sram_pins
 repair_timing -hold -hold_margin 0.1
 unset_clock_uncertainty -hold $sram_pins
@@ -45,7 +47,7 @@ unset_clock_uncertainty -hold $sram_pins
 # repair after the hold buffers keeps 15% of each capacitance limit in hand. Hold buffers and
 # that repair can load a setup path, so setup is repaired once more.
 repair_design -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 detailed_placement
 check_placement
 file delete -force $report

@@ -442,3 +442,149 @@ check_lef_pins_bad: $(VIEWS_DIR)/done
 		grep FAIL $(VIEWS_LOGS)/lef_pins_$$lef.log; \
 		grep -q '^signal_shapes .* FAIL' $(VIEWS_LOGS)/lef_pins_$$lef.log || { echo "check_lef_pins_bad: the $$lef copy fails for another reason"; exit 1; }; \
 	done
+
+# metal-only eco
+# The eco changes one reset value of output 3's rule table on the routed and filled database in
+# ECO_FROZEN_DIR. The RTL, bench and model are copied to ECO_DIR and patched there, so the frozen
+# design still builds from its own files.
+ECO_DIR := build/eco
+ECO_FROZEN_DIR := $(FLOW_DIR)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_COPIES = $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv) $(RTL_LIST) design.json
+ECO_LIST = $(ECO_DIR)/rtl/sources.f
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_EQ_DIR = $(ECO_DIR)/eq
+
+.PHONY: eco_sources eco_synth eco_equiv
+eco_sources: $(ECO_DIR)/design.json
+eco_synth: $(ECO_SYNTH_DIR)/vychegda_rpt.v
+eco_equiv: $(ECO_EQ_DIR)/passed
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIES),$(ECO_DIR))
+
+# the bench includes its own files by their path from the repository root, so the copies are
+# pointed at each other, and the design file of the copies is written for sign-off
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
+	cp rtl/*.v $(RTL_LIST) $(ECO_DIR)/rtl/
+	cp tb/*.sv tb/*.svh $(ECO_DIR)/tb/
+	cp model/*.sv $(ECO_DIR)/model/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_LIST)
+	sed -i 's|`include "tb/|`include "$(ECO_DIR)/tb/|' $(ECO_DIR)/tb/*.sv
+	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"model/|"$(ECO_DIR)/model/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' \
+		-e 's|"tb"|"$(ECO_DIR)/tb"|' design.json > $@
+
+# synthesis of the patched RTL, with the command of make synth
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	$(call content_stamp,$(ECO_DIR)/rtl/*.v $(ECO_LIST) constraints/func.sdc $(SYNTH_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS) $(SYNTH) $(SLOW_LIBS))
+
+$(ECO_SYNTH_DIR)/vychegda_rpt.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	$(SYNTH) $(ECO_LIST) $(NUM_OUTPUTS) $(ECO_SYNTH_DIR) $(THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cp constraints/func.sdc $(ECO_SYNTH_DIR)/vychegda_rpt.sdc
+	cat $(ECO_SYNTH_DIR)/cells.rpt
+
+# equivalence of that netlist with the patched RTL, as make equiv
+$(ECO_EQ_DIR)/in/reference.v: $(ECO_DIR)/design.json
+	mkdir -p $(@D)
+	$(call REFERENCE,$(ECO_LIST),$(NUM_OUTPUTS),$@) > $(ECO_EQ_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/reference.log; exit 1; }
+
+$(ECO_EQ_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/reference.v $(EQUIV_FILES),$(EQUIV))
+
+$(ECO_EQ_DIR)/passed: $(ECO_EQ_DIR)/inputs.sha256
+	rm -f $@
+	rm -rf $(ECO_EQ_DIR)/in/hints
+	cp $(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/
+	cp -r $(ECO_SYNTH_DIR)/hints $(ECO_EQ_DIR)/in/hints
+	$(EQUIV_JOB) > $(ECO_EQ_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQUIV)
+	touch $@
+
+# eco layout
+# flow/eco.tcl rewires spare gates on the frozen database and routes the touched nets again, and
+# the GDS is merged as make gds does
+ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_FROZEN_DIR)/finish.odb ECO_START_SPEF=$(ECO_FROZEN_DIR)/finish.spef \
+	ECO_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON)
+ECO_FILES := flow/eco.tcl eco/metal_fill_tiles.py
+
+.PHONY: eco eco_gds
+eco: $(ECO_DIR)/eco.odb
+eco_gds: $(ECO_DIR)/vychegda_rpt.gds
+
+$(ECO_DIR)/eco.sha256: $(ECO_FROZEN_DIR)/finish.odb $(ECO_SYNTH_DIR)/vychegda_rpt.v FORCE
+	$(call content_stamp,$(ECO_FROZEN_DIR)/finish.odb $(ECO_SYNTH_DIR)/registers.tsv $(ECO_FILES) $(FLOW_COMMON) $(FILL_FILES) $(FLOW_SDC),$(PNR) $(PNR_ECO_ROUTE_OPTIONS) $(LAYOUT_PYTHON))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256
+	$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/vychegda_rpt.gds: $(ECO_DIR)/eco.odb $(GDS_FILES)
+	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_DIR)/eco.def --platform $(PLATFORM_DIR) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --densities --out $@ \
+		> $(ECO_DIR)/gds.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/gds.log; exit 1; }
+
+# checks of the eco layout
+# The routed netlist is checked against the patched RTL as make equiv_routed does, the chains of
+# the frozen layout are shifted through the eco database, and the wells are checked as make
+# check_wells does. check_base_layers compares every layer below Metal1 of the eco GDS with the
+# frozen GDS, and check_base_layers_bad moves one cell of a copy, which must fail.
+ECO_EQ_ROUTED_DIR = $(ECO_DIR)/eq_routed
+ECO_SCAN_SIM_DIR = $(ECO_DIR)/scan_sim
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_LAYERS_CHECK = $(LAYOUT_PYTHON) scripts/check_base_layers.py compare --layer-names $(KIT_LAYERS)
+
+.PHONY: eco_equiv_routed eco_scan_sim eco_reset_sim eco_check_wells check_base_layers check_base_layers_bad
+eco_equiv_routed: $(ECO_EQ_ROUTED_DIR)/passed
+eco_scan_sim: $(ECO_SCAN_SIM_DIR)/passed
+
+$(ECO_EQ_ROUTED_DIR)/in/reference.v: $(ECO_DIR)/design.json
+	mkdir -p $(@D)
+	$(call REFERENCE_CUT,$(ECO_LIST),$(NUM_OUTPUTS),$@,$(EQ_ROUTED_PORTS)) > $(ECO_EQ_ROUTED_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_ROUTED_DIR)/reference.log; exit 1; }
+
+$(ECO_EQ_ROUTED_DIR)/eco_cut.v: $(ECO_DIR)/eco.odb $(EQ_ROUTED_SCRIPT)
+	mkdir -p $(@D)
+	NETLIST_DB=$(ECO_DIR)/eco.odb NETLIST=$(ECO_EQ_ROUTED_DIR)/eco.v NETLIST_CUT=$@ NETLIST_CUT_PORTS="$(EQ_ROUTED_PORTS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(EQ_ROUTED_SCRIPT) > $(ECO_EQ_ROUTED_DIR)/netlist.log 2>&1 || { rm -f $@; tail -20 $(ECO_EQ_ROUTED_DIR)/netlist.log; exit 1; }
+	grep '^netlist:' $(ECO_EQ_ROUTED_DIR)/netlist.log
+
+$(ECO_EQ_ROUTED_DIR)/inputs.sha256: $(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/reference.v $(EQUIV_ROUTED_FILES),$(EQUIV))
+
+$(ECO_EQ_ROUTED_DIR)/passed: $(ECO_EQ_ROUTED_DIR)/inputs.sha256
+	rm -f $@
+	cp $(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/vychegda_rpt.v
+	$(EQUIV_ROUTED_JOB) > $(ECO_EQ_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQ_ROUTED_DIR))" && $(EQUIV)
+	touch $@
+
+$(ECO_SCAN_SIM_DIR)/passed: $(ECO_DIR)/eco.odb $(ECO_FROZEN_DIR)/scan_chains.txt $(SCAN_SIM_FILES)
+	rm -f $@
+	PNR="$(PNR)" SCAN_SIM="$(SCAN_SIM)" scripts/scan_shift_sim.sh $(ECO_DIR)/eco.odb $(ECO_FROZEN_DIR)/scan_chains.txt $(@D)
+	touch $@
+
+eco_reset_sim: $(ECO_DIR)/design.json
+	$(MAKE) reset_sim RESET_SIM_LIST=$(ECO_LIST) RESET_SIM_DIR=$(ECO_DIR)/reset_sim
+
+eco_check_wells: $(ECO_DIR)/vychegda_rpt.gds
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON) scripts/check_wells.sh $< $(ECO_DIR)/wells
+
+check_base_layers: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rpt.gds
+	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/vychegda_rpt.gds
+
+# only a found difference counts, so a check that cannot run fails here too
+check_base_layers_bad: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rpt.gds
+	$(LAYOUT_PYTHON) scripts/check_base_layers.py move $(ECO_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds
+	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds; test $$? -eq 1
+
+# sign-off of the eco
+# make signoff builds the frozen layout first, then the eco and these checks, and then runs the
+# sign-off command on the eco's own configuration
+ECO_SIGNOFF_CHECKS := eco_equiv eco_equiv_routed eco_scan_sim eco_reset_sim eco_check_wells check_base_layers \
+	check_base_layers_bad
+ECO_SIGNOFF_OUT := build/signoff/vychegda_rpt_eco
+ECO_SIGNOFF_FLAGS = -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_DIR)

@@ -173,6 +173,50 @@ rule    reset value  meaning
 3-15    0            disabled
 ======  ===========  ===================================
 
+Metal-only ECO
+--------------
+
+The ECO layout (``make eco``) differs from the frozen design in one reset
+value. Rule 3 of output 3 resets to 80000183h, so output 3 drops SPD
+InfoFrames (type 83h) from reset. In the frozen design rule 3 resets to 0 and
+output 3 keeps them through ``RULE_DEFAULT``. Every other register, and rule 3
+of every other output, is unchanged.
+
+=========  ======  ==========  ==========  ======================================================
+register   output  frozen      ECO         seen at the ports after ``rst_n``
+=========  ======  ==========  ==========  ======================================================
+RULE3      3       00000000h   80000183h   a read of 404Ch returns 80000183h, and input SPD
+                                           InfoFrames no longer appear in ``tx_data[239:180]``
+=========  ======  ==========  ==========  ======================================================
+
+A host write of ``RULE3`` replaces the value as before, so a write of 0 gives
+the frozen behaviour back until the next ``rst_n``.
+
+The change is made from spare cells on Metal1 to Metal5 and their vias, and
+every base layer of the ECO GDS must equal that of the frozen GDS. ``make
+check_base_layers`` compares the layers below in both GDS files flat by XOR.
+The numbers are those of the kit's layer table
+(``libs.tech/klayout/tech/sg13g2.lyp``). The check takes every layer of either
+file that is not Metal1 to TopMetal2 or Via1 to TopVia2 as a base layer, so a
+layer missing from this table is compared as well.
+
+=========  =====================  ===============================================
+GDS layer  name                   drawn by
+=========  =====================  ===============================================
+1/0        Activ                  cells and SRAMs
+1/22       Activ filler           front-end fill of the GDS merge
+5/0        GatPoly                cells and SRAMs
+5/22       GatPoly filler         front-end fill of the GDS merge
+6/0        Cont                   cells and SRAMs
+14/0       pSD                    cells and SRAMs
+16/0       DigiBnd                SRAMs
+25/0       SRAM                   SRAMs
+31/0       NWell                  cells and SRAMs
+63/0       TEXT                   labels of cells and SRAMs
+99/31      Recog.diode            antenna diode cells
+189/4      prBoundary.boundary    cell and SRAM outlines, die area
+=========  =====================  ===============================================
+
 Where requests meet
 ===================
 

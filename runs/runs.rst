@@ -136,12 +136,13 @@ G1   2026-12-25  6e21601        5  fill, GDS           +0.31     0         +0.05
 G2   2026-12-25  fd44bd6        5  fill, GDS           +0.592    0         +0.079  n/a       4,385      n/a
 K0   2026-12-25  5e37314        5  fill, GDS           +0.430    0         +0.066  160       725        n/a
 K1   2026-12-25  945babf        5  fill, GDS           +0.681    0         +0.051  21        see Z2     2,117,520
-W1   2026-12-25  945babf        5  power, IR on K1     n/a       n/a       n/a     n/a       n/a        n/a
+PW1  2026-12-25  945babf        5  power, IR on K1     n/a       n/a       n/a     n/a       n/a        n/a
 N1   2026-12-25  9ae4f38        5  fill, GDS           not kept  not kept  +0.030  19        0          n/a
 DO   2026-12-25  9ae4f38        5  route, decap        -0.23     n/a       +0.011  n/a       0          n/a
 T7   2026-12-25  K1 placement   5  route, clock tree   +0.38     0         +0.028  21        0          n/a
 N2   2026-12-25  b6622e9        5  route               -1.50     -2.01     +0.064  26        0          2,117,821
 X1   2026-12-25  9de3dca        5  views of K1         n/a       n/a       n/a     n/a       n/a        n/a
+EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -198,10 +199,11 @@ G1             H2 with filler cells, metal fill and the GDS merge
 G2             B3 with the lower metal fill drawn from the merged layout
 K0             B3 with the macro pairs one site apart and rows two sites short of a macro side
 K1             K0 with side-by-side pairs two sites apart, repair slews held to 1 ns, taps on grid
-W1             K1 layout, power and IR over the workload's steady state (``runs/W1.rst``)
+PW1            K1 layout, power and IR over the workload's steady state (``runs/PW1.rst``)
 N1             die at 1.5:1, macros and rows at the well keep-outs, sign-off DRC alone (``runs/N1.rst``)
 DO             N1 floorplan with the fixed decap pattern, in a scratch folder (``doc/floorplan.rst``)
 T7             K1 placement with the designed clk tree (``doc/spec.rst``, Clock tree)
 N2             N1 with the review's keep-outs, taps to the die edge, decap pattern and clk tree
 X1             hand-off views and their checks on copies of the K1 layout (``doc/integration.rst``)
+EC1            metal-only ECO on copies of the K1 layout (``runs/EC1.rst``)
 =============  ===============================================================================

@@ -1,6 +1,6 @@
 include = "signoff/vychegda_rpt.limits.toml"
 design = "$eco/design.json"
-# The equivalence with the eco netlist proved in 4 minutes alone, but the whole run E1 left it
+# The equivalence with the eco netlist proved in 4 minutes alone, but the whole run EC1 left it
 # with counterexamples at the rewired registers under a tenth of the solver's effort, so every
 # time-out is tripled.
 patience = 3

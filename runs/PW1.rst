@@ -1,11 +1,11 @@
-======================================================
-W1: power and IR drop over the workload's steady state
-======================================================
+=======================================================
+PW1: power and IR drop over the workload's steady state
+=======================================================
 
 The IR-drop target of ``doc/spec.rst`` (Power) is set at the peak workload,
 2160p30 with every output rebuilding a 16-packet island in each horizontal
 blank and every audio FIFO streaming. Sign-off took its power from the whole
-``workload`` run of the bench. W1 averages it over the steady state of that
+``workload`` run of the bench. PW1 averages it over the steady state of that
 run alone. Both runs below read the K1 layout (``build/flow/finish.def`` of
 17:27, unchanged from the first run to the last) and its parasitics:
 
@@ -74,7 +74,7 @@ Result
      drop/VSS  0.55142 % (at most 1.6), 6.62 mV at clkbuf_leaf_196_clk (1659.72, 835.003)
 
 ==================================  ==================  ==================
-figure                              whole run (before)  window (W1)
+figure                              whole run (before)  window (PW1)
 ==================================  ==================  ==================
 time averaged                       336,575 ns          175,982 ns
 power                               110.1 mW            124.4 mW
@@ -94,7 +94,7 @@ workload's own power is 1.6%, and the worst rail holds 0.551%. The last
 row scales the measured drop by 1.25 against the specified 2%.
 
 =====================================  ==========  ==========
-run time                               before      W1
+run time                               before      PW1
 =====================================  ==========  ==========
 workload, simulated                    336.6 us    453.9 us
 workload, Verilator on the RTL         2.2 s       3.0 s

@@ -1,8 +1,8 @@
-===========================================
-E1: metal-only ECO of rule 3 of output 3
-===========================================
+=========================================
+EC1: metal-only ECO of rule 3 of output 3
+=========================================
 
-E1 is ``make eco`` on the routed and filled K1 layout, with the K1 database,
+EC1 is ``make eco`` on the routed and filled K1 layout, with the K1 database,
 parasitics, DEF, GDS and chain list copied to a scratch folder
 (``ECO_FROZEN_DIR=build/eco_dev``), on 4 threads and the scripts of the working
 tree after commit 2c0b458. The ECO makes rule 3 of output 3 reset to
@@ -81,7 +81,7 @@ Setup and hold in the functional mode after extraction. The figures at the
 register pins are the worst over both corners.
 
 ==========================================  ===================  ===================
-figure                                      K1 (frozen)          E1
+figure                                      K1 (frozen)          EC1
 ==========================================  ===================  ===================
 setup / hold, slow corner                   +0.681 / +0.155 ns   +0.681 / +0.155 ns
 setup / hold, fast corner                   +2.293 / +0.051 ns   +2.293 / +0.051 ns

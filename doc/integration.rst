@@ -11,22 +11,30 @@ behaviour in ``spec.rst`` and its floorplan in ``floorplan.rst``.
 Runs
 ====
 
-Every figure below names the run that made it. K1 is the routed and filled
-layout of commit 945babf (``runs/runs.rst``), and Z2 the whole sign-off run
-on it (``runs/signoff.rst``). X1 reads copies of the K1 database, DEF and
-GDS, and X2 copies of the ECO's.
+Every figure below names the run that made it. Z4 is the frozen layout,
+routed and filled, that ``make signoff`` builds from a clean checkout with
+the flow of commit a2490ec. It has the die at 1.5:1, the well keep-outs, the
+supply taps that reach the die edge, the decap pattern and the designed clk
+tree (``runs/N1.rst``), and the repair order and kept buffers that run Z3
+led to (``runs/Z3.rst``). K1 is the earlier layout of commit 945babf
+(``runs/runs.rst``), on which runs PW1 and EC1 were made.
 
 ===  ==========================================================================================
 run  what ran
 ===  ==========================================================================================
-X0   single sessions on the K1 layout, for Liberty models written with set derates of 1.0,
-     0.95/1.05 and 0.9/1.1, the clock arrivals at the SRAM and register clock pins, and the
-     TopMetal1 and TopMetal2 shapes of the GDS between the supply taps and the die edge
-X1   ``make views check_liberty_model check_lef_pins check_views_sdc_bad
-     check_liberty_model_bad check_lef_pins_bad THREADS=2`` with ``VIEWS_DB``, ``VIEWS_DEF``
-     and ``VIEWS_GDS`` set to the copies of the K1 files, about 3 minutes
-X2   ``make views check_liberty_model check_lef_pins VIEWS_NAME=vychegda_rpt_eco THREADS=2``
-     on copies of the ECO's database, DEF and GDS as ``build/eco`` held them then
+X2   ``make views`` and the targets of ``VIEWS_CHECKS`` (``check_liberty_model``,
+     ``check_lef_pins``, ``check_views_sdc_bad``, ``check_liberty_model_bad``,
+     ``check_lef_pins_bad``) on the Z4 layout inside its ``make signoff``, 4 threads, about
+     3 minutes
+X3   single sessions on the Z4 layout and the X2 views, for Liberty models written with set
+     derates of 1.0, 0.95/1.05 and 0.9/1.1, the clock arrivals at the SRAM and register clock
+     pins, and the TopMetal2 shapes of the GDS at the supply taps
+PW1  sign-off's power and IR checks over the steady state of the workload run, on the K1
+     layout (``runs/PW1.rst``)
+X4   the targets of X2 with the variables of the ECO's views (see `ECO`_), on the ECO
+     layout that Z4's ``make signoff`` made in ``build/eco``, 4 threads, about 3 minutes
+EC1  ``make eco`` and the ECO's checks and sign-off on copies of the K1 layout
+     (``runs/EC1.rst``)
 ===  ==========================================================================================
 
 Views
@@ -66,34 +74,34 @@ fast    ``fast_1p32V_m40C``        ``fast_1p32V_m55C``
 Outline and pins
 ================
 
-The block is 2297.76 x 1561.14 um with its origin at the lower-left corner
-(run X1, equal in LEF, DEF and GDS). Every signal pin is a rectangle on the
-die edge, 0.20 um wide and reaching 0.72 um into the block, on Metal3 on the
-west and east edges and on Metal4 on the north and south edges. Positions
-are pin centres along the edge, x for the north and south edges and y for
-the west and east edges (run X1).
+The block is 2318.88 x 1546.02 um (1.5:1) with its origin at the lower-left
+corner (run X2, equal in LEF, DEF and GDS). Every signal pin is a rectangle
+on the die edge, 0.20 um wide and reaching 0.72 um into the block, on Metal3
+on the west and east edges and on Metal4 on the north and south edges.
+Positions are pin centres along the edge, x for the north and south edges and
+y for the west and east edges (run X2).
 
 =====  ======  =======================================================  ====  ====================
 edge   layer   ports                                                    pins  along the edge (um)
 =====  ======  =======================================================  ====  ====================
-west   Metal3  ``rx_data[59:0]``                                        60    641.34 to 779.94
-west   Metal3  ``clk``                                                  1     802.62
-west   Metal3  ``rst_n``                                                1     838.74
-east   Metal3  ``tx_data[59:0]``, output 0                              60    1430.10 to 1479.66
-east   Metal3  ``tx_data[119:60]``, output 1                            60    955.50 to 1005.06
-east   Metal3  ``tx_data[179:120]``, output 2                           60    823.62 to 873.18
-east   Metal3  ``tx_data[239:180]``, output 3                           60    369.18 to 418.74
-east   Metal3  ``tx_data[299:240]``, output 4                           60    66.78 to 116.34
-north  Metal4  ``clk_reg``, ``rst_reg_n``, ``reg_*``                    86    825.60 to 1123.20
-north  Metal4  ``aud_data[31:0]``, ``aud_valid[0]``, ``aud_ready[0]``   34    1423.68 to 1824.96
-north  Metal4  ``aud_*`` of outputs 1 to 4                              136   1245.12 to 1422.72
-south  Metal4  ``mbist_start``, ``test_mode``, ``mbist_done``,          5     494.40 to 824.64
+west   Metal3  ``rx_data[59:0]``                                        60    636.30 to 772.38
+west   Metal3  ``clk``                                                  1     795.06
+west   Metal3  ``rst_n``                                                1     831.18
+east   Metal3  ``tx_data[59:0]``, output 0                              60    1417.50 to 1467.06
+east   Metal3  ``tx_data[119:60]``, output 1                            60    948.78 to 998.34
+east   Metal3  ``tx_data[179:120]``, output 2                           60    822.78 to 872.34
+east   Metal3  ``tx_data[239:180]``, output 3                           60    366.66 to 416.22
+east   Metal3  ``tx_data[299:240]``, output 4                           60    79.38 to 128.94
+north  Metal4  ``clk_reg``, ``rst_reg_n``, ``reg_*``                    86    825.60 to 1131.84
+north  Metal4  ``aud_data[31:0]``, ``aud_valid[0]``, ``aud_ready[0]``   34    1443.84 to 1845.12
+north  Metal4  ``aud_*`` of outputs 1 to 4                              136   1278.72 to 1442.88
+south  Metal4  ``mbist_start``, ``test_mode``, ``mbist_done``,          5     502.08 to 824.64
                ``mbist_fail``, ``scan_en``
-south  Metal4  ``scan_in[31:0]``, ``scan_out[31:0]``                    64    57.60 to 2240.16
+south  Metal4  ``scan_in[31:0]``, ``scan_out[31:0]``                    64    57.60 to 2261.28
 =====  ======  =======================================================  ====  ====================
 
-The scan pins stand in pairs about every 69.3 um along the south edge, each
-``scan_out[k]`` about 34.6 um east of ``scan_in[k]``. The audio links of
+The scan pins stand in pairs about every 70.0 um along the south edge, each
+``scan_out[k]`` 34.6 to 35.0 um east of ``scan_in[k]``. The audio links of
 outputs 1 to 4 are interleaved over the east half of the corridor.
 
 Supply
@@ -102,45 +110,54 @@ Supply
 The block has one supply, VDD at 1.2 V, and its ground VSS. Its grid ends in
 a ring of TopMetal1 and TopMetal2, VSS outside and VDD inside, with TopMetal1
 stripes running north to south and TopMetal2 stripes running east to west
-over the whole core. The LEF gives every ring side and stripe, and the ten
-taps, as pin shapes of VDD or VSS (run X1).
+over the whole core (``floorplan.rst``, Power grid). The LEF gives every ring
+side and stripe, and the ten taps, as pin shapes of VDD or VSS (run X2).
 
 =========  ===  =========================================================  ======  ========
 layer      net  shapes                                                     width   count
 =========  ===  =========================================================  ======  ========
-TopMetal2  VSS  ring sides at y 10.58 to 20.58 and 1540.56 to 1550.56,     10.0    2
-                x 9.32 to 2288.44
-TopMetal2  VDD  ring sides at y 26.58 to 36.58 and 1524.56 to 1534.56,     10.0    2
-                x 25.32 to 2272.44
-TopMetal1  VSS  ring sides at x 9.32 to 19.32 and 2278.44 to 2288.44       10.0    2
-TopMetal1  VDD  ring sides at x 25.32 to 35.32 and 2262.44 to 2272.44      10.0    2
-TopMetal1  VDD  stripes from x 62.32, every 100 um                         6.0     22
+TopMetal2  VSS  ring sides at y 10.58 to 20.58 and 1525.44 to 1535.44,     10.0    7
+                x 9.32 to 2309.56, in pieces that leave a gap at each
+                VDD tap
+TopMetal2  VDD  ring sides at y 26.58 to 36.58 and 1509.44 to 1519.44,     10.0    2
+                x 25.32 to 2293.56
+TopMetal1  VSS  ring sides at x 9.32 to 19.32 and 2299.56 to 2309.56       10.0    2
+TopMetal1  VDD  ring sides at x 25.32 to 35.32 and 2283.56 to 2293.56      10.0    2
+TopMetal1  VDD  stripes from x 62.32, every 100 um                         6.0     23
 TopMetal1  VSS  stripes from x 112.32, every 100 um                        6.0     22
 TopMetal2  VDD  stripes from y 76.58, every 150 um                         10.0    10
-TopMetal2  VSS  stripes from y 151.58, every 150 um                        10.0    10
+TopMetal2  VSS  stripes from y 151.58, every 150 um                        10.0    9
+TopMetal2  VDD  taps                                                       20.0    5
+TopMetal2  VSS  taps                                                       20.0    5
 =========  ===  =========================================================  ======  ========
 
-The taps are 20 x 10 um pieces of the TopMetal2 ring sides, at x equal to
-0.1, 0.3, 0.5, 0.7 and 0.9 of the die width. They are the block's supply pins
-in the DEF and carry the pin labels in the GDS.
+The taps stand at x equal to 0.1, 0.3, 0.5, 0.7 and 0.9 of the die width, and
+each runs on TopMetal2 from its own ring to the die edge. A VDD tap passes
+through a gap in the VSS ring, 5 um clear on each side, and the pieces of
+the VSS ring on either side of a gap stay joined through the TopMetal1
+stripes below them. The taps are the block's supply pins in the DEF and carry
+the pin labels in the GDS.
 
 =====  ===  ===================================  ===================
-edge   net  centres, x (um)                      ring side, y (um)
+edge   net  centres, x (um)                      extent, y (um)
 =====  ===  ===================================  ===================
-north  VDD  229.8, 1148.9, 2068.0                1524.56 to 1534.56
-north  VSS  689.3, 1608.4                        1540.56 to 1550.56
-south  VSS  229.8, 1148.9, 2068.0                10.58 to 20.58
-south  VDD  689.3, 1608.4                        26.58 to 36.58
+north  VDD  231.9, 1159.4, 2087.0                1509.44 to 1546.02
+north  VSS  695.7, 1623.2                        1525.44 to 1546.02
+south  VSS  231.9, 1159.4, 2087.0                0 to 20.58
+south  VDD  695.7, 1623.2                        0 to 36.58
 =====  ===  ===================================  ===================
 
-The VSS taps and the VSS ring sides of TopMetal2 face the die edge and can
-be reached there on TopMetal2. The VDD taps lie on the inner ring, behind the
-VSS ring, so a top wire on TopMetal2 would cross VSS. The way in beneath the
-VSS ring is on TopMetal1, where the block has TopMetal1 fill. The GDS holds
-105 um2 of it in the 20 um wide path from each north VDD tap to the die edge,
-and 239 um2 at the south ones (run X0). The LEF shows that fill as
-obstruction, so no VDD shape of the abstract can be reached from outside the
-outline (run X1). See `Open points`_.
+Every tap reaches the die edge, so the top can join both rails on TopMetal2
+at the edge. In the LEF of X2 each of the five VDD tap shapes runs from the
+inner edge of the VDD ring to the die edge, and no obstruction of TopMetal2
+overlaps it. In the gap of the VSS ring beside a VDD tap, the LEF leaves
+2.0 um clear next to the tap, obstructs the middle 1.0 um and leaves 2.0 um
+clear next to the VSS ring. Along the north and south edges the LEF has no
+TopMetal2 obstruction outside the VSS ring, which leaves a strip 10.58 um
+deep in which only the taps stand. In the GDS, TopMetal2 covers each VDD tap
+whole as one piece with the VDD ring, and the gaps beside it hold no
+TopMetal2, drawn or fill (run X3). ``make check_lef_pins`` finds every supply
+shape of the LEF on drawn metal of its net in the GDS (run X2).
 
 Routing over the block
 ======================
@@ -148,41 +165,46 @@ Routing over the block
 The block routes its signals on Metal2 to Metal5, and uses Metal1 for the
 rails and pin access. TopMetal1 and TopMetal2 carry the supply grid, and
 metal fill covers every layer between the block's own shapes. The LEF
-obstructs Metal1 to Metal5 over the whole outline but a margin of about 1 um
-along the edges, where the pins stand, and obstructs TopMetal1 and TopMetal2
-everywhere except the grid pins and one spacing around them (1.64 um on
-TopMetal1, 2.0 um on TopMetal2). The top may therefore route no wire over the
-block. Its wires end at the pins on the edge, and its supply straps may only
+obstructs Metal1 to Metal5 over the whole outline but a strip of 0.32 to
+1.41 um along the edges, which leaves at least the outer 0.32 um of every
+signal pin clear. It obstructs TopMetal1 and TopMetal2 everywhere except
+around the grid pins, one spacing wide (1.64 um on TopMetal1, 2.0 um on
+TopMetal2), and in a strip of TopMetal2 along the die edges, 10.58 um deep on
+the north and south and 3.9 to 4.0 um on the west and east, where the GDS
+holds only the taps (runs X2 and X3). The top may therefore route no wire
+over the block. Its wires end at the pins on the edge, and its supply straps may only
 land on the block's grid pins.
 
 Clocks
 ======
 
-``clk`` enters on the west edge and ``clk_reg`` on the north edge, each into
-a clock tree of the block's own. The Liberty models give the delay from each
-clock pin to the block's registers and SRAMs as the earliest and latest
-clock tree path. The table gives them at the pin slew that the constraints'
-driving cell gives (run X1, func models, the shift models give the same).
+``clk`` enters on the west edge into a designed tree of a trunk, six
+branches and 33 taps (run Z4), whose leaves the tree builder makes
+(``spec.rst``, Clock tree). ``clk_reg`` enters on the north edge into a tree
+of the tree builder alone. The Liberty models give the delay from each clock
+pin to the block's registers and SRAMs as the earliest and latest clock tree
+path. The table gives them at the pin slew that the constraints' driving
+cell gives (run X2, func models, the shift models give the same).
 
 =======  ======  =====================  ==========
 clock    corner  clock tree path (ns)   slew (ns)
 =======  ======  =====================  ==========
-clk      slow    1.493 to 2.166         0.121
-clk      typ     0.960 to 1.443         0.078
-clk      fast    0.648 to 1.016         0.052
-clk_reg  slow    0.565 to 0.585         0.107
-clk_reg  typ     0.359 to 0.372         0.069
-clk_reg  fast    0.242 to 0.251         0.046
+clk      slow    1.7338 to 2.3727       0.0659
+clk      typ     1.1011 to 1.5205       0.0431
+clk      fast    0.7475 to 1.0310       0.0294
+clk_reg  slow    0.4320 to 0.4505       0.1287
+clk_reg  typ     0.2776 to 0.2906       0.0841
+clk_reg  fast    0.1876 to 0.1978       0.0559
 =======  ======  =====================  ==========
 
 The paths carry no derate. The earliest clk paths are those of the SRAM
 clock pins, which are planned ahead of the registers (``spec.rst``, Timing).
 In the block's own timing at the slow corner, with the 5% derates and no
-driving cell, the SRAM clock pins see 1.357 to 1.657 ns and the clk
-registers up to 2.206 ns, which are 0.95 and 1.05 times the model's 1.428
-and 2.101 ns at zero slew (run X0). A top that balances its own registers
-against the block should aim at the mean of the block's registers, which the
-port budgets count from (see `Port budgets`_).
+driving cell, the SRAM clock pins see 1.611 to 1.944 ns and the clk
+registers 1.945 to 2.451 ns. The earliest and latest of these are 0.95 and
+1.05 times the model's 1.695 and 2.334 ns at zero slew (run X3). A top that
+balances its own registers against the block should aim at the mean of the
+block's registers, which the port budgets count from (see `Port budgets`_).
 
 Port budgets
 ============
@@ -213,25 +235,25 @@ its registers, with no hold check. ``test_mode`` and ``scan_en`` are held by
 case analysis, 0 in func and 1 in shift.
 
 The delivered constraints name the register of each clock whose arrival the
-budgets count from: ``g_out[4].u_editor.u_out.u_enc.g_channel[1].field_1[15]$_DFF_PP0_/CLK``
-for clk and ``u_regif.cmd_addr[1]$_DFFE_PP0P_/CLK`` for clk_reg, in both
-modes. Its arrival with the constraints' 5% derates is:
+budgets count from: ``g_out[3].u_editor.u_kept.tag2_word[2]$_DFF_PP0_/CLK``
+for clk and ``u_regif.ack_q$_DFFE_PP0P_/CLK`` for clk_reg, in both modes. Its
+arrival with the constraints' 5% derates is:
 
 =======  ======  ==========  =========
 clock    corner  early (ns)  late (ns)
 =======  ======  ==========  =========
-clk      slow    1.863       2.092
-clk      typ     1.204       1.357
-clk      fast    0.826       0.934
-clk_reg  slow    0.601       0.679
-clk_reg  typ     0.380       0.431
-clk_reg  fast    0.253       0.288
+clk      slow    2.0459      2.3265
+clk      typ     1.3042      1.4902
+clk      fast    0.8847      1.0142
+clk_reg  slow    0.4856      0.5512
+clk_reg  typ     0.3103      0.3538
+clk_reg  fast    0.2079      0.2381
 =======  ======  ==========  =========
 
 In the top's terms, with the clock edge at the block's clock pin, an input's
 maximum delay is its budget plus the late arrival, and an output's maximum
 delay is its budget less the early arrival. The minimum delays move by the
-early arrival for inputs and the late one for outputs (run X1).
+early arrival for inputs and the late one for outputs (run X2).
 
 Resets
 ======
@@ -256,7 +278,7 @@ Test
 
 Every register of the block is a scan register, stitched into 32 chains:
 chains 0 to 30 on ``clk`` with 381 to 382 registers each, and chain 31 on
-``clk_reg`` with 108 (run K1). Chain k runs from ``scan_in[k]`` to
+``clk_reg`` with 108 (run Z4). Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``.
 
 ===============  ==========================================================================
@@ -281,22 +303,24 @@ per macro in ``BIST_RESULT`` (``spec.rst``, Memory BIST).
 Power and IR drop
 =================
 
-On the bench's workload run, 2160p30 with a 16-packet island in every
-horizontal blank on every output and every audio link streaming
-(``tb/README.rst``), the block takes 110.1 mW in func mode at the typical
-corner (run Z2). Sign-off feeds each
-rail from its five taps as ideal sources. The static drop is then:
+The peak workload is the bench's workload run, 2160p30 with a 16-packet
+island in every horizontal blank on every output and every audio link
+streaming (``tb/README.rst``). Sign-off averages the power over the steady
+state of that run and feeds each rail from its five taps as ideal sources.
+Run PW1 measured both on the K1 layout. The block takes 124.4 mW in func mode
+at the typical corner, and the static drop is:
 
 ====  ===========  ========  ============
 rail  drop         mV        limit
 ====  ===========  ========  ============
-VDD   0.449%       5.38      1.6%
-VSS   0.479%       5.75      1.6%
+VDD   0.517%       6.20      1.6%
+VSS   0.551%       6.62      1.6%
 ====  ===========  ========  ============
 
-The limit of 1.6% is the requirement's 2% at 1.25 times the workload power
-(``spec.rst``, Power). It counts from the taps, so the drop in the top's grid
-up to the taps is not part of it and must be budgeted by the chip.
+These are PW1's figures on K1, not those of the Z4 layout. The limit of 1.6%
+is the requirement's 2% at 1.25 times the workload power (``spec.rst``,
+Power). It counts from the taps, so the drop in the top's grid up to the taps
+is not part of it and must be budgeted by the chip.
 
 Timing views
 ============
@@ -306,12 +330,14 @@ parasitics of their corner and the delivered constraints without their
 ``set_driving_cell`` lines, because a driving cell on the clock pins would be
 counted into every arc. They keep the constraints' derates in the setup and
 hold arcs of the inputs, and none in the clock-to-output arcs. Models written
-with set derates of 1.0, 0.95/1.05 and 0.9/1.1 gave setup margins of -0.890,
--0.773 and -0.656 ns on ``rx_data[0]`` and the same clock-to-output tables of
-``tx_data[0]`` each time (run X0). The top's own cell derate then applies to
+with set derates of 1.0, 0.95/1.05 and 0.9/1.1 gave setup constraints of
+-1.256, -1.122 and -0.988 ns at the smallest slews of the rising setup table
+of ``rx_data[0]``, and the same clock-to-output tables of ``tx_data[0]`` each
+time. The model at 0.95/1.05 equals the delivered slow func model in every
+table of ``rx_data[0]`` (run X3). The top's own cell derate then applies to
 the clock-to-output arcs. A model also holds no credit for clock paths that
-launch and capture share inside the block, which is worth up to 0.204 ns at
-the slow corner, 0.136 ns at typ and 0.097 ns at fast (run X1), so the top
+launch and capture share inside the block, which is worth up to 0.222 ns at
+the slow corner, 0.148 ns at typ and 0.104 ns at fast (run X2), so the top
 times the block's ports up to that much more pessimistically than the
 block's own timing does.
 
@@ -325,40 +351,40 @@ hold slack of every port with a budget must agree within 0.050 ns in either
 direction. The model sees a port's wire as a capacitance on its pin, so its
 driving cell works into a lumped load where the block has the wire's
 resistance. The longest such wires are those of the north and south ports
-(``aud_data[159]`` carries 196 fF), where the difference reaches 0.038 ns at
+(``aud_data[119]`` carries 165 fF), where the difference reaches 0.0195 ns at
 the slow corner, and 0.050 ns holds that with a margin while an arc edited
 by 0.1 ns still fails.
 
 ======  =====================  =====================  ===================
 corner  worst setup (ns)       worst hold (ns)        ports over 0.050 ns
 ======  =====================  =====================  ===================
-slow    -0.0378                +0.0301                0 of 1,356
-typ     -0.0339                +0.0273                0 of 1,356
-fast    -0.0309                +0.0243                0 of 1,356
+slow    -0.0195                +0.0197                0 of 1,356
+typ     -0.0185                +0.0183                0 of 1,356
+fast    -0.0179                +0.0163                0 of 1,356
 ======  =====================  =====================  ===================
 
-The differences are model less block, and the same in both modes (run X1).
-``make check_liberty_model_bad`` feeds the check two bad models at the slow
-corner in func mode, and both fail (run X1):
+The differences are model less block, and the same in both modes to 0.1 ps
+(run X2). ``make check_liberty_model_bad`` feeds the check two bad models at
+the slow corner in func mode, and both fail (run X2):
 
 ============================================  =========================================================
 bad model                                     result
 ============================================  =========================================================
-the fast model                                1,311 port slacks over, setup +2.458 ns, hold -2.096 ns
-the slow model with both rising setup tables  ``rx_data[0]`` setup slack 2.0958 ns against 2.1903 ns
+the fast model                                1,345 port slacks over, setup +2.569 ns, hold -2.226 ns
+the slow model with both rising setup tables  ``rx_data[0]`` setup slack 2.1287 ns against 2.2275 ns
 of ``rx_data[0]`` raised by 0.1 ns
 ============================================  =========================================================
 
 The delivered constraints are the sign-off constraints read on the routed
 layout at all three corners and written flat, because the originals source
-a helper of the sign-off installation that picks the reference registers.
+a script of the sign-off installation that picks the reference registers.
 ``make views`` reads each one back alone on the delivered netlist and
 parasitics and requires the worst setup and hold slack of every corner and
 every port slack to equal those of the originals to 0.1 ps. Both modes do,
-over 689 ports (run X1). ``make check_views_sdc_bad`` changes the maximum
+over 689 ports (run X2). ``make check_views_sdc_bad`` changes the maximum
 delay of ``rx_data[0]`` from 3.0 to 3.5 ns in a copy, and the read-back
-rejects it with that port's setup slack at 1.6903 ns against 2.1903 ns
-(run X1).
+rejects it with that port's setup slack at 1.7275 ns against 2.2275 ns
+(run X2).
 
 Abstract
 ========
@@ -371,21 +397,21 @@ and every supply pin shape of the LEF must lie on drawn metal of its net in
 the GDS.
 
 ==================  ==========================================================
-figure              run X1
+figure              run X2
 ==================  ==========================================================
 signal pins         687 in the LEF, the DEF, the GDS shapes and the GDS labels
 rectangles          687, none differing
 edges               west Metal3 62, east Metal3 300, north Metal4 256,
                     south Metal4 69
-VDD                 5 taps, 41 LEF shapes on TopMetal1 and TopMetal2
-VSS                 5 taps, 41 LEF shapes on TopMetal1 and TopMetal2
+VDD                 5 taps, 42 LEF shapes on TopMetal1 and TopMetal2
+VSS                 5 taps, 45 LEF shapes on TopMetal1 and TopMetal2
 ==================  ==========================================================
 
 ``make check_lef_pins_bad`` runs it on two copies of the LEF, one with
 ``rx_data[0]`` moved 0.2 um off the west edge and one with ``tx_data[0]``
 renamed. The first fails on the rectangles and the edges, and the second on
 the names in the DEF and both GDS layers, the rectangles and the label
-(run X1).
+(run X2).
 
 The make targets of these checks and their bad inputs are listed in
 ``VIEWS_CHECKS`` of the Makefile.
@@ -393,20 +419,46 @@ The make targets of these checks and their bad inputs are listed in
 ECO
 ===
 
-The metal-only ECO changes one reset value of output 3's rule table on the
-routed and filled database of ``build/flow`` by rewiring spare gates, and
-routes the touched nets again (``flow/eco.tcl``, ``eco/``). It is redone with
-``make eco eco_gds``, which leaves the layout in ``build/eco``, and its views
-are written with::
+The metal-only ECO makes rule 3 of output 3 reset to 80000183h instead of 0,
+so that output drops SPD InfoFrames (type 83h) from reset (``interface.rst``,
+Metal-only ECO). At the ports, a read of 404Ch after ``rst_n`` returns
+80000183h, and input SPD InfoFrames no longer appear in
+``tx_data[239:180]``. A host write of ``RULE3`` replaces the value as before,
+so a write of 0 gives the frozen behaviour back until the next ``rst_n``.
+Every other register and output behaves as in the frozen design.
+
+The five registers whose reset changes get their data through spare gates
+that invert, their Q and Q_N loads are swapped, and the touched nets are
+routed again on Metal1 to Metal5 of the routed and filled database
+(``flow/eco.tcl``, ``eco/``). No cell is added, removed or moved, and the
+base layers and the TopMetal1 and TopMetal2 shapes stay as they are, so the
+outline, the pins and the supply grid of the views do not change. Sign-off
+compares the ECO layout with the frozen one on these points. On the K1
+layout it found the base layers, placement, pins, pin order, outline and top
+metal wires unchanged and no cell added, removed, resized or moved
+(run EC1).
+
+The ECO is redone on the frozen layout of ``build/flow`` with ``make eco``,
+which leaves its database in ``build/eco``, and ``make eco_gds``, which
+merges its GDS. Its checks are ``make eco_equiv``, ``eco_equiv_routed``,
+``eco_scan_sim``, ``eco_reset_sim``, ``eco_check_wells`` and
+``check_base_layers``, and ``check_base_layers_bad`` must fail. Its sign-off
+reads ``build/eco`` and compares it with ``build/flow``::
+
+   signoff run signoff/vychegda_rpt_eco.toml
+
+Its views are written with::
 
    make views VIEWS_DB=build/eco/eco.odb VIEWS_DEF=build/eco/eco.def \
        VIEWS_GDS=build/eco/vychegda_rpt.gds VIEWS_NAME=vychegda_rpt_eco
 
 followed by the targets of ``VIEWS_CHECKS`` with the same variables. On the
-ECO layout that ``build/eco`` held at run X2, the views were written and read
-back, and both checks passed with the same worst slacks and model
-differences as on K1. The ECO's own record gives its change, figures and
-sign-off.
+ECO layout made from Z4, the views were written and read back, and every
+check passed with the same worst slacks, model differences and bad-input
+results as the views of Z4. The LEF is the same file as that of Z4, byte for
+byte (run X4). The verdict of the ECO's sign-off run on the Z4 layout is
+recorded in ``runs/signoff.rst``, and ``runs/EC1.rst`` gives the change,
+figures and sign-off of run EC1.
 
 What each view leaves out
 =========================
@@ -419,14 +471,14 @@ GDS            nothing of the block. The SRAMs are the kit's layouts, and the fi
 LEF            every shape inside the block. Metal1 to Metal5 stand as obstruction over the
                whole outline, the fill of TopMetal1 and TopMetal2 as obstruction around the grid
                pins. There is no site, and the antenna figures are those the router writes.
-Liberty        internal paths, credit for shared clock paths (up to 0.204 ns at slow), derates
+Liberty        internal paths, credit for shared clock paths (up to 0.222 ns at slow), derates
                on the clock-to-output arcs, path exceptions with ``-through`` or ``-to``
-               (which the router warns of), and power. Its area attribute (2,815,708 um2) is
-               not the die area (3,587,130 um2).
-netlist        72,474 filler and decap cells and every supply connection. It holds the 52,161
-               logic, clock, tie, spare and antenna cells and the 18 SRAMs (run X1).
+               (which the router warns of), and power. Its area attribute (2,813,718 um2) is
+               not the die area (3,585,035 um2).
+netlist        66,917 filler and decap cells and every supply connection. It holds the 54,150
+               logic, clock, tie, spare and antenna cells and the 18 SRAMs (run X2).
 SPEF           nothing of the routed wires and fill. The kit has one set of extraction rules,
-               so the three corner files hold the same values, 56,824 nets (run X1).
+               so the three corner files hold the same values, 58,819 nets (run X2).
 SDC            nothing of the originals. It serves the block itself, because its budgets count
                from internal register pins, and a top times the Liberty model with budgets in
                its own terms (`Port budgets`_). Driving cells name no library.
@@ -435,12 +487,7 @@ SDC            nothing of the originals. It serves the block itself, because its
 Open points
 ===========
 
-- No VDD shape of the block can be reached from outside the outline (see
-  `Supply`_). The VDD taps lie behind the VSS ring, and the block's own
-  TopMetal1 fill blocks the way beneath it in the GDS and the LEF. The fill
-  needs a keep-out between each VDD tap and the die edge, or VDD needs taps
-  the top can reach, before a top can join the block's VDD.
-- The views describe the K1 layout. The floorplan is to be rebuilt, and the
-  views and every figure here are to be made again on the new layout.
 - The models lack the shared clock path credit, so a top that closes outputs
-  against them has up to 0.204 ns of pessimism at the slow corner.
+  against them has up to 0.222 ns of pessimism at the slow corner.
+- Power and IR drop are those of PW1 on the K1 layout. The Z4 layout has not
+  been measured for them here.

@@ -617,13 +617,12 @@ every shape connected.
 Open points
 ===========
 
-* The trial route is not clean at any NUM_OUTPUTS (81 tracks in F5, 30 in F4,
-  1,364 in F2), so the outline is not yet proven and DR-7 stays open. Clearing
-  it probably needs fewer macros in the west column or a larger outline, and
-  both are fixed by the requirements.
+* The trial route of the macro arrangement is not clean (26 tracks over the
+  adjusted capacity in runs N2 and Z4, 17 at best in F7), so DR-7 stays open.
+  Clearing it probably needs fewer macros in the west column or a larger
+  outline, and both are fixed by the requirements. Every placed design has
+  routed clean in detail.
 * Moving the store of an odd last editor to the south edge, and placing the
   southern stores singly rather than in back-to-back pairs, depart from the
-  plan and need its review.
-* Chain stitching, the clock tree, hold repair and detailed routing are later
-  stages. The 769 repair buffers in F5 were placed with ideal clocks. The
-  early sign-off run has not been repeated on the F5 arrangement.
+  first plan. The later reviews worked cases through the arrangement as it
+  stands (rows R3-1 to R3-7 of ``doc/design_review.rst``).

@@ -142,6 +142,11 @@ DO   2026-12-25  9ae4f38        5  route, decap        -0.23     n/a       +0.01
 T7   2026-12-25  K1 placement   5  route, clock tree   +0.38     0         +0.028  21        0          n/a
 N2   2026-12-25  b6622e9        5  route               -1.50     -2.01     +0.064  26        0          2,117,821
 X1   2026-12-25  9de3dca        5  views of K1         n/a       n/a       n/a     n/a       n/a        n/a
+Z3   2026-12-25  080becf        5  sign-off (stopped)  -1.50     -2.01     +0.064  26        0          2,117,821
+Z4   2026-12-25  a2490ec        5  sign-off, clean     -1.50     -2.01     +0.049  26        0          2,117,821
+X2   2026-12-25  a2490ec        5  views of Z4         n/a       n/a       n/a     n/a       n/a        n/a
+EC2  2026-12-25  0835254        5  metal-only ECO, Z4  n/a       n/a       +0.063  n/a       0          2,117,821
+X4   2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a     n/a       n/a        n/a
 EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
@@ -206,4 +211,9 @@ T7             K1 placement with the designed clk tree (``doc/spec.rst``, Clock 
 N2             N1 with the review's keep-outs, taps to the die edge, decap pattern and clk tree
 X1             hand-off views and their checks on copies of the K1 layout (``doc/integration.rst``)
 EC1            metal-only ECO on copies of the K1 layout (``runs/EC1.rst``)
+Z3             N2 through ``make signoff`` from a clean checkout, stopped at sign-off's electrical miss (``runs/Z3.rst``)
+Z4             Z3 with the capacitance margin and buffer-keeping repairs, ``make signoff`` from a clean checkout
+X2             hand-off views and their checks on the Z4 layout (``doc/integration.rst``)
+EC2            metal-only ECO on the Z4 layout, in the Z4 tree (``runs/signoff.rst``)
+X4             hand-off views and their checks on the EC2 layout (``doc/integration.rst``)
 =============  ===============================================================================

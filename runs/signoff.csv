@@ -3,16 +3,18 @@ vychegda_rpt,bench_island_packets_min,16
 vychegda_rpt,bench_latency_clocks,272
 vychegda_rpt,bench_latency_spread_clocks,0
 vychegda_rpt,bench_packet_clocks_max,16
-vychegda_rpt,cell_area_um2,1.22345e+06
-vychegda_rpt,core_area_um2,3.27686e+06
-vychegda_rpt,die_area_um2,3.58713e+06
-vychegda_rpt,excepted_endpoints,24218
+vychegda_rpt,bench_power_window_end_ns,284102
+vychegda_rpt,bench_power_window_start_ns,108120
+vychegda_rpt,cell_area_um2,1.29596e+06
+vychegda_rpt,core_area_um2,3.27423e+06
+vychegda_rpt,die_area_um2,3.58503e+06
+vychegda_rpt,excepted_endpoints,24222
 vychegda_rpt,exceptions,16
-vychegda_rpt,hold_slack_ns,0.055246
+vychegda_rpt,hold_slack_ns,0.075689
 vychegda_rpt,max_delays_ns,46.666
 vychegda_rpt,period_ns,6.666
-vychegda_rpt,power_mw,110.084
-vychegda_rpt,setup_slack_ns,0.711958
+vychegda_rpt,power_mw,138.931
+vychegda_rpt,setup_slack_ns,0.225711
 vychegda_rpt,synth_cells,34188
-vychegda_rpt,timed_endpoints,77120
-vychegda_rpt,wire_length_um,5.05133e+06
+vychegda_rpt,timed_endpoints,77122
+vychegda_rpt,wire_length_um,5.11328e+06

@@ -3,8 +3,8 @@ Sign-off excerpts
 ===================
 
 Short excerpts of the sign-off command's reports. Each section names the
-command and the commit it ran on. Z1 and Z2 are whole runs; the others ran
-only the checks named in ``--only``.
+command and the commit it ran on. Z1, Z2 and Z4 are whole runs; the others
+ran only the checks named in ``--only``.
 
 W1: bench
 =========
@@ -168,3 +168,51 @@ boxes. The kit's own n-well and n-buried-layer tables on the whole merged
 layout find no marker (``make check_wells``, run on the same GDS), and fail
 with 3 markers on a copy with an unconnected n-well beside an SRAM (``make
 check_wells_bad``).
+
+Z4: make signoff from a clean checkout
+======================================
+
+``make signoff`` on a clean checkout of commit a2490ec with an empty
+``build/``, 4 threads, which ran ``signoff run signoff/vychegda_rpt.toml
+--out build/signoff/vychegda_rpt -j 6 --record`` once the GDS existed, beside
+the project checks. Verdict SIGNOFF PASS, 29 checks passed, 82 minutes, most
+of it in the DRC's extra rules::
+
+   PASS  electrical   19 of 19 items passed, 672 s
+   PASS  slack        39 of 39 items passed, 689 s
+   PASS  lvs          12 of 12 items passed, 1528 s
+   PASS  power        4 of 4 items passed, 1639 s
+   PASS  ir           2 of 2 items passed, 1944 s
+   PASS  gatesim      22 of 22 items passed, 3221 s
+   PASS  mutants      2 of 2 items passed, 3897 s
+   PASS  drc          3 of 3 items passed, 4925 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vychegda_rpt: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of its report (``report.json``):
+
+===================================  ==================  ==================
+figure                               func                shift
+===================================  ==================  ==================
+setup slack, slow corner             +0.226 ns           +23.254 ns
+setup slack, typical corner          +1.925 ns           +24.673 ns
+setup slack, fast corner             +2.398 ns           +25.475 ns
+hold slack, slow corner              +0.307 ns           +0.307 ns
+hold slack, typical corner           +0.164 ns           +0.164 ns
+hold slack, fast corner              +0.076 ns           +0.076 ns
+===================================  ==================  ==================
+
+Power over the workload's steady state (108,120 to 284,102 ns) is 138.9 mW,
+35.5 mW of it in the clock network, and the worst static drop is 0.61%
+(7.31 mV on VSS, 0.56% on VDD) against 1.6%. The layout holds 54,150 placed
+cells (1,295,962 um2) and 18 macros on a die of 2318.88 x 1546.02 um
+(3,585,035 um2), with 5.11 m of wire and no router violation. The DRC's wells
+table still lists the 230 n-well markers inside the packet log that run N1
+showed (``runs/N1.rst``), and sign-off fails nothing under them. Coverage is
+99.35% of lines and 99.21% of branches, and the mutants are 30 of 30 and 19
+of 20 caught.
+
+Of the project checks of the same ``make signoff``, only the trial route
+failed (26 tracks over, listed in ``signoff/pending``). The ECO steps failed
+because commit a2490ec predates the ECO's scripts; ``make`` then exited
+with 2.

@@ -105,10 +105,11 @@ The status column says where the case stands in the current design.
      - Trial global route of the macro arrangement before the outline is
        fixed; zone-density check of ``scripts/check_floorplan.tcl`` in CI.
      - open: zone densities pass and every placed design routes clean in
-       detail (runs D7, H2, K1, N1), but the trial route is 19 tracks over
-       the adjusted capacity on the die at 1.5:1 (run N1; 21 in K1, 17 at
-       best in run F7); the logic came in at half the planned size, so the
-       macros fill 30% of the core; listed in ``signoff/pending``
+       detail (runs D7, H2, K1, N1, Z4), but the trial route is 26 tracks
+       over the adjusted capacity on the die at 1.5:1 (runs N2 and Z4; 19 in
+       N1, 21 in K1, 17 at best in run F7); the logic came in at half the
+       planned size, so the macros fill 30% of the core; listed in
+       ``signoff/pending``
    * - DR-8
      - A packet that becomes complete just before its slot begins cannot be
        read in time, because the first character pair carries bits of every

@@ -647,7 +647,10 @@ Results
 
 The figures are those of ``make check_clocks`` on the routed layout. The
 func and shift modes give the same clock figures at each corner. Latency is
-the middle of the early and late arrival.
+the middle of the early and late arrival. On the final floorplan (run Z4)
+the same structure gives a clk insertion of 2.110 to 2.329 ns and a skew of
+0.218 ns at the slow corner, 0.916 to 1.008 ns and 0.092 ns at the fast one,
+and a worst clock slew of 0.443 ns at a leaf buffer's input.
 
 =========================================  ========  ====================  ====================
 figure                                     corner    K1                    T7

@@ -145,7 +145,7 @@ X1   2026-12-25  9de3dca        5  views of K1         n/a       n/a       n/a  
 Z3   2026-12-25  080becf        5  sign-off (stopped)  -1.50     -2.01     +0.064  26        0          2,117,821
 Z4   2026-12-25  a2490ec        5  sign-off, clean     -1.50     -2.01     +0.049  26        0          2,117,821
 X2   2026-12-25  a2490ec        5  views of Z4         n/a       n/a       n/a     n/a       n/a        n/a
-EC2  2026-12-25  0835254        5  metal-only ECO, Z4  n/a       n/a       +0.063  n/a       0          2,117,821
+EC2  2026-12-25  0835254        5  ECO sign-off, Z4    +0.226    0         +0.076  n/a       0          2,117,821
 X4   2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a     n/a       n/a        n/a
 EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========

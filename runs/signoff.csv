@@ -18,3 +18,22 @@ vychegda_rpt,setup_slack_ns,0.225711
 vychegda_rpt,synth_cells,34188
 vychegda_rpt,timed_endpoints,77122
 vychegda_rpt,wire_length_um,5.11328e+06
+vychegda_rpt_eco,bench_island_packets_min,16
+vychegda_rpt_eco,bench_latency_clocks,272
+vychegda_rpt_eco,bench_latency_spread_clocks,0
+vychegda_rpt_eco,bench_packet_clocks_max,16
+vychegda_rpt_eco,bench_power_window_end_ns,284102
+vychegda_rpt_eco,bench_power_window_start_ns,108120
+vychegda_rpt_eco,cell_area_um2,1.29596e+06
+vychegda_rpt_eco,core_area_um2,3.27423e+06
+vychegda_rpt_eco,die_area_um2,3.58503e+06
+vychegda_rpt_eco,excepted_endpoints,24222
+vychegda_rpt_eco,exceptions,16
+vychegda_rpt_eco,hold_slack_ns,0.075689
+vychegda_rpt_eco,max_delays_ns,46.666
+vychegda_rpt_eco,period_ns,6.666
+vychegda_rpt_eco,power_mw,138.932
+vychegda_rpt_eco,setup_slack_ns,0.225711
+vychegda_rpt_eco,synth_cells,34175
+vychegda_rpt_eco,timed_endpoints,77122
+vychegda_rpt_eco,wire_length_um,5.11384e+06

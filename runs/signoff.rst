@@ -3,8 +3,8 @@ Sign-off excerpts
 ===================
 
 Short excerpts of the sign-off command's reports. Each section names the
-command and the commit it ran on. Z1, Z2 and Z4 are whole runs; the others
-ran only the checks named in ``--only``.
+command and the commit it ran on. Z1, Z2, Z4 and EC2 are whole runs; the
+others ran only the checks named in ``--only``.
 
 W1: bench
 =========
@@ -216,3 +216,27 @@ Of the project checks of the same ``make signoff``, only the trial route
 failed (26 tracks over, listed in ``signoff/pending``). The ECO steps failed
 because commit a2490ec predates the ECO's scripts; ``make`` then exited
 with 2.
+
+EC2: the ECO's sign-off on the Z4 layout
+========================================
+
+``signoff run signoff/vychegda_rpt_eco.toml --out build/signoff/vychegda_rpt_eco
+-j 6 --record -D eco=build/eco -D frozen=build/flow`` in the tree of run Z4,
+brought to commit 0835254, after ``make eco_gds`` and the ECO's checks (the
+targets of ``ECO_SIGNOFF_CHECKS``, all passed). Verdict SIGNOFF PASS, 30
+checks passed, 78 minutes. A first run in the same tree was stopped by the
+machine running out of memory after 27 checks had passed::
+
+   PASS  frozen       9 of 9 items passed, 568 s
+   PASS  slack        39 of 39 items passed, 460 s
+   PASS  equiv        6 of 6 items passed, 2138 s
+   PASS  drc          3 of 3 items passed, 4680 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``frozen`` holds the base layers, placement, pins, pin order, outline and the
+TopMetal wires of the Z4 layout, and the goals hold cells added, removed,
+moved and resized at 0. Setup +0.226 ns and hold +0.076 ns, power 138.9 mW
+and 0.61% IR drop are those of Z4. ``make check_base_layers`` found every
+base layer of the ECO GDS equal to that of the Z4 GDS, and failed on a copy
+with one cell moved.

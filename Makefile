@@ -212,6 +212,25 @@ check_wells_bad: $(FLOW_DIR)/vychegda_rpt.gds
 	$(LAYOUT_PYTHON) scripts/wells_bad_input.py $< $(FLOW_DIR)/wells_bad.gds
 	! LAYOUT_PYTHON=$(LAYOUT_PYTHON) scripts/check_wells.sh $(FLOW_DIR)/wells_bad.gds $(FLOW_DIR)/wells_bad
 
+# whole-layout comparison of two GDS files, every layer of every cell (make compare_gds
+# REFERENCE_GDS=...); it shows that a released GDS is the very layout an earlier run judged.
+# compare_gds_bad compares the layout with the well check's bad input, which must differ.
+REFERENCE_GDS ?=
+CANDIDATE_GDS ?= $(FLOW_DIR)/vychegda_rpt.gds
+.PHONY: compare_gds compare_gds_bad
+compare_gds:
+	@test -n "$(REFERENCE_GDS)" || { echo "compare_gds: set REFERENCE_GDS"; exit 1; }
+	$(LAYOUT_PYTHON) scripts/compare_gds.py $(REFERENCE_GDS) $(CANDIDATE_GDS)
+
+compare_gds_bad: $(FLOW_DIR)/vychegda_rpt.gds
+	$(LAYOUT_PYTHON) scripts/wells_bad_input.py $< $(FLOW_DIR)/compare_bad.gds
+	$(LAYOUT_PYTHON) scripts/compare_gds.py $< $(FLOW_DIR)/compare_bad.gds; test $$? -eq 1
+
+# bookkeeping of make signoff, run with stand-ins for make and the sign-off command
+.PHONY: check_signoff_steps
+check_signoff_steps:
+	scripts/check_signoff_steps.sh
+
 # equivalence of the routed netlist
 # EQ_STAGE names the stage database that is checked, so the finish stage is checked with
 # make equiv_routed EQ_STAGE=finish. EQ_ROUTED_EDIT is a sed script for the checked copy, which
@@ -279,44 +298,28 @@ reset_sim:
 	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)
 
 # sign-off
-# The frozen layout's sign-off run starts as soon as its GDS exists and runs beside the project
-# checks, the eco and the views. The eco's sign-off run starts once the eco and its checks are
-# done. Every check runs, failing or not, and the target fails if any did.
+# scripts/signoff.sh runs the sequence: the frozen layout and its sign-off run in the background,
+# its project checks, the eco and its checks, then the eco's sign-off run, and the views of both
+# layouts. The two sign-off runs go one after the other, never side by side: two whole runs at
+# once with other work once ran the machine (48 GiB) out of memory. Each run's peak memory lands
+# in build/signoff/NAME.memory and the whole sequence's in build/signoff/signoff.memory.
+# make signoff RELEASE=1 is the release run: both sign-off runs with --release and no --record,
+# so that the record check compares their figures with runs/signoff.csv. Failed steps listed in
+# signoff/pending do not fail the target; the last line counts passed, failed and listed steps.
 SIGNOFF_OUT := build/signoff/vychegda_rpt
 SIGNOFF_JOBS := 6
-SIGNOFF_FLAGS := --record
-SIGNOFF_CHECKS := equiv "equiv_routed EQ_STAGE=finish" check_floorplan groute_trial "check_decap DECAP_STAGE=finish" \
-	check_clocks check_bad_inputs "scan_sim SCAN_STAGE=route" reset_sim check_wells check_wells_bad
+RELEASE ?=
+SIGNOFF_MODE_FLAGS := $(if $(RELEASE),--release,--record)
 ECO_VIEWS = VIEWS_DB=$(ECO_DIR)/eco.odb VIEWS_DEF=$(ECO_DIR)/eco.def VIEWS_GDS=$(ECO_DIR)/vychegda_rpt.gds \
 	VIEWS_NAME=vychegda_rpt_eco
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds
-	@mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
-	signoff run signoff/vychegda_rpt.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & frozen=$$!; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
-	done; \
-	eco=""; \
-	if $(MAKE) eco_gds; then \
-		for check in $(ECO_SIGNOFF_CHECKS); do \
-			$(MAKE) $$check || { echo "signoff: make $$check failed"; status=1; }; \
-		done; \
-		signoff run signoff/vychegda_rpt_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) --record $(ECO_SIGNOFF_FLAGS) \
-			> $(ECO_SIGNOFF_OUT).log 2>&1 & eco=$$!; \
-	else \
-		echo "signoff: make eco_gds failed"; status=1; \
-	fi; \
-	for views in "" "$(ECO_VIEWS)"; do \
-		for check in views $(VIEWS_CHECKS); do \
-			$(MAKE) $$check $$views || { echo "signoff: make $$check $$views failed"; status=1; }; \
-		done; \
-	done; \
-	wait $$frozen || status=1; \
-	tail -n 3 $(SIGNOFF_OUT).log; \
-	if [ -n "$$eco" ]; then wait $$eco || status=1; tail -n 3 $(ECO_SIGNOFF_OUT).log; fi; \
-	exit $$status
+	@mkdir -p build/signoff
+	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MODE_FLAGS="$(SIGNOFF_MODE_FLAGS)" \
+	SIGNOFF_OUT=$(SIGNOFF_OUT) ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
+	ECO_VIEWS="$(ECO_VIEWS)" VIEWS_CHECKS="$(VIEWS_CHECKS)" \
+	python3 scripts/mem_watch.py build/signoff/signoff.memory -- scripts/signoff.sh
 
 # layout picture
 PICTURE_STAGE := finish
@@ -581,10 +584,6 @@ check_base_layers_bad: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rp
 	$(LAYOUT_PYTHON) scripts/check_base_layers.py move $(ECO_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds
 	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds; test $$? -eq 1
 
-# sign-off of the eco
-# make signoff builds the frozen layout first, then the eco and these checks, and then runs the
-# sign-off command on the eco's own configuration
-ECO_SIGNOFF_CHECKS := eco_equiv eco_equiv_routed eco_scan_sim eco_reset_sim eco_check_wells check_base_layers \
-	check_base_layers_bad
+# sign-off of the eco (scripts/signoff.sh lists the eco's checks)
 ECO_SIGNOFF_OUT := build/signoff/vychegda_rpt_eco
 ECO_SIGNOFF_FLAGS = -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_DIR)

@@ -2,38 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-known=0
-failed_steps=()
-known_steps=()
-
-# a step whose name heads a row of signoff/pending is a listed miss
-listed() {
-    [[ -f signoff/pending ]] && grep -qE "^$1[[:space:]]" signoff/pending
-}
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        echo "=== $name passed in $((SECONDS - start)) s"
-        passed=$((passed + 1))
-        return 0
-    fi
-    if listed "$name"; then
-        echo "=== $name failed in $((SECONDS - start)) s, listed in signoff/pending"
-        known=$((known + 1))
-        known_steps+=("$name")
-        return 1
-    fi
-    echo "=== $name FAILED in $((SECONDS - start)) s"
-    failed=$((failed + 1))
-    failed_steps+=("$name")
-    return 1
-}
+source scripts/steps.sh
 
 # a sign-off run passes when its verdict is PASS, OPEN or PARTIAL
 signoff_step() {
@@ -48,6 +17,7 @@ signoff_step() {
 mkdir -p build/ci
 step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
 step reset_sim make reset_sim
+step signoff_steps make check_signoff_steps
 
 # fill, the GDS merge, sign-off on the filled layout, the trial route and the bad-input runs
 # belong to make signoff
@@ -66,7 +36,4 @@ if step synthesis make synth; then
     fi
 fi
 
-echo "failed steps: ${failed_steps[*]:-none}"
-echo "listed misses: ${known_steps[*]:-none}"
-echo "$passed passed, $failed failed"
-[[ $failed -eq 0 ]]
+summary

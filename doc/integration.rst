@@ -11,30 +11,35 @@ behaviour in ``spec.rst`` and its floorplan in ``floorplan.rst``.
 Runs
 ====
 
-Every figure below names the run that made it. Z4 is the frozen layout,
-routed and filled, that ``make signoff`` builds from a clean checkout with
-the flow of commit a2490ec. It has the die at 1.5:1, the well keep-outs, the
-supply taps that reach the die edge, the decap pattern and the designed clk
-tree (``runs/N1.rst``), and the repair order and kept buffers that run Z3
-led to (``runs/Z3.rst``). K1 is the earlier layout of commit 945babf
-(``runs/runs.rst``), on which runs PW1 and EC1 were made.
+Every figure below names the run that made it. RL1 is the release run:
+``make signoff RELEASE=1`` from a clean checkout of commit 6833a22 with an
+empty ``build/``. It builds the frozen layout, runs its project checks, writes
+its views and runs the targets of ``VIEWS_CHECKS`` on them, and ends with
+``signoff run signoff/vychegda_rpt.toml --release``. RE1 is the ECO inside
+the same ``make signoff``: the ECO made on RL1's layout, its checks, its views
+and ``signoff run signoff/vychegda_rpt_eco.toml --release``
+(``runs/signoff.rst``). The flow had not changed since commit a2490ec, on
+which run Z4 made the same layout: RL1's GDS equals Z4's on every layer
+(``make compare_gds``), and its DEF, netlist and every view but the copied
+GDS equal those of Z4 and X2 byte for byte. The same holds for RE1 against the
+ECO of Z4 (run EC2) and its views (run X4). Figures of X2 and X3, made on the
+Z4 layout, therefore hold for the released layout.
 
 ===  ==========================================================================================
 run  what ran
 ===  ==========================================================================================
+RL1  ``make signoff RELEASE=1`` on a clean checkout of commit 6833a22, 4 threads for the
+     flow and ``-j 6`` for sign-off: the frozen layout, its checks and views, and its
+     release sign-off run
+RE1  the ECO, its checks and views, and its release sign-off run, in the same
+     ``make signoff`` as RL1
 X2   ``make views`` and the targets of ``VIEWS_CHECKS`` (``check_liberty_model``,
      ``check_lef_pins``, ``check_views_sdc_bad``, ``check_liberty_model_bad``,
      ``check_lef_pins_bad``) on the Z4 layout inside its ``make signoff``, 4 threads, about
-     3 minutes
+     3 minutes; RL1 wrote the same views and its checks passed again
 X3   single sessions on the Z4 layout and the X2 views, for Liberty models written with set
      derates of 1.0, 0.95/1.05 and 0.9/1.1, the clock arrivals at the SRAM and register clock
      pins, and the TopMetal2 shapes of the GDS at the supply taps
-PW1  sign-off's power and IR checks over the steady state of the workload run, on the K1
-     layout (``runs/PW1.rst``)
-X4   the targets of X2 with the variables of the ECO's views (see `ECO`_), on the ECO
-     layout that Z4's ``make signoff`` made in ``build/eco``, 4 threads, about 3 minutes
-EC1  ``make eco`` and the ECO's checks and sign-off on copies of the K1 layout
-     (``runs/EC1.rst``)
 ===  ==========================================================================================
 
 Views
@@ -184,7 +189,9 @@ branches and 33 taps (run Z4), whose leaves the tree builder makes
 of the tree builder alone. The Liberty models give the delay from each clock
 pin to the block's registers and SRAMs as the earliest and latest clock tree
 path. The table gives them at the pin slew that the constraints' driving
-cell gives (run X2, func models, the shift models give the same).
+cell gives, from the released views of run RL1 (func models; the shift
+models give the same). RL1's six Liberty files equal those of run X2 byte
+for byte.
 
 =======  ======  =====================  ==========
 clock    corner  clock tree path (ns)   slew (ns)
@@ -306,21 +313,38 @@ Power and IR drop
 The peak workload is the bench's workload run, 2160p30 with a 16-packet
 island in every horizontal blank on every output and every audio link
 streaming (``tb/README.rst``). Sign-off averages the power over the steady
-state of that run and feeds each rail from its five taps as ideal sources.
-Run PW1 measured both on the K1 layout. The block takes 124.4 mW in func mode
-at the typical corner, and the static drop is:
+state of that run, from 108,120 to 284,102 ns, and feeds each rail from its
+five taps as ideal sources. In run RL1 the block takes 138.9 mW in func mode
+at the typical corner, 35.5 mW of it in the clock network, and the static
+drop is:
 
 ====  ===========  ========  ============
 rail  drop         mV        limit
 ====  ===========  ========  ============
-VDD   0.517%       6.20      1.6%
-VSS   0.551%       6.62      1.6%
+VDD   0.559%       6.71      1.6%
+VSS   0.609%       7.31      1.6%
 ====  ===========  ========  ============
 
-These are PW1's figures on K1, not those of the Z4 layout. The limit of 1.6%
-is the requirement's 2% at 1.25 times the workload power (``spec.rst``,
-Power). It counts from the taps, so the drop in the top's grid up to the taps
-is not part of it and must be budgeted by the chip.
+The requirement limits the drop to 2% per rail at 1.25 times the workload's
+power, and the block's limit of 1.6% is that 2% scaled down to the
+workload's own power (``spec.rst``, Power). The drop counts from the taps.
+The chip's grid from its bumps or pads to the taps drops in series with it,
+so the two add, and the chip's grid gets what the block leaves of the 2%.
+Static drop scales with the current, so at 1.25 times the workload's power
+(173.7 mW):
+
+====  ====================  ===============  ==================================
+rail  block at 1.25 times   share of the 2%  left for the chip's grid to the taps
+====  ====================  ===============  ==================================
+VDD   0.699% (8.38 mV)      35%              1.301% (15.6 mV)
+VSS   0.762% (9.14 mV)      38%              1.238% (14.9 mV)
+====  ====================  ===============  ==================================
+
+The chip's grid must therefore drop no more than 1.238% (14.9 mV) on VSS and
+1.301% (15.6 mV) on VDD between its supply and the block's taps at 1.25
+times the workload power. The figures assume the five taps of each rail are
+held at one voltage. A chip that feeds them unequally adds the difference
+between its taps to the block's drop.
 
 Timing views
 ============
@@ -433,10 +457,25 @@ routed again on Metal1 to Metal5 of the routed and filled database
 (``flow/eco.tcl``, ``eco/``). No cell is added, removed or moved, and the
 base layers and the TopMetal1 and TopMetal2 shapes stay as they are, so the
 outline, the pins and the supply grid of the views do not change. Sign-off
-compares the ECO layout with the frozen one on these points. On the K1
-layout it found the base layers, placement, pins, pin order, outline and top
-metal wires unchanged and no cell added, removed, resized or moved
-(run EC1).
+compares the ECO layout with the frozen one on these points. In run RE1 it
+found the base layers, placement, pins, pin order, outline and top metal
+wires of RL1's layout unchanged and no cell added, removed, resized or moved,
+and its release run ended SIGNOFF PASS (``runs/signoff.rst``).
+
+The ECO changes what test patterns must expect. The five registers,
+``action_q[0]``, ``enable_q``, ``type_q[0]``, ``type_q[1]`` and ``type_q[7]``
+of ``g_out[3].u_editor.u_rules.g_rule[3]``, keep their places in their scan
+chains, and a shift still passes from each one's scan input to Q and on to
+the next register, because the chain bypasses the spare gate on the data
+input. Each register now holds the inverse of the value that the frozen
+design holds there: the value shifted into it reaches the logic inverted,
+through Q_N, and a capture loads the inverse of its functional next state.
+Patterns generated on the frozen netlist therefore load and expect the wrong
+value in these five bits. Test patterns and their expected responses must be
+generated from the ECO netlist (``build/eco``, or the netlist of the
+``vychegda_rpt_eco`` views). The chains' number, lengths and order are
+unchanged, and ``make eco_scan_sim`` shifts every chain of the ECO's routed
+netlist (run RE1).
 
 The ECO is redone on the frozen layout of ``build/flow`` with ``make eco``,
 which leaves its database in ``build/eco``, and ``make eco_gds``, which
@@ -452,13 +491,12 @@ Its views are written with::
    make views VIEWS_DB=build/eco/eco.odb VIEWS_DEF=build/eco/eco.def \
        VIEWS_GDS=build/eco/vychegda_rpt.gds VIEWS_NAME=vychegda_rpt_eco
 
-followed by the targets of ``VIEWS_CHECKS`` with the same variables. On the
-ECO layout made from Z4, the views were written and read back, and every
-check passed with the same worst slacks, model differences and bad-input
-results as the views of Z4. The LEF is the same file as that of Z4, byte for
-byte (run X4). The verdict of the ECO's sign-off run on the Z4 layout is
-recorded in ``runs/signoff.rst``, and ``runs/EC1.rst`` gives the change,
-figures and sign-off of run EC1.
+followed by the targets of ``VIEWS_CHECKS`` with the same variables. In run
+RE1 the ECO's views were written and read back, and every check passed with
+the same worst slacks, model differences and bad-input results as the views
+of RL1. The ECO's LEF is the same file as the frozen layout's, byte for byte.
+``make signoff`` runs all of these steps. ``runs/EC1.rst`` gives the change
+and its register and spare table as first made on the earlier K1 layout.
 
 What each view leaves out
 =========================
@@ -489,5 +527,5 @@ Open points
 
 - The models lack the shared clock path credit, so a top that closes outputs
   against them has up to 0.222 ns of pessimism at the slow corner.
-- Power and IR drop are those of PW1 on the K1 layout. The Z4 layout has not
-  been measured for them here.
+- The IR figures hold each rail's five taps at one voltage. An unequal feed
+  between taps comes on top of the block's drop (see `Power and IR drop`_).

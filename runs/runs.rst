@@ -148,6 +148,8 @@ X2   2026-12-25  a2490ec        5  views of Z4         n/a       n/a       n/a  
 EC2  2026-12-25  0835254        5  ECO sign-off, Z4    +0.226    0         +0.076  n/a       0          2,117,821
 X4   2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a     n/a       n/a        n/a
 EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
+RL1  2026-12-26  6833a22        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE1  2026-12-26  6833a22        5  ECO release, RL1    +0.226    0         +0.076  n/a       0          2,117,821
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -216,4 +218,8 @@ Z4             Z3 with the capacitance margin and buffer-keeping repairs, ``make
 X2             hand-off views and their checks on the Z4 layout (``doc/integration.rst``)
 EC2            metal-only ECO on the Z4 layout, in the Z4 tree (``runs/signoff.rst``)
 X4             hand-off views and their checks on the EC2 layout (``doc/integration.rst``)
+RL1            ``make signoff RELEASE=1`` from a clean checkout; 89 min in all, 18.9 GiB peak
+               on the machine; its sign-off run 34 min, 17.0 GiB peak (``runs/signoff.rst``)
+RE1            the ECO of RL1 in the same ``make signoff``; its sign-off run 39 min,
+               17.5 GiB peak (``runs/signoff.rst``)
 =============  ===============================================================================

@@ -223,8 +223,8 @@ EC2: the ECO's sign-off on the Z4 layout
 ``signoff run signoff/vychegda_rpt_eco.toml --out build/signoff/vychegda_rpt_eco
 -j 6 --record -D eco=build/eco -D frozen=build/flow`` in the tree of run Z4,
 brought to commit 0835254, after ``make eco_gds`` and the ECO's checks (the
-targets of ``ECO_SIGNOFF_CHECKS``, all passed). Verdict SIGNOFF PASS, 30
-checks passed, 78 minutes. A first run in the same tree was stopped by the
+targets then listed in ``ECO_SIGNOFF_CHECKS`` of the Makefile, all passed).
+Verdict SIGNOFF PASS, 30 checks passed, 78 minutes. A first run in the same tree was stopped by the
 machine running out of memory after 27 checks had passed::
 
    PASS  frozen       9 of 9 items passed, 568 s
@@ -240,3 +240,113 @@ moved and resized at 0. Setup +0.226 ns and hold +0.076 ns, power 138.9 mW
 and 0.61% IR drop are those of Z4. ``make check_base_layers`` found every
 base layer of the ECO GDS equal to that of the Z4 GDS, and failed on a copy
 with one cell moved.
+
+RL1 and RE1: the release run
+============================
+
+``make signoff RELEASE=1`` on a clean checkout of commit 6833a22 with an
+empty ``build/`` and an empty home folder, 4 threads for the flow
+(``THREADS`` in ``tools/tools.mk``) and ``-j 6`` for sign-off. It ran
+``scripts/signoff.sh``: the frozen layout to its GDS, then ``signoff run
+signoff/vychegda_rpt.toml --release`` (run RL1) in the background beside the
+frozen layout's project checks, the ECO and the ECO's checks; once RL1 had
+ended, ``signoff run signoff/vychegda_rpt_eco.toml --release -D eco=build/eco
+-D frozen=build/flow`` (run RE1) beside the views of both layouts and their
+checks. Neither run had ``--record``, so the record check compared both with
+``runs/signoff.csv``. ``make`` exited with 0 after 89 minutes, and its last
+lines were::
+
+   === signoff_eco passed in 2125 s
+   failed steps: none
+   listed misses: groute_trial
+   34 passed, 0 failed, 1 listed miss
+
+RL1, verdict SIGNOFF PASS, 30 checks passed, 34 minutes (the slowest checks,
+and the record check)::
+
+   PASS  routing      6 of 6 items passed, 1605 s
+   PASS  power        4 of 4 items passed, 1606 s
+   PASS  drc          3 of 3 items passed, 1828 s
+   PASS  ir           2 of 2 items passed, 1831 s
+   PASS  gatesim      22 of 22 items passed, 1909 s
+   PASS  mutants      2 of 2 items passed, 2056 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+RE1, verdict SIGNOFF PASS, 31 checks passed, 39 minutes::
+
+   PASS  frozen       9 of 9 items passed, 459 s
+   PASS  equiv        6 of 6 items passed, 1880 s
+   PASS  gatesim      22 of 22 items passed, 1898 s
+   PASS  mutants      2 of 2 items passed, 2102 s
+   PASS  drc          3 of 3 items passed, 2347 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of both reports (``report.json``), equal in RL1 and RE1 but for the
+wire length:
+
+===================================  ==================  ==================
+figure                               func                shift
+===================================  ==================  ==================
+setup slack, slow corner             +0.226 ns           +23.254 ns
+setup slack, typical corner          +1.925 ns           +24.673 ns
+setup slack, fast corner             +2.398 ns           +25.475 ns
+hold slack, slow corner              +0.307 ns           +0.307 ns
+hold slack, typical corner           +0.164 ns           +0.164 ns
+hold slack, fast corner              +0.076 ns           +0.076 ns
+===================================  ==================  ==================
+
+Power over the workload's steady state (108,120 to 284,102 ns) is 138.9 mW,
+35.5 mW of it in the clock network; the static drop is 0.559% on VDD
+(6.71 mV) and 0.609% on VSS (7.31 mV) against 1.6%. The layout holds 54,150
+placed cells (1,295,962 um2) and 18 macros on a die of 2318.88 x 1546.02 um
+(3,585,035 um2), with 5.113 m of wire (5.114 m after the ECO) and no router
+violation. The record check found all 21 recorded figures of each
+configuration within their bounds, each equal to the figure recorded from
+runs Z4 and EC2. RE1's ``frozen`` check found no change in the base layers,
+placement, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2 and
+TopVia2, and its goals hold cells added, removed, moved and resized at 0.
+
+Memory. ``scripts/mem_watch.py`` sampled every 5 seconds the resident memory
+of each sign-off run's processes, summed, and the memory in use on the
+machine (``build/signoff/*.memory``):
+
+========================  ==========  =====================  ===================
+what                      run time    peak of its processes  peak on the machine
+========================  ==========  =====================  ===================
+RL1 sign-off run          34.4 min    16.98 GiB              18.89 GiB
+RE1 sign-off run          39.3 min    17.47 GiB              17.87 GiB
+whole ``make signoff``    89.2 min    18.88 GiB              18.90 GiB
+========================  ==========  =====================  ===================
+
+RL1's peak came 22.6 minutes in, while the ECO's well check ran beside it.
+The two runs' peaks add up to 34.5 GiB, before the flow and the project
+checks beside them, which is why ``make signoff`` runs them one after the other
+(``Makefile``, sign-off); one run and the flow stayed under 19 GiB of the
+machine's 48 GiB.
+
+The kit's extra DRC rules. A release of over 10,000 cells leaves them out:
+RL1 and RE1 ran 590 KLayout rules, where runs Z4 and EC2, without
+``--release``, ran 862 with the extra rules and passed. ``make compare_gds``
+compared each released GDS with the GDS that Z4 or EC2 judged, kept from
+those runs under ``/var/cache`` (they are not committed), on every layer of
+every cell with KLayout's ``LayoutDiff``::
+
+   compare_gds.py z4.gds build/flow/vychegda_rpt.gds
+   compare_gds: 45 layers, 34673481 shapes: the layouts are equal
+   compare_gds.py ec2.gds build/eco/vychegda_rpt.gds
+   compare_gds: 45 layers, 34673616 shapes: the layouts are equal
+
+The streams themselves differ in 4,120 bytes, which were not traced; the
+layouts they hold are equal. So the two released layouts are those that
+passed the extra rules in Z4 and EC2; the extra rules were not run on the
+released files themselves. ``make compare_gds_bad``, a step of the same
+``make signoff``, compared RL1's GDS with a copy holding one more n-well
+shape and found them different. Beside that, every input file that RL1's
+report lists (RTL, bench, constraints, netlist, DEF) has the same hash as in
+Z4's report, and the views of RL1 and RE1 equal those of X2 and X4 byte for
+byte, but for the copied GDS.

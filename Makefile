@@ -490,19 +490,48 @@ $(ECO_SYNTH_DIR)/vychegda_rpt.v: $(ECO_SYNTH_DIR)/inputs.sha256
 	cp constraints/func.sdc $(ECO_SYNTH_DIR)/vychegda_rpt.sdc
 	cat $(ECO_SYNTH_DIR)/cells.rpt
 
-# equivalence of that netlist with the patched RTL, as make equiv
+# reference netlist for the sign-off equivalence: the synthesized netlist with each rewired
+# flip-flop named as the frozen layout names it, since synthesis names a flip-flop after its
+# reset value and the eco keeps the frozen flip-flop (scripts/eco_reference.py). eco_reference
+# proves that the copy differs from the synthesized netlist in those names alone, and
+# eco_reference_bad sees that proof fail on a copy with one connection changed.
+ECO_REF_DIR = $(ECO_DIR)/reference
+ECO_REF_SCRIPT := scripts/eco_reference.py
+
+.PHONY: eco_reference eco_reference_bad
+eco_reference: $(ECO_REF_DIR)/passed
+
+$(ECO_REF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/vychegda_rpt.v FORCE
+	$(call content_stamp,$(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_SYNTH_DIR)/registers.tsv $(ECO_SYNTH_DIR)/hints/* $(SYNTH_DIR)/registers.tsv $(ECO_REF_SCRIPT),)
+
+$(ECO_REF_DIR)/vychegda_rpt.v: $(ECO_REF_DIR)/inputs.sha256
+	rm -f $(ECO_REF_DIR)/passed
+	python3 $(ECO_REF_SCRIPT) write --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --hints $(ECO_SYNTH_DIR)/hints \
+		--eco-registers $(ECO_SYNTH_DIR)/registers.tsv --frozen-registers $(SYNTH_DIR)/registers.tsv --out $(ECO_REF_DIR)
+
+$(ECO_REF_DIR)/passed: $(ECO_REF_DIR)/vychegda_rpt.v
+	python3 $(ECO_REF_SCRIPT) check --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --renamed $< --list $(ECO_REF_DIR)/renamed.tsv
+	touch $@
+
+eco_reference_bad: $(ECO_REF_DIR)/vychegda_rpt.v
+	sed '0,/\.D(/s/\.D(/.D(!/' $< > $(ECO_REF_DIR)/bad.v
+	! cmp -s $< $(ECO_REF_DIR)/bad.v
+	! python3 $(ECO_REF_SCRIPT) check --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --renamed $(ECO_REF_DIR)/bad.v \
+		--list $(ECO_REF_DIR)/renamed.tsv
+
+# equivalence of that reference with the patched RTL, as make equiv
 $(ECO_EQ_DIR)/in/reference.v: $(ECO_DIR)/design.json
 	mkdir -p $(@D)
 	$(call REFERENCE,$(ECO_LIST),$(NUM_OUTPUTS),$@) > $(ECO_EQ_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/reference.log; exit 1; }
 
-$(ECO_EQ_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/reference.v FORCE
-	$(call content_stamp,$(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/reference.v $(EQUIV_FILES),$(EQUIV))
+$(ECO_EQ_DIR)/inputs.sha256: $(ECO_REF_DIR)/passed $(ECO_EQ_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(ECO_REF_DIR)/vychegda_rpt.v $(ECO_REF_DIR)/hints/* $(ECO_EQ_DIR)/in/reference.v $(EQUIV_FILES),$(EQUIV))
 
 $(ECO_EQ_DIR)/passed: $(ECO_EQ_DIR)/inputs.sha256
 	rm -f $@
 	rm -rf $(ECO_EQ_DIR)/in/hints
-	cp $(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/
-	cp -r $(ECO_SYNTH_DIR)/hints $(ECO_EQ_DIR)/in/hints
+	cp $(ECO_REF_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/
+	cp -r $(ECO_REF_DIR)/hints $(ECO_EQ_DIR)/in/hints
 	$(EQUIV_JOB) > $(ECO_EQ_DIR)/job.yaml
 	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQUIV)
 	touch $@

@@ -31,7 +31,7 @@ FROZEN_CHECKS=(
     "scan_sim SCAN_STAGE=route" "reset_sim" "check_wells" "check_wells_bad" "compare_gds_bad"
 )
 ECO_CHECKS=(
-    "eco_equiv" "eco_equiv_routed" "eco_scan_sim" "eco_reset_sim" "eco_check_wells"
+    "eco_reference" "eco_reference_bad" "eco_equiv" "eco_equiv_routed" "eco_scan_sim" "eco_reset_sim" "eco_check_wells"
     "check_base_layers" "check_base_layers_bad"
 )
 

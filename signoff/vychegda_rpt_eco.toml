@@ -1,8 +1,7 @@
 include = ["signoff/vychegda_rpt.limits.toml", "signoff/vychegda_rpt.common.toml"]
 design = "$eco/design.json"
-# The equivalence with the eco netlist proved in 4 minutes alone, but the whole run EC1 left it
-# with counterexamples at the rewired registers under a tenth of the solver's effort, so every
-# time-out is tripled.
+# patience = 3 triples every time-out. It was set after run EC1, whose equivalence failed at
+# the rewired registers; runs/signoff.rst gives the cause that was found later and its fix.
 patience = 3
 
 # eco is the folder of make eco, frozen that of the frozen layout
@@ -11,7 +10,9 @@ eco = "build/eco"
 frozen = "build/flow"
 
 [files]
-synth = "$eco/synth/vychegda_rpt.v"
+# the synthesized netlist with the rewired flip-flops named as the layout keeps them (make
+# eco_reference), so that the check matches every register by name, reset and phase
+synth = "$eco/reference/vychegda_rpt.v"
 def = "$eco/eco.def"
 gds = "$eco/vychegda_rpt.gds"
 

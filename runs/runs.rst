@@ -150,6 +150,11 @@ X4   2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a  
 EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
 RL1  2026-12-26  6833a22        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
 RE1  2026-12-26  6833a22        5  ECO release, RL1    +0.226    0         +0.076  n/a       0          2,117,821
+RL2  n/a         cb87aac        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE2  n/a         cb87aac        5  ECO release (FAIL)  +0.226    0         +0.076  n/a       0          2,117,821
+ER1  2026-12-26  633c4ea        5  ECO rebuilt, RL1    n/a       n/a       n/a     n/a       n/a        n/a
+RL3  2026-12-26  633c4ea        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE3  2026-12-26  633c4ea        5  ECO release, RL3    +0.226    0         +0.076  n/a       0          2,117,821
 ===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -222,4 +227,13 @@ RL1            ``make signoff RELEASE=1`` from a clean checkout; 89 min in all, 
                on the machine; its sign-off run 34 min, 17.0 GiB peak (``runs/signoff.rst``)
 RE1            the ECO of RL1 in the same ``make signoff``; its sign-off run 39 min,
                17.5 GiB peak (``runs/signoff.rst``)
+RL2            ``make signoff RELEASE=1`` repeated from a clean checkout of cb87aac without
+               the lock folder; 132.5 min, 18.08 GiB peak on the machine
+RE2            the ECO of RL2; SIGNOFF FAIL on the equivalence alone (``runs/signoff.rst``)
+ER1            the ECO rebuilt from clean in a copy of RL1's tree; ``eco.def`` and the ECO
+               netlist equal RE1's
+RL3            ``make signoff RELEASE=1`` from a clean checkout of 633c4ea, release 1.0.1;
+               111 min in all, 20.0 GiB peak on the machine; its sign-off run 47 min
+RE3            the ECO of RL3, checked against the renamed reference; its sign-off run
+               43 min, 17.9 GiB peak (``runs/signoff.rst``)
 =============  ===============================================================================

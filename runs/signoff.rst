@@ -341,8 +341,9 @@ every cell with KLayout's ``LayoutDiff``::
    compare_gds.py ec2.gds build/eco/vychegda_rpt.gds
    compare_gds: 45 layers, 34673616 shapes: the layouts are equal
 
-The streams themselves differ in 4,120 bytes, which were not traced; the
-layouts they hold are equal. So the two released layouts are those that
+The streams themselves differ in 4,120 bytes, all in the dates of their
+BGNLIB and BGNSTR records (see RL3 and RE3 below); the layouts they hold are
+equal. So the two released layouts are those that
 passed the extra rules in Z4 and EC2; the extra rules were not run on the
 released files themselves. ``make compare_gds_bad``, a step of the same
 ``make signoff``, compared RL1's GDS with a copy holding one more n-well
@@ -350,3 +351,148 @@ shape and found them different. Beside that, every input file that RL1's
 report lists (RTL, bench, constraints, netlist, DEF) has the same hash as in
 Z4's report, and the views of RL1 and RE1 equal those of X2 and X4 byte for
 byte, but for the copied GDS.
+
+RL2 and RE2: the failed repeat
+==============================
+
+``make signoff RELEASE=1`` as README gave it, on a clean clone of commit
+cb87aac with an empty ``build/``, an empty home folder and no lock folder
+beside the clone. ``make`` exited with 2 after 132.5 minutes, with 18.08 GiB
+peak on the machine::
+
+   === signoff_eco FAILED in 2842 s
+   failed steps: signoff_eco
+   listed misses: groute_trial
+   33 passed, 1 failed, 1 listed miss
+
+RL2 ended SIGNOFF PASS with 29 checks (the lock check had no lock folder to
+read and was N/A), every figure equal to RL1's. RE2 ended SIGNOFF FAIL on
+the equivalence alone, every other check passing, frozen and record
+included::
+
+   FAIL  equiv  4 of 6 items passed
+     fail registers: 16 of 11927 registers' next states differ from the synthesised netlist:
+          g_out[3].u_editor.rdata_q[0], rdata_q[1], rdata_q[31], rdata_q[7], rdata_q[8] and 11 more
+     fail resets: 5 of 11927 registers' resets and sets differ from the synthesised netlist:
+          g_out[3].u_editor.u_rules.g_rule[3].action_q[0], enable_q, type_q[0], type_q[1], type_q[7]
+
+The five are the flip-flops that the ECO rewires, and the eleven others read
+them. RE2's folder was not kept, so only the lines above and the input hashes
+of its report are known.
+
+Cause
+-----
+
+The inputs did not differ. RE2's report hashes ``eco.def`` (eeab0c1e90dd),
+the ECO netlist (faad9bba099c), the frozen ``finish.def`` (53f11903fc28) and
+the frozen netlist (67f18564c3fb) as RE1's did. The ECO rebuilt from clean in
+a copy of RL1's tree (run ER1) and the ECO of RL3 wrote the same ``eco.def``
+and ECO netlist again. Only the GDS differs between builds, and the
+equivalence does not read it.
+
+The reference did not name the rewired flip-flops as the layout builds them.
+Synthesis names a flip-flop after its reset value, so in the ECO's netlist
+the five are ``...type_q[0]$_DFF_PP1_`` and so on, each an
+``sg13g2_dfrbp_1`` with ``Q_N`` on the register's net. The ECO keeps the
+frozen flip-flops, named ``...$_DFF_PP0_``, and wires them the same way:
+data inverted, ``Q_N`` on the register's net, reset to 0. Cell, reset and
+phase agree; the names do not, so the check has to find the match itself.
+
+``signoff run signoff/vychegda_rpt_eco.toml --only equiv`` on one unchanged
+build (a copy of RL1's tree) gave these runs, beside the release run RL3 and
+the layout runs of the 170 MHz part on the same machine unless marked alone.
+With the former reference the command proves 13,006 registers, with the
+renamed one 11,927; RE2 counted 11,927 with the former reference.
+
+=========  ========================  ===========================  ========  =========  =======
+runs       reference                 beside                       patience  registers  time
+=========  ========================  ===========================  ========  =========  =======
+EV1-EV3    synthesized names         RL3, layout runs             3         13,006     245-263 s
+EV4-EV6    synthesized names         each other, RL3              3         13,006     259-284 s
+EV7        synthesized names         RL3, layout runs             0.2       13,006     235 s
+EV8        synthesized names         RL3, layout runs             1         13,006     233 s
+EV9        synthesized names         RL3, layout runs             3         13,006     271 s
+EV10       synthesized names         alone                        3         13,006     195 s
+EV11-EV13  renamed                   RL3, layout runs             3         11,927     45-50 s
+EV14-EV16  renamed                   each other, RL3              3         11,927     42-50 s
+EV17       renamed                   alone                        3         11,927     40 s
+RE1        synthesized names         the whole RE1 run            3         13,006     1,880 s
+RE2        synthesized names         the whole RE2 run            3         11,927     FAIL
+RE3        renamed                   the whole RE3 run            3         11,927     310 s
+=========  ========================  ===========================  ========  =========  =======
+
+Every run passed but RE2, with the former reference at every patience that
+was tried, so a longer time-out is not what decided it, and the effort
+figures of a failing run do not exist to compare. The same inputs gave
+different verdicts: the command's own search for the renamed flip-flops took
+a path in RE2 that it took in none of the other runs, and what chose that
+path was not found. With the renamed reference the command pairs every
+register by its name and proves all 11,927 in under a minute alone and in
+5 minutes inside a whole run.
+
+Fix
+---
+
+``scripts/eco_reference.py`` writes a copy of the ECO's netlist and of its
+synthesis hints in which each flip-flop that the ECO rewires carries the name
+that the frozen layout gives it (``make eco_reference``). It renames a
+register only where its instance differs between the ECO's register list and
+the frozen one, only if the ECO holds its complement where the frozen layout
+holds its value, and only to a name that is free. Its ``check`` proves that
+the copy equals the synthesized netlist line for line but for those names,
+and ``eco_reference_bad`` sees that proof fail on a copy with one connection
+changed. The ECO's equivalence with its RTL (``make eco_equiv``) and the
+sign-off run both read the copy; ``make eco_equiv_routed`` still proves the
+routed ECO netlist against the ECO RTL. Patience stays at 3.
+
+RL3 and RE3: release 1.0.1
+==========================
+
+``make signoff RELEASE=1`` on a clean checkout of commit 633c4ea, started 4
+minutes into a session, with an empty ``build/`` and an empty home folder,
+4 threads for the flow and ``-j 6`` for sign-off, as RL1. ``make`` exited
+with 0 after 111 minutes::
+
+   === signoff_eco passed in 2309 s
+   failed steps: none
+   listed misses: groute_trial
+   36 passed, 0 failed, 1 listed miss
+
+The two steps more than RL1 are ``eco_reference`` and ``eco_reference_bad``.
+
+RL3, verdict SIGNOFF PASS, 30 checks passed, 47 minutes::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 485 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+RE3, verdict SIGNOFF PASS, 31 checks passed, 43 minutes::
+
+   PASS  equiv        6 of 6 items passed, 310 s
+   PASS  frozen       9 of 9 items passed, 596 s
+   PASS  gatesim      22 of 22 items passed, 1992 s
+   PASS  mutants      2 of 2 items passed, 2396 s
+   PASS  drc          3 of 3 items passed, 2570 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+RE3's equivalence proved 11,927 of 11,927 registers' next states, clocks and
+resets. Every figure of both reports equals RL1's and RE1's (setup +0.226 ns
+and hold +0.076 ns in func, 138.93 mW, die 3,585,035 um2), and the record
+check found all 21 figures of each configuration within their bounds.
+``make compare_gds`` found RL3's GDS equal to RL1's on all 45 layers
+(34,673,481 shapes) and RE3's equal to RE1's (34,673,616 shapes).
+
+The GDS streams of RL3 and RL1 differ in 3,090 bytes, and those of RL1 and
+Z4, and of RE1 and EC2, in 4,120. Read record by record, every differing byte
+lies in the dates of the BGNLIB record and of the 514 BGNSTR records, which
+the merge stamps with the time of the run.
+
+Memory (``scripts/mem_watch.py``, 5 s samples): RL3's run 14.48 GiB of its
+processes and 19.77 GiB on the machine, RE3's 16.75 and 17.90 GiB, the whole
+``make signoff`` 20.0 GiB on the machine. The machine also ran the 170 MHz
+part's layout and the runs EV1 to EV9 and EV11 to EV16 during RL3, which took
+111 minutes against RL1's 89.

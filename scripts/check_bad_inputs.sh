@@ -1,6 +1,7 @@
 #!/bin/sh
-# words: flow folder, output folder
+# words: flow folder, output folder; FUNC_SDC names the functional constraints
 set -e
+: "${FUNC_SDC:?}"
 
 flow=$1
 out=$2
@@ -423,13 +424,13 @@ done
 for fault in bypass fanout delay; do
     build clock_$fault route_edit BAD_IN="$flow/route.odb" BAD_OUT="$out/clock_$fault" BAD_FAULT=$fault
 done
-{ cat constraints/func.sdc; echo "set_max_transition -clock_path 0.05 [all_clocks]"; } > "$out/func_clock_slew.sdc"
+{ cat "$FUNC_SDC"; echo "set_max_transition -clock_path 0.05 [all_clocks]"; } > "$out/func_clock_slew.sdc"
 
 # good inputs
 decap_check="$scripts/check_decap.tcl"
 floorplan_check="$scripts/check_floorplan.tcl"
 clock_check="$scripts/check_clocks.tcl"
-clocks="CHECK_CORNER=slow CHECK_SDC=constraints/func.sdc"
+clocks="CHECK_CORNER=slow CHECK_SDC=$FUNC_SDC"
 expect_pass good_decap env CHECK_DEF="$flow/decap.def" $PNR "$decap_check"
 expect_pass good_floorplan env CHECK_DEF="$flow/spares.def" $PNR "$floorplan_check"
 expect_pass good_clocks env $clocks CHECK_DB="$flow/route.odb" CHECK_SPEF="$flow/route.spef" $PNR "$clock_check"

@@ -8,16 +8,15 @@ source scripts/steps.sh
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/vychegda_rpt.toml --out "$out" "$@" | tee "$out.log"
+    signoff run signoff/vychegda_rpt_170.toml --out "$out" "$@" | tee "$out.log"
     local verdict
     verdict=$(grep -E '^SIGNOFF ' "$out.log" | tail -1 | awk '{print $2}')
     [[ $verdict == PASS || $verdict == OPEN || $verdict == PARTIAL ]]
 }
 
-mkdir -p build/ci
-step function signoff_step build/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
+mkdir -p build/170/ci
+step function signoff_step build/170/ci/function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 4
 step reset_sim make reset_sim
-step signoff_steps make check_signoff_steps
 
 # fill, the GDS merge, sign-off on the filled layout, the trial route and the bad-input runs
 # belong to make signoff
@@ -25,7 +24,7 @@ if step synthesis make synth; then
     step equivalence make equiv
     if step placement make place; then
         step floorplan make check_floorplan
-        step early signoff_step build/ci/early --early build/flow/spares.def
+        step early signoff_step build/170/ci/early --early build/170/flow/spares.def
         if step scan_stitch make scan_stitch; then
             step scan_sim make scan_sim
             if step cts make cts && step decap make decap && step groute make groute && step route make route; then

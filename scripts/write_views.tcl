@@ -203,7 +203,7 @@ switch $step {
         read_all_corners
         read_db $::env(VIEWS_DB)
         set ::clock_tree_built 1
-        read_sdc [file join constraints $mode.sdc]
+        read_sdc $::env([string toupper $mode]_SDC)
         set_propagated_clock [all_clocks]
         foreach corner $corners {
             read_spef -corner $corner [file join $out vychegda_rpt_$corner.spef]

@@ -1,7 +1,6 @@
-# The part of the sign-off configuration that the block (vychegda_rpt.toml) and its metal-only
-# eco (vychegda_rpt_eco.toml) share: macros, modes, port budgets, crossings, inserted scan
-# ports, allowed inputs and the power window. Both include this file, so a change here reaches
-# both runs; what differs between them (design file, layout files, frozen layers) stays in each.
+# The part of the sign-off configuration that follows the implementation rather than the
+# specification: macros, modes, port budgets, crossings, inserted scan ports, allowed inputs and
+# the power window. The design file and the layout files stay in vychegda_rpt_170.toml.
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -17,7 +16,7 @@ model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v", "tb/models/sram_model.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_170.sdc"]
 
 [[mode]]
 name = "shift"

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
-      "target_ns": 6.666
+      "period_ns": 5.882,
+      "target_ns": 5.882
     },
     {
       "port": "clk_reg",
@@ -90,7 +90,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_170.sdc"
     ]
   },
   "goal": {

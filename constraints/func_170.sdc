@@ -1,6 +1,6 @@
 # main clock
-create_clock -name clk -period 6.666 [get_ports clk]
-set_clock_uncertainty -setup 0.2 [get_clocks clk]
+create_clock -name clk -period 5.882 [get_ports clk]
+set_clock_uncertainty -setup 0.177 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # register port clock
@@ -58,30 +58,30 @@ for {set chain 0} {$chain < 31} {incr chain} {
     lappend clk_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$clk_arrival -min 0.0 [get_ports $clk_scan_in]
-set_input_delay {*}$clk_arrival -max 2.0 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_arrival -max 1.765 [get_ports $clk_scan_in]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports $clk_scan_out]
-set_output_delay {*}$clk_arrival -max 2.0 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_arrival -max 1.765 [get_ports $clk_scan_out]
 set_input_delay {*}$reg_arrival -min 0.0 [get_ports {scan_in[31]}]
 set_input_delay {*}$reg_arrival -max 6.0 [get_ports {scan_in[31]}]
 set_output_delay {*}$reg_arrival -min 0.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$reg_arrival -max 6.0 [get_ports {scan_out[31]}]
 set_output_delay {*}$clk_arrival -min 0.0 [get_ports {mbist_done mbist_fail}]
-set_output_delay {*}$clk_arrival -max 2.0 [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$clk_arrival -max 1.765 [get_ports {mbist_done mbist_fail}]
 
 # clock domain crossings
 # clk and clk_reg are asynchronous. every path from clk to clk_reg ends in a
 # two-stage synchronizer or in held read data that the synchronized
 # acknowledge qualifies, so it is bounded to one clk period and has no hold check
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay 5.882 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # address, data and write flag are held while the request level passes two
 # synchronizer stages, so one clk period keeps them settled before capture
-set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 5.882 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 
 # asynchronous inputs
 # rst_n, rst_reg_n and mbist_start have no clock and reach only synchronizer
 # stages or their reset pins. one clk period bounds each to its registers
-set_max_delay 6.666 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n mbist_start}]
+set_max_delay 5.882 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n mbist_start}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n mbist_start}]

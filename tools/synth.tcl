@@ -53,7 +53,7 @@ foreach line [split [read [open $source_list]] \n] {
     }
 }
 read_rtl -top vychegda_rpt -parameter NUM_OUTPUTS=$num_outputs {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -effort high -stages $out_dir/stages
 

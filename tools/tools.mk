@@ -7,7 +7,7 @@ SLOW_LIBS := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 	$(KIT_VIEWS)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # synthesis
-# words: source list, NUM_OUTPUTS, output folder, threads
+# words: source list, NUM_OUTPUTS, output folder, threads; SYNTH_SDC names the constraints
 SYNTH_FILES := tools/synth.tcl
 SYNTH = gatesyn tools/synth.tcl
 
@@ -28,8 +28,8 @@ PNR = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM = poppy sim --threads $(THREADS)
 
 # clock tree options beyond OpenROAD's, for every tree that the builder makes in flow/cts.tcl and
-# flow/clock_trunk.tcl: a skew limit of 0.3 ns, and the SRAM clock pins' latency built as skew
-export PNR_CTS_OPTIONS = -max_skew 0.3 -latency_as_skew
+# flow/clock_trunk.tcl: a skew limit of 0.3 ns
+export PNR_CTS_OPTIONS = -max_skew 0.3
 
 # scan shift simulation
 # words: file list of cell models, netlist and testbench
@@ -52,8 +52,3 @@ RESET_SIM = $(SIM) --timescale 1ns/1ps --top reset_x_tb --seed 1 -nospecify -G N
 REFERENCE_CUT = $(call REFERENCE,$(1),$(2),$(3)) $(addprefix --remove-port ,$(4))
 EQUIV_ROUTED_FILES := tools/eqcheck_routed.job.in
 EQUIV_ROUTED_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_routed.job.in
-
-# metal-only eco
-# the router's own option that cures antennas on the eco's routes with metal bridges alone, read
-# by flow/eco.tcl, so that no diode is added to the frozen layout
-export PNR_ECO_ROUTE_OPTIONS = -bridge_antennas

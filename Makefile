@@ -116,6 +116,21 @@ $(FLOW_DIR)/groute_trial.sha256: $(FLOW_DIR)/pdn.odb FORCE
 check_floorplan: $(FLOW_DIR)/spares.odb
 	CHECK_DEF=$(FLOW_DIR)/spares.def $(PNR) scripts/check_floorplan.tcl
 
+# outline, pins and supply taps against those of release 1.0, where the chip top expects the
+# part; check_interface_bad moves one pin of a copy of the reference by a track, which must fail
+INTERFACE_REF := flow/interface_1.0.tsv
+INTERFACE_STAGE := spares
+
+.PHONY: check_interface check_interface_bad
+check_interface: $(FLOW_DIR)/$(INTERFACE_STAGE).odb
+	python3 scripts/interface.py compare $(FLOW_DIR)/$(INTERFACE_STAGE).def $(INTERFACE_REF)
+
+check_interface_bad: $(FLOW_DIR)/$(INTERFACE_STAGE).odb
+	awk -F '\t' -v OFS='\t' '$$2 == "rx_data[0]" { $$7 += 0.42; $$9 += 0.42 } { print }' $(INTERFACE_REF) \
+		> $(FLOW_DIR)/interface_bad.tsv
+	! cmp -s $(INTERFACE_REF) $(FLOW_DIR)/interface_bad.tsv
+	! python3 scripts/interface.py compare $(FLOW_DIR)/$(INTERFACE_STAGE).def $(FLOW_DIR)/interface_bad.tsv
+
 # clock tree and routing
 # scan_sim simulates the database of SCAN_STAGE, so a later stage can be checked with
 # make scan_sim SCAN_STAGE=cts

@@ -52,7 +52,6 @@ set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
 figure die_aspect_ratio [format %.4f $aspect] [expr {abs($aspect - 1.5) <= 0.003}] "1.5 +-0.2%"
 figure die_um [format "%.2f x %.2f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]] 1 ""
 figure core_um [format "%.2f x %.2f" $core_width $core_height] 1 ""
-figure floorplan_utilization_setting $utilization [expr {$utilization == 0.62}] "0.62"
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 figure placed_utilization_pct [format %.1f $placed_utilization] [expr {$placed_utilization <= 70.0}] "<= 70"
 

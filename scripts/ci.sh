@@ -24,6 +24,8 @@ if step synthesis make synth; then
     step equivalence make equiv
     if step placement make place; then
         step floorplan make check_floorplan
+        step interface make check_interface
+        step interface_bad make check_interface_bad
         step early signoff_step build/170/ci/early --early build/170/flow/spares.def
         if step scan_stitch make scan_stitch; then
             step scan_sim make scan_sim

@@ -191,6 +191,20 @@ check_clocks: $(FLOW_DIR)/route.odb
 check_bad_inputs: $(FLOW_DIR)/route.odb
 	PNR="$(PNR)" FUNC_SDC=$(FUNC_SDC) scripts/check_bad_inputs.sh $(FLOW_DIR) $(BAD_INPUTS_DIR)
 
+# clock lead and read slack of every SRAM at the slow corner on the routed layout, against the
+# floors of flow/settings.tcl; sram_leads_bad raises both floors by 0.5 ns, which must fail
+LEADS_STAGE := route
+LEADS_ENV = CHECK_DB=$(FLOW_DIR)/$(LEADS_STAGE).odb CHECK_SPEF=$(FLOW_DIR)/$(LEADS_STAGE).spef CHECK_SDC=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: sram_leads sram_leads_bad
+sram_leads: $(FLOW_DIR)/$(LEADS_STAGE).odb
+	$(LEADS_ENV) $(PNR) scripts/sram_leads.tcl
+
+sram_leads_bad: $(FLOW_DIR)/$(LEADS_STAGE).odb
+	! $(LEADS_ENV) CHECK_FLOOR_RAISE=0.5 $(PNR) scripts/sram_leads.tcl > $(FLOW_DIR)/sram_leads_bad.log 2>&1
+	grep 'lead under floor' $(FLOW_DIR)/sram_leads_bad.log | head -3
+
 # fill and GDS
 # the merge runs in KLayout's Python module, which the kit's DRC also uses
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)

@@ -267,17 +267,54 @@ foreach box $macro_boxes {
 }
 set outputs [output_count [find_macros]]
 set band_height [expr {($core_y1 - $core_y0) / $outputs}]
+
+proc region_of {x y} {
+    if {$x < $::west_right} {
+        return west
+    }
+    return band_[expr {min($::outputs - 1, int(($::core_y1 - $y) / $::band_height))}]
+}
+
+# macro feeds
+# Each SRAM shares a tap with the registers that capture its read data, which stand at the halo
+# edge by its DOUT pins. Its clock pins take the tap's net and the registers a lead buffer with
+# a tree under it, so the macro runs ahead of them by a lead whose path is common down to the tap.
+set port_sinks [dict create]
+foreach sink $sinks {
+    dict set port_sinks [get_full_name $sink] $sink
+}
+set macro_feeds [dict create]
+dict for {role macro} [find_macros] {
+    set wrapper [regsub {\.u_macro$} [string map {\\ {}} [$macro getName]] {}]
+    set clock_pins {}
+    foreach sink [dict keys $port_sinks] {
+        if {[string first "$wrapper.u_macro/" $sink] == 0} {
+            lappend clock_pins [dict get $port_sinks $sink]
+            dict unset port_sinks $sink
+        }
+    }
+    set capture_pins {}
+    foreach register [get_cells -quiet "$wrapper.*dout_q*"] {
+        set pin "[get_full_name $register]/CLK"
+        if {[dict exists $port_sinks $pin]} {
+            lappend capture_pins [dict get $port_sinks $pin]
+            dict unset port_sinks $pin
+        }
+    }
+    if {![llength $clock_pins] || ![llength $capture_pins]} {
+        error "macro feed $role: [llength $clock_pins] clock pins and [llength $capture_pins] capture registers on the clock port"
+    }
+    set location [free_spot {*}[centroid [lmap pin $capture_pins {pin_location $pin}]]]
+    set lead_input [tree_buffer clk_lead_[regsub -all {\s} $role _] $capture_pins $location $::macro_lead_buffer]
+    dict set macro_feeds $role [list $clock_pins $lead_input $location [llength $capture_pins]]
+}
+
 set region_sinks [dict create]
 set sink_points {}
-foreach sink $sinks {
+foreach sink [dict values $port_sinks] {
     lassign [pin_location $sink] x y
     lappend sink_points [list $x $y]
-    if {$x < $west_right} {
-        set region west
-    } else {
-        set region band_[expr {min($outputs - 1, int(($core_y1 - $y) / $band_height))}]
-    }
-    dict lappend region_sinks $region [list $sink $x $y]
+    dict lappend region_sinks [region_of $x $y] [list $sink $x $y]
 }
 
 # taps
@@ -312,8 +349,25 @@ dict for {region members} $region_sinks {
     puts [format "clock tree: %-7s %5d sinks, %d taps on tiles of %.0f x %.0f um" $region [llength $members] \
         $index [expr {$width / $columns}] [expr {$height / $rows}]]
 }
+set lead_nets {}
+set macro_taps {}
+set macro_tap_of [dict create]
+dict for {role feed} $macro_feeds {
+    lassign $feed clock_pins lead_input location count
+    lassign $location x y
+    set region [region_of $x $y]
+    set name clk_tap_[regsub -all {\s} $role _]
+    set input [tree_buffer $name [concat $clock_pins [list $lead_input]] $location]
+    lappend macro_taps $name
+    dict set macro_tap_of $role $name
+    dict set taps $region $name [list $input $location]
+    lappend lead_nets [get_nets -of_objects [get_pins -of_objects [get_property $lead_input instance] -filter "direction == output"]]
+    puts [format "clock tree: %-7s macro feed %s, %d clock pins and %d capture registers" $region $name \
+        [llength $clock_pins] $count]
+}
 set tap_buffers [lmap input [concat {*}[lmap {region region_taps} $taps {lmap {name tap} $region_taps {lindex $tap 0}}]] \
     {get_property $input instance}]
+set lead_buffers [lmap net $lead_nets {get_property [get_pins -of_objects $net -filter "direction == output"] instance}]
 set tap_nets [lmap inst $tap_buffers {get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]}]
 
 # branches
@@ -362,7 +416,7 @@ puts [format "clock tree: trunk %.0f um from the port to the hub at (%.0f, %.0f)
 # signal net by the signal wire values, 0.16 ns slower on average to the taps than routed.
 set trunk_nets {}
 foreach inst $tree_buffers {
-    if {$inst ni $tap_buffers} {
+    if {$inst ni $tap_buffers && $inst ni $lead_buffers} {
         lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
     }
 }
@@ -399,8 +453,49 @@ set_max_fanout $fanout_limit [current_design]
 foreach nets [lreverse $gate_levels] {
     clock_tree_synthesis -clk_nets $nets -sink_clustering_size $fanout_limit {*}$tree_options
 }
-clock_tree_synthesis -clk_nets $tap_nets -sink_clustering_size $fanout_limit {*}$tree_options
+set leaf_nets $lead_nets
+foreach inst $tap_buffers net $tap_nets {
+    if {[get_full_name $inst] ni $macro_taps} {
+        lappend leaf_nets $net
+    }
+}
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $fanout_limit {*}$tree_options
 set_propagated_clock [all_clocks]
+
+# macro leads
+# The timed lead of a macro is the earliest arrival at its capture registers less the latest at
+# its clock pins, at the slow corner with derates, plus the pessimism of the common path down to
+# its tap, which timing removes. A macro short of its floor gets pads in front of its lead buffer.
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "no rising clk arrival at [get_full_name $pin]: $text"
+    }
+    return [list $early $late]
+}
+
+proc macro_lead {role} {
+    lassign [dict get $::macro_feeds $role] clock_pins lead_input
+    set tap_output [get_pins -of_objects [get_cells [dict get $::macro_tap_of $role]] -filter "direction == output"]
+    lassign [slow_arrival $tap_output] tap_early tap_late
+    set macro_late [tcl::mathfunc::max {*}[lmap pin $clock_pins {lindex [slow_arrival $pin] 1}]]
+    set capture_early [tcl::mathfunc::min {*}[lmap pin [registers_below [get_property $lead_input instance]] {lindex [slow_arrival $pin] 0}]]
+    return [expr {$capture_early - $macro_late + $tap_late - $tap_early}]
+}
+
+proc lead_floor {role} {
+    return [expr {[string match DL_* $role] ? $::macro_lead_floor_delay_line : $::macro_lead_floor}]
+}
+
+estimate_parasitics -placement
+dict for {role feed} $macro_feeds {
+    set lead_input [lindex $feed 1]
+    for {set pad 0} {$pad < 4 && [macro_lead $role] < [lead_floor $role] + $macro_lead_margin} {incr pad} {
+        set lead_input [tree_buffer clk_lead_[regsub -all {\s} $role _]_pad_$pad $lead_input [pin_location $lead_input] $clock_tree_pad]
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: macro %-5s lead %.3f ns, floor %.2f ns, %d pads" $role [macro_lead $role] [lead_floor $role] $pad]
+}
 
 # tap balance
 # A tap whose tile holds no deep gate comes out earlier than one that does. Pad buffers go in front

@@ -191,3 +191,36 @@ proc cell_units {} {
     }
     return $units
 }
+
+# a point the given distance outside the nearest edge of a box, level with the given point
+proc halo_point {box x y distance} {
+    lassign $box left bottom right top
+    set gaps [list [expr {$x - $left}] [expr {$right - $x}] [expr {$y - $bottom}] [expr {$top - $y}]]
+    set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+    set x [expr {min(max($x, $left), $right)}]
+    set y [expr {min(max($y, $bottom), $top)}]
+    switch $side {
+        0 { return [list [expr {$left - $distance}] $y] }
+        1 { return [list [expr {$right + $distance}] $y] }
+        2 { return [list $x [expr {$bottom - $distance}]] }
+        3 { return [list $x [expr {$top + $distance}]] }
+    }
+}
+
+# the buffer that placement put on each port, so that the board load and drive stay off the logic
+proc port_buffers {} {
+    set buffers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $buffers]
+}

@@ -15,17 +15,11 @@ proc register_clock_pins {clock} {
     return $pins
 }
 
-# early sram clock
-# the macros are clocked 0.4 ns ahead of the registers, which helps their input holds. The pin
-# latency asks the tree builder for that lead and is taken off once the tree is built. The
-# router's own tree options (PNR_CTS_OPTIONS in tools/tools.mk) build it and bound the skew.
-set sram_lead 0.4
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
-set_clock_latency -$sram_lead $sram_pins
 
 # clock trees
-# clk gets the trunk, branches and taps of clock_trunk.tcl, and the tree builder makes the leaves
-# under its taps. clk_reg, with few registers, is left to the tree builder. The kit's cells allow
+# clk gets the trunk, branches and taps of clock_trunk.tcl, with a tap for each SRAM and its
+# capture registers, and the tree builder makes the leaves under its taps. clk_reg, with few registers, is left to the tree builder. The kit's cells allow
 # a fanout of 8, which binds the leaves and every level above them. A distance between buffers is
 # left to the tree builder, because 160 um doubled the latency.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
@@ -34,7 +28,6 @@ set tree_clock clk
 source [file join [file dirname [info script]] clock_trunk.tcl]
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks clk_reg] sources]] \
     -sink_clustering_size 8 {*}$tree_options
-unset_clock_latency $sram_pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -95,12 +88,15 @@ report_corners "before repair"
 # Routing took another 0.14 ns from their data inputs in run D7, so a hold uncertainty on the
 # macro clock pins raises their margin to 0.2 ns during the repair and is taken off after it.
 set_max_transition $repair_max_slew [current_design]
+set kept_buffers [port_buffers]
+set_dont_touch $kept_buffers
 repair_design
 repair_timing -setup -setup_margin 0.05
 set sram_hold_extra 0.1
 set_clock_uncertainty -hold $sram_hold_extra $sram_pins
 repair_timing -hold -hold_margin 0.1
 unset_clock_uncertainty -hold $sram_pins
+unset_dont_touch $kept_buffers
 global_connect
 detailed_placement
 check_placement

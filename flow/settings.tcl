@@ -60,6 +60,12 @@ set clock_tree_tap_span 300.0
 set clock_tree_repeater_distance 650.0
 set clock_tree_layers Metal4-Metal5
 set clock_tree_ndr_scale *2
+# Each SRAM is clocked ahead of the registers that capture its read data. The floors are the
+# timed leads that the read budget at 5.882 ns needs, and the margin covers the routed wires.
+set macro_lead_buffer sg13g2_buf_4
+set macro_lead_floor_delay_line 0.35
+set macro_lead_floor 0.2
+set macro_lead_margin 0.05
 
 # decap
 # The fixed pattern is sized so that every window of decap_window um holds a whole cell of it.

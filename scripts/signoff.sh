@@ -25,6 +25,7 @@ CHECKS=(
     "equiv" "equiv_routed EQ_STAGE=finish" "check_floorplan" "check_interface INTERFACE_STAGE=finish" "check_interface_bad INTERFACE_STAGE=finish"
     "groute_trial" "check_decap DECAP_STAGE=finish" "check_clocks" "check_bad_inputs"
     "scan_sim SCAN_STAGE=route" "reset_sim" "check_wells" "check_wells_bad" "compare_gds_bad"
+    "sram_leads LEADS_STAGE=finish" "sram_leads_bad LEADS_STAGE=finish"
 )
 
 # one project check: make TARGET VAR=VALUE ..., named by its target

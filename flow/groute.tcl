@@ -35,10 +35,13 @@ set_dont_use $repair_dont_use
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
-# buffers are not removed here, because a removal took the port buffer off aud_valid[4], which
-# sign-off's port_buffers check wants on every port
+# the port buffers are kept out of the repair, because a buffer removal once took the one off
+# aud_valid[4], which sign-off's port_buffers check wants on every port
+set kept_buffers [port_buffers]
+set_dont_touch $kept_buffers
+puts "groute: [llength $kept_buffers] port buffers kept"
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05
 set_clock_uncertainty -hold 0.1 $sram_pins
 repair_timing -hold -hold_margin 0.1
 unset_clock_uncertainty -hold $sram_pins
@@ -47,7 +50,24 @@ unset_clock_uncertainty -hold $sram_pins
 # repair after the hold buffers keeps 15% of each capacitance limit in hand. Hold buffers and
 # that repair can load a setup path, so setup is repaired once more.
 repair_design -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.05
+unset_dont_touch $kept_buffers
+detailed_placement
+check_placement
+file delete -force $report
+global_route -end_incremental -congestion_report_file $report -allow_congestion
+estimate_parasitics -global_routing
+
+# second pass on the new routes
+# A repair buffer placed across a macro from its loads can be routed round the macro only when the
+# incremental route ends, which once left a sg13g2_inv_1 on 0.33 pF in the west column. The
+# repairs run once more on the routes of the first pass.
+report_tns -max
+global_route -start_incremental
+set_dont_touch $kept_buffers
+repair_design -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin 0.05
+unset_dont_touch $kept_buffers
 detailed_placement
 check_placement
 file delete -force $report

@@ -3,6 +3,7 @@
   "files": [
     "rtl/sync_bits.v",
     "rtl/reset_sync.v",
+    "rtl/reset_release.v",
     "rtl/clock_gate.v",
     "rtl/sram_1p_256x32.v",
     "rtl/sram_1p_64x64.v",

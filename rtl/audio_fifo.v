@@ -23,6 +23,8 @@ module audio_fifo (
 );
 
     reg        ready_q;
+    reg        hold_valid;
+    reg [31:0] hold_data;
     reg  [4:0] write_slot;
     reg  [2:0] write_word;
     reg        write_active;
@@ -32,10 +34,25 @@ module audio_fifo (
     reg  [2:0] read_word;
     reg  [4:0] read_slot;
 
-    // link framing
-    wire accept = aud_valid & ready_q;
-    wire start_packet = accept & aud_data[31];
-    wire write_next = accept & ~aud_data[31] & write_active;
+    // input register at the link pins
+    // ready_q is low in every read clock, so a held word always finds a free
+    // memory clock by the next clock in which another word can be accepted
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+            hold_data <= 32'd0;
+        end else if (ready_q) begin
+            hold_valid <= aud_valid;
+            hold_data <= aud_data;
+        end else if (!read_active) begin
+            hold_valid <= 1'b0;
+        end
+    end
+
+    // link framing on the held word
+    wire word_in = hold_valid & ~read_active;
+    wire start_packet = word_in & hold_data[31];
+    wire write_next = word_in & ~hold_data[31] & write_active;
     wire write_now = start_packet | write_next;
     wire packet_done = write_next & (write_word == 3'd7);
 
@@ -97,12 +114,23 @@ module audio_fifo (
         end
     end
 
+    // room as seen at the link
+    // the held word counts as written, and a word at the pins that completes
+    // the last free packet still closes the link at the next clock. it is the
+    // only pin term left before ready_q
+    wire held_done = hold_valid & ~hold_data[31] & write_active & (write_word == 3'd7);
+    wire link_last = hold_valid ? (~hold_data[31] & write_active & (write_word == 3'd6))
+                                : (write_active & (write_word == 3'd7));
+    wire [5:0] link_count = complete_count + {5'd0, held_done} - {5'd0, take};
+    wire last_armed = ready_q & link_last & (link_count == 6'd31);
+    wire pin_done = aud_valid & ~aud_data[31] & last_armed;
+
     // a slot under read still counts as taken, so a full FIFO opens only after the reads
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             ready_q <= 1'b0;
         else
-            ready_q <= stream_live & ~read_next & ~count_next[5];
+            ready_q <= stream_live & ~read_next & ~link_count[5] & ~pin_done;
     end
 
     assign aud_ready = ready_q;
@@ -140,7 +168,7 @@ module audio_fifo (
         .wen         (write_now),
         .ren         (read_active),
         .addr        (ram_addr),
-        .din         (aud_data),
+        .din         (hold_data),
         .dout        (land_data),
         .bist_en     (bist_en),
         .bist_men    (bist_men),

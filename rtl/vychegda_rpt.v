@@ -61,6 +61,27 @@ module vychegda_rpt #(
         .rst_reg_sync_n (rst_reg_sync_n)
     );
 
+    // data-path reset by region
+    // each region is released by a register of its own, one clock after
+    // rst_dp_n, so the recovery paths of its tree start at a clock edge and
+    // not behind the BIST flag and the reset gate
+    wire rst_west_n;
+    wire rst_spine_n;
+
+    reset_release u_rst_west (
+        .clk           (clk),
+        .rst_async_n   (rst_dp_n),
+        .test_mode     (test_mode),
+        .rst_release_n (rst_west_n)
+    );
+
+    reset_release u_rst_spine (
+        .clk           (clk),
+        .rst_async_n   (rst_dp_n),
+        .test_mode     (test_mode),
+        .rst_release_n (rst_spine_n)
+    );
+
     // receive side
     wire [63:0] dl_word;
     wire [7:0]  dl_events;
@@ -71,7 +92,7 @@ module vychegda_rpt #(
 
     rx_frontend u_frontend (
         .clk        (clk),
-        .rst_n      (rst_dp_n),
+        .rst_n      (rst_west_n),
         .rx_data    (rx_data),
         .hsync_high (hsync_high),
         .vsync_high (vsync_high),
@@ -103,7 +124,7 @@ module vychegda_rpt #(
 
     pkt_capture u_capture (
         .clk          (clk),
-        .rst_n        (rst_dp_n),
+        .rst_n        (rst_west_n),
         .rst_cfg_n    (rst_cfg_n),
         .test_enable  (scan_en),
         .cap_valid    (cap_valid),
@@ -146,7 +167,7 @@ module vychegda_rpt #(
         .NUM_OUTPUTS (NUM_OUTPUTS)
     ) u_delay (
         .clk         (clk),
-        .rst_n       (rst_dp_n),
+        .rst_n       (rst_west_n),
         .rst_cfg_n   (rst_cfg_n),
         .wr_word     (dl_word),
         .wr_events   (dl_events),
@@ -171,7 +192,7 @@ module vychegda_rpt #(
         .NUM_OUTPUTS (NUM_OUTPUTS)
     ) u_bus_fanout (
         .clk       (clk),
-        .rst_n     (rst_dp_n),
+        .rst_n     (rst_spine_n),
         .in_valid  (bus_valid),
         .in_word   (bus_word),
         .out_valid (editor_bus_valid),
@@ -224,7 +245,7 @@ module vychegda_rpt #(
     ) u_csr (
         .clk             (clk),
         .rst_n           (rst_cfg_n),
-        .rst_dp_n        (rst_dp_n),
+        .rst_dp_n        (rst_west_n),
         .acc_req         (acc_req),
         .acc_we          (acc_we),
         .acc_addr        (acc_addr),
@@ -290,11 +311,20 @@ module vychegda_rpt #(
 
     generate
         for (k = 0; k < NUM_OUTPUTS; k = k + 1) begin : g_out
+            wire rst_band_n;
+
+            reset_release u_rst_band (
+                .clk           (clk),
+                .rst_async_n   (rst_dp_n),
+                .test_mode     (test_mode),
+                .rst_release_n (rst_band_n)
+            );
+
             tx_editor #(
                 .INDEX (k)
             ) u_editor (
                 .clk           (clk),
-                .rst_n         (rst_dp_n),
+                .rst_n         (rst_band_n),
                 .rst_cfg_n     (rst_cfg_n),
                 .stream_word   (stream_word[52*k +: 52]),
                 .stream_events (stream_events[8*k +: 8]),

@@ -205,6 +205,20 @@ sram_leads_bad: $(FLOW_DIR)/$(LEADS_STAGE).odb
 	! $(LEADS_ENV) CHECK_FLOOR_RAISE=0.5 $(PNR) scripts/sram_leads.tcl > $(FLOW_DIR)/sram_leads_bad.log 2>&1
 	grep 'lead under floor' $(FLOW_DIR)/sram_leads_bad.log | head -3
 
+# failing and near endpoints of a routed layout by class, one corner a session
+# (runs/T170.rst); CLASSES_FLOW may name another flow folder
+CLASSES_FLOW ?= $(FLOW_DIR)
+CLASSES_STAGE ?= finish
+
+.PHONY: endpoint_classes
+endpoint_classes: $(CLASSES_FLOW)/$(CLASSES_STAGE).odb
+	@for corner in slow fast; do \
+		DB=$(CLASSES_FLOW)/$(CLASSES_STAGE).odb SPEF=$(CLASSES_FLOW)/$(CLASSES_STAGE).spef SDC=$(FUNC_SDC) CORNER=$$corner \
+		OUT=$(CLASSES_FLOW)/classes_$$corner.txt THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(PNR) scripts/endpoint_classes.tcl > $(CLASSES_FLOW)/classes_$$corner.log 2>&1 || { tail -5 $(CLASSES_FLOW)/classes_$$corner.log; exit 1; }; \
+		sed -n '/^## /,/^$$/p' $(CLASSES_FLOW)/classes_$$corner.txt; \
+	done
+
 # fill and GDS
 # the merge runs in KLayout's Python module, which the kit's DRC also uses
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)

@@ -318,11 +318,23 @@ foreach sink [dict values $port_sinks] {
 }
 
 # taps
-# each region is cut into tiles no larger than the tap span, and no more tiles than a driver may
-# feed, and a tap stands at the centre of the sinks of each tile
+# each region is cut into tiles no larger than the tap span, and into no more tiles than its
+# branch buffer may feed beside the region's macro taps, and a tap stands at the centre of the
+# sinks of each tile. A region whose macro taps would leave fewer than five tiles hangs them on a
+# macro branch of their own instead, which costs one slot.
 set fanout_limit 8
+set macro_regions [dict create]
+dict for {role feed} $macro_feeds {
+    lassign [lindex $feed 2] x y
+    dict lappend macro_regions [region_of $x $y] $role
+}
 set taps [dict create]
 dict for {region members} $region_sinks {
+    set macro_count [expr {[dict exists $macro_regions $region] ? [llength [dict get $macro_regions $region]] : 0}]
+    set tile_limit [expr {$fanout_limit - $macro_count}]
+    if {$tile_limit < 5} {
+        set tile_limit [expr {$fanout_limit - 1}]
+    }
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
     set left [tcl::mathfunc::min {*}$xs]
@@ -330,7 +342,7 @@ dict for {region members} $region_sinks {
     set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1.0}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - $bottom + 1.0}]
     set span $clock_tree_tap_span
-    while {[set columns [expr {int(ceil($width / $span))}]] * [set rows [expr {int(ceil($height / $span))}]] > $fanout_limit} {
+    while {[set columns [expr {int(ceil($width / $span))}]] * [set rows [expr {int(ceil($height / $span))}]] > $tile_limit} {
         set span [expr {$span * 1.05}]
     }
     set tiles [dict create]
@@ -349,21 +361,39 @@ dict for {region members} $region_sinks {
     puts [format "clock tree: %-7s %5d sinks, %d taps on tiles of %.0f x %.0f um" $region [llength $members] \
         $index [expr {$width / $columns}] [expr {$height / $rows}]]
 }
+
+# macro taps, fed like the other taps of their region or from its macro branch
 set lead_nets {}
 set macro_taps {}
 set macro_tap_of [dict create]
-dict for {role feed} $macro_feeds {
-    lassign $feed clock_pins lead_input location count
-    lassign $location x y
-    set region [region_of $x $y]
-    set name clk_tap_[regsub -all {\s} $role _]
-    set input [tree_buffer $name [concat $clock_pins [list $lead_input]] $location]
-    lappend macro_taps $name
-    dict set macro_tap_of $role $name
-    dict set taps $region $name [list $input $location]
-    lappend lead_nets [get_nets -of_objects [get_pins -of_objects [get_property $lead_input instance] -filter "direction == output"]]
-    puts [format "clock tree: %-7s macro feed %s, %d clock pins and %d capture registers" $region $name \
-        [llength $clock_pins] $count]
+set feeds $taps
+dict for {region roles} $macro_regions {
+    set inputs {}
+    set points {}
+    foreach role $roles {
+        lassign [dict get $macro_feeds $role] clock_pins lead_input location count
+        set name clk_tap_[regsub -all {\s} $role _]
+        set input [tree_buffer $name [concat $clock_pins [list $lead_input]] $location]
+        lappend macro_taps $name
+        dict set macro_tap_of $role $name
+        dict set taps $region $name [list $input $location]
+        lappend inputs $input
+        lappend points $location
+        lappend lead_nets [get_nets -of_objects [get_pins -of_objects [get_property $lead_input instance] -filter "direction == output"]]
+        puts [format "clock tree: %-7s macro feed %s, %d clock pins and %d capture registers" $region $name \
+            [llength $clock_pins] $count]
+    }
+    if {[dict size [dict get $taps $region]] > $fanout_limit} {
+        set point [branch_point $points]
+        set name clk_macros_$region
+        dict set feeds $region $name [list [tree_buffer $name $inputs $point] $point]
+        puts "clock tree: $region macro taps on the macro branch $name"
+    } else {
+        foreach role $roles {
+            set name [dict get $macro_tap_of $role]
+            dict set feeds $region $name [dict get $taps $region $name]
+        }
+    }
 }
 set tap_buffers [lmap input [concat {*}[lmap {region region_taps} $taps {lmap {name tap} $region_taps {lindex $tap 0}}]] \
     {get_property $input instance}]
@@ -374,11 +404,11 @@ set tap_nets [lmap inst $tap_buffers {get_nets -of_objects [get_pins -of_objects
 # a branch buffer stands where its longest feed is shortest, and every tap lies the same number of
 # repeaters away from it
 set branch_points [dict create]
-dict for {region region_taps} $taps {
+dict for {region region_taps} $feeds {
     dict set branch_points $region [branch_point [lmap {name tap} $region_taps {lindex $tap 1}]]
 }
 set tap_repeaters 0
-dict for {region region_taps} $taps {
+dict for {region region_taps} $feeds {
     dict for {name tap} $region_taps {
         set length [path_length [route_points [dict get $branch_points $region] [lindex $tap 1]]]
         set tap_repeaters [expr {max($tap_repeaters, [repeaters_for $length])}]
@@ -390,7 +420,7 @@ dict for {region point} $branch_points {
     set branch_repeaters [expr {max($branch_repeaters, [repeaters_for [path_length [route_points $hub_point $point]]])}]
 }
 set branch_inputs {}
-dict for {region region_taps} $taps {
+dict for {region region_taps} $feeds {
     set point [dict get $branch_points $region]
     set loads {}
     dict for {name tap} $region_taps {

@@ -43,9 +43,25 @@ module host_store (
     wire        valid_clk;
     wire        line_clk;
 
+    // a HOST_VALID write is held here for a clock before it lands, so the choice of a slot sees a
+    // coming clear without a timing path from the register port
+    reg         valid_load_q;
+    reg  [15:0] valid_bits_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_load_q <= 1'b0;
+            valid_bits_q <= 16'd0;
+        end else begin
+            valid_load_q <= valid_write;
+            if (valid_write)
+                valid_bits_q <= write_bits;
+        end
+    end
+
     clock_gate u_valid_gate (
         .clk         (clk),
-        .enable      (valid_write),
+        .enable      (valid_load_q),
         .test_enable (test_enable),
         .gated_clk   (valid_clk)
     );
@@ -61,7 +77,7 @@ module host_store (
         if (!rst_n)
             valid_q <= 16'd0;
         else
-            valid_q <= write_bits;
+            valid_q <= valid_bits_q;
     end
 
     always @(posedge line_clk or negedge rst_cfg_n) begin
@@ -76,7 +92,7 @@ module host_store (
 
     // pending slots
     reg  [15:0] pending_q;
-    wire [15:0] valid_next = valid_write ? write_bits : valid_q;
+    wire [15:0] valid_next = valid_load_q ? valid_bits_q : valid_q;
     wire [15:0] replace_bits = replace ? (16'd1 << replace_slot) : 16'd0;
     wire [15:0] take_bits = take ? (16'd1 << take_slot) : 16'd0;
     wire [15:0] set_bits = valid_q & (({16{line_edge}} & line_q) | ({16{frame_edge}} & ~line_q) | replace_bits);
@@ -88,18 +104,22 @@ module host_store (
             pending_q <= ((pending_q & ~take_bits) | set_bits) & valid_next;
     end
 
+    // a slot whose valid bit clears at the coming edge is left out of the choice, because its copy
+    // would find the slot invalid in its first clock and end the island there
+    wire [15:0] eligible = pending_q & valid_next;
+
     reg [3:0] lowest;
     integer i;
 
     always @(*) begin
         lowest = 4'd0;
         for (i = 15; i >= 0; i = i - 1) begin
-            if (pending_q[i])
+            if (eligible[i])
                 lowest = i[3:0];
         end
     end
 
-    assign pending_any = |pending_q;
+    assign pending_any = |eligible;
     assign pending_slot = lowest;
 
     // copy of four memory words, started only for a valid slot

@@ -21,7 +21,6 @@ set site_name CoreSite
 # The die and every pin are those of release 1.0, so that the part drops into the same place on
 # the chip. The list was written from that layout by scripts/interface.py.
 set interface_reference [file join [file dirname [info script]] interface_1.0.tsv]
-set aspect_ratio 1.5
 # core margins of whole sites in x and whole rows in y, both on the track grid
 set core_margin_x 40.32
 set core_margin_y 41.58

@@ -229,7 +229,7 @@ foreach clock $clocks {
         set leads [lsort -real -index 0 $leads]
         set values [lmap entry $leads {lindex $entry 0}]
         figure ${clock}_sram_pins_vs_register_mean_ns [format "%d pins, %+.3f to %+.3f, mean %+.3f" [llength $leads] \
-            [lindex $values 0] [lindex $values end] [mean $values]] info "-0.4 planned, slow corner"
+            [lindex $values 0] [lindex $values end] [mean $values]] info "leads in make sram_leads"
         puts [format "  earliest %+.3f ns at %s" {*}[lindex $leads 0]]
         puts [format "  latest   %+.3f ns at %s" {*}[lindex $leads end]]
     } else {

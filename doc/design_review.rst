@@ -9,7 +9,10 @@ the protocol models of ``models.rst`` added two more cases (rows M-1 and M-2).
 The change of the outline to a die at 1.5:1 and the well keep-outs around
 the SRAMs were reviewed against the kit's rules and the placed layout of run
 N1 (rows R3-1 to R3-7), and the designed clk tree against the requirements and
-the routed layout of run T7 (rows R4-1 to R4-4).
+the routed layout of run T7 (rows R4-1 to R4-4). The plan of the 170 MHz
+speed grade was reviewed against its budgets, with the kit's Liberty and a
+rebuild of release 1.0 (rows SG-1 to SG-6), and each row was then read against
+release 1.0's layout timed at 5.882 ns (run T170).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -340,7 +343,7 @@ The status column says where the case stands in the current design.
        slow corner with extraction. The lead and the budget in the
        specification are stated as planned, with this finding beside them.
      - sign-off timing (setup at both corners and modes)
-     - open, met as built
+     - open in release 1.0, met as built; designed in the 170 MHz part (SG-4)
    * - R4-4
      - The specification gave the trunk alone as the common clock path of
        registers under different taps. Pairs share the clock down to the hub
@@ -350,3 +353,71 @@ The status column says where the case stands in the current design.
      - The specification's text is corrected.
      - none needed
      - fixed in the specification
+   * - SG-1
+     - The data-path reset is the reset synchronizer's output joined with the
+       BIST flag and sent unregistered through a tree of 31 buffers to every
+       data-path register. At 5.882 ns, 239 reset pins of release 1.0's
+       layout miss recovery, by up to 0.257 ns (run T170).
+     - serious
+     - The release passes through one register per region (west column,
+       spine, each editor band), cleared by the present reset and bypassed in
+       test mode. Assertion stays asynchronous; release comes one clock later.
+     - recovery and removal at three corners in sign-off, the bench's
+       ``resets`` run, ``make reset_sim``, equivalence
+     - fixed in the 170 MHz part
+   * - SG-2
+     - A compare register added to the BIST would make ``mbist_done`` and
+       ``mbist_fail`` one clock late, and the bench holds the data path for
+       exactly 2,824 clocks.
+     - serious
+     - Not changed: run T170 finds the BIST compare at +0.697 ns and the
+       controller's outputs at +0.161 ns at 5.882 ns, and the 170 MHz part
+       places each wrapper's read registers at its macro, so no compare
+       register is added and ``mbist_done`` keeps its clock.
+     - the bench's ``bist`` run with a macro fault at 5.882 ns, sign-off
+       timing of the compare paths
+     - closed, not needed
+   * - SG-3
+     - ``aud_valid`` and ``aud_data`` reach the FIFO pointers, ``ready_q`` and
+       the macro's enable, address and data pins with no register; at
+       5.882 ns seven endpoints miss, by up to 0.122 ns (run T170).
+     - serious
+     - One input register per link at its pins, which holds an accepted word
+       through a FIFO read burst and writes it in the next free clock.
+       ``aud_ready`` keeps its rule and its 8-clock drop.
+     - routed audio port paths at the slow corner (``make endpoint_classes``),
+       the bench's ``audio`` run
+     - fixed in the 170 MHz part
+   * - SG-4
+     - The SRAM read was budgeted from a low reading of the Liberty, and the
+       0.4 ns lead was worth 0.14 to 0.30 ns at the capture registers, which
+       hung on other taps; 18 reads of release 1.0's layout miss at
+       5.882 ns, by up to 0.566 ns (run T170).
+     - serious
+     - Each SRAM and its capture registers share a tap; the macro takes the
+       tap's net and the registers a lead buffer and their tree, and a short
+       lead is padded to its floor (0.35 ns delay line, 0.2 ns others). The
+       capture registers are placed at the halo edge by their DOUT bits and
+       stay scan flops.
+     - ``make sram_leads`` on the routed layout: timed lead, read slack and
+       input slack of each of the 18 macros, failing under a floor
+     - fixed in the 170 MHz part
+   * - SG-5
+     - One controller register drives data, address and enables of all 18
+       macros, about -0.3 ns expected at 5.882 ns.
+     - serious
+     - Not changed: run T170 finds the BIST drive pins at +0.584 ns at
+       5.882 ns on release 1.0's layout, so the controls are not registered
+       again in the wrappers.
+     - sign-off timing of the BIST drive pins (``make endpoint_classes``,
+       class ``bist_drive``), the bench's ``bist`` run
+     - closed, not needed
+   * - SG-6
+     - The plan listed 3 spare clocks on the video path, but the split of the
+       specification uses all 16 beside the delay line, and the bench checks
+       272 exactly.
+     - moderate
+     - No stage is added on the video path; its paths are met by placement,
+       synthesis at the new period and the clock tree.
+     - the bench's latency figure (272, spread 0)
+     - met in the 170 MHz part

@@ -445,6 +445,11 @@ the free rows), decap after routing was 6.47% of logic, no window of 22,885
 lacked decap, and the least share of a window was 0.38%, in a window that
 catches only packed rows beside a halo.
 
+The 170 MHz part takes every signal pin from release 1.0's layout instead
+(``flow/interface_1.0.tsv``), at the same layer, position and size, so the
+chip top sees the same pins; ``make check_interface`` compares the die, the
+pins and the supply taps of a stage with that list.
+
 Placement
 =========
 
@@ -470,6 +475,22 @@ inside the island scheduler of output 3 (``seq_state[0]`` to
 ``slot_count[3]``). The worst paths in F4 and F2 are SRAM reads into the
 registers at the macro pins (HS2 to ``dout_q[34]`` in F4, DL_A to
 ``b_dout_q[2]`` in F2).
+
+In the 170 MHz part the SRAM clock pins carry the floor of their lead as a
+latency while the placement is timed, every register that captures an SRAM's
+read data is moved after global placement to the halo edge in front of its
+``DOUT`` bit, and setup is repaired on the placement with the port buffers
+held. The figures at 5.882 ns:
+
+=================================  ======================  ======================
+figure                             U2                      U3
+=================================  ======================  ======================
+setup WNS (ns)                     +0.12                   +0.12
+setup TNS (ns)                     0                       0
+=================================  ======================  ======================
+
+Release 1.0's placement read -1.50 ns on the BIST compare of KB4 at
+6.666 ns, whose register the placer had put far from its macro.
 
 The arrangement decides timing as well as routing. With the log north of the
 spine at NUM_OUTPUTS 4, the write enable from the scheduler of output 0 to

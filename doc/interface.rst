@@ -225,17 +225,18 @@ requests                                               outcome
 =====================================================  =================================================================
 host write to a host slot while the scheduler copies   the copy finishes first (four clocks); the write waits and lands
 that slot                                              after it; the copy holds the slot's old words throughout
-host write to a slot whose copy is decided but not     a copy starts only if the slot is valid in its first clock; the
-started                                                host clears ``HOST_VALID`` first, so a copy either finishes before
-                                                       the first rewrite or does not start
+host write to a slot whose copy is decided but not     a slot is chosen only if it stays valid at the next clock edge;
+started                                                the host clears ``HOST_VALID`` first, so a copy either finishes
+                                                       before the first rewrite or is not chosen
 host read of the log while capture writes it           capture first; the read waits at most four clocks
 host access to the host store while the scheduler      the scheduler first; the access waits at most four clocks
 reads it
 ``aud_valid`` while the scheduler reads the FIFO       ``aud_ready`` is low in that clock; the word waits
 rule table write while a packet is on the bus          packets whose word 0 arrives after the write use the new value;
                                                        a packet already being written to the kept buffer is finished
-``HOST_VALID`` write while a slot is pending           clearing a valid bit cancels the pending send; setting it does
-                                                       not make the slot pending
+``HOST_VALID`` write while a slot is pending           clearing a valid bit cancels the pending send, and the island
+                                                       takes the next eligible packet instead; setting it does not make
+                                                       the slot pending
 register access during ``rst_n`` or with ``clk``       refused at once with zero data and ``ERROR.REFUSED``
 stopped
 register access during ``rst_reg_n``                   no acknowledge; the request is not taken

@@ -9,7 +9,9 @@ carries the source's video and control periods at one fixed delay, and data
 islands that the output builds itself from kept input packets, host packets,
 a General Control Packet of its own and audio sample packets from its audio
 link. The block is one flat level, ``vychegda_rpt``, in IHP SG13G2, timed at
-150 MHz at the slow corner.
+170 MHz at the slow corner. This is the speed grade of release 1.0, which was
+timed at 150 MHz: it has the same function, testbench, outline and pins, and
+differs in the register stages listed under RTL freeze and in its clock tree.
 
 Ports, the register port protocol and the register map are in
 ``interface.rst``. The review findings against this specification and the
@@ -343,12 +345,14 @@ Audio FIFO
 
 One ``RM_IHPSG13_1P_256x32_c2_bm_bist`` holds 32 audio packets of eight words.
 A word moves at a clock edge at which ``aud_valid[k]`` and ``aud_ready[k]`` are
-both high. ``aud_ready[k]`` is high when the editor is out of reset and out of
+both high, into an input register at the link pins. It is written to the
+memory in the next clock in which the scheduler does not read the FIFO, and
+counts as written for the room that ``aud_ready`` reports. ``aud_ready[k]`` is high when the editor is out of reset and out of
 BIST, the delay line is full, the FIFO has room for a word, and the scheduler
 is not reading the FIFO in that clock. A word with bit 31 set starts a packet
 and discards any incomplete one. A word with bit 31 clear is added to the
 packet in progress, or discarded if none is in progress. A packet becomes
-eligible when its eighth word is in. After a reset or a BIST run, words are
+eligible in the clock after its eighth word is written. After a reset or a BIST run, words are
 discarded until one with bit 31 set arrives, so the link realigns on the next
 packet.
 
@@ -363,12 +367,16 @@ if it is clear, and on every match of a replace rule that names it. An edge make
 the first slot of an island opened at that edge, chosen before it, does not
 yet see it. A pending slot is sent once, in the first slot of an island where
 it is the first choice, and is then no longer pending. Clearing a valid bit
-clears the slot's pending bit.
+clears the slot's pending bit. A ``HOST_VALID`` write reaches the store two
+clocks after its strobe, and a slot whose valid bit clears at the next edge is
+no longer a choice in that clock.
 
 The scheduler copies a slot's four memory words in four consecutive clocks.
 The copy has priority over the host, so a host access to the store waits for
-it. A copy starts only if the slot's valid bit is set in its first clock. A copy
-cancelled so leaves its island slot empty, and the island ends there. To
+it. A copy starts only if the slot's valid bit is set in its first clock,
+which the choice above ensures. A copy cancelled there would leave its island
+slot empty and end the island; the check is kept, although the choice leaves
+no clock in which it can fire. To
 change a slot, the host clears the valid bit, rewrites the slot and sets the
 valid bit again, so a packet is never sent half old and half new.
 
@@ -461,12 +469,13 @@ Clocks and resets
 =========  =====================  =========  ===========================================
 clock      source                 period     domain
 =========  =====================  =========  ===========================================
-clk        receive PHY, west      6.666 ns   everything but the register-port front end
+clk        receive PHY, west      5.882 ns   everything but the register-port front end
 clk_reg    host, north            20 ns      register-port capture, handshake, status
 =========  =====================  =========  ===========================================
 
 ``clk`` runs at half the character rate, from 12.6 MHz (640x480) to
-148.5 MHz (2160p30), and may stop when the PHY loses lock. The clocks are
+170 MHz at HDMI 1.4's highest TMDS character rate of 340 MHz, and may stop
+when the PHY loses lock. The clocks are
 asynchronous to each other.
 
 =========  ========  =====================================================  ==========
@@ -475,6 +484,15 @@ reset      domain    behaviour                                              min.
 rst_n      clk       asserted asynchronously, released through two stages   400 ns
 rst_reg_n  clk_reg   asserted asynchronously, released through two stages   400 ns
 =========  ========  =====================================================  ==========
+
+The data-path reset, ``rst_n`` synchronized and joined with the BIST run
+flag, is asserted at once and released through one register for each region:
+the west column (receive front end, capture, delay line and the packet
+counters of the register block), the spine (bus fan-out) and each editor band.
+Each register is cleared by that reset and loads a one, so its region leaves
+reset one clock after the data-path reset is released, and the recovery paths
+of its tree start at a clock edge. In ``test_mode`` each region takes
+``rst_n`` directly.
 
 Each reset can be applied alone. 400 ns is five periods of the slowest
 ``clk`` and twenty of ``clk_reg``, long enough for the other domain to see the
@@ -638,15 +656,41 @@ nearest fit. A pad adds 0.099 ns at the slow corner, and the first one in
 front of a tap 0.153 ns. In T7, 142 pads left the taps between 0.040 ns early
 and 0.027 ns late at the estimate.
 
-The SRAM clock pins keep their lead. They carry a latency of -0.4 ns while
-the tap trees are built, and the tree builder turns it into skew inside each
-tap tree.
+Macro feeds
+-----------
+
+Each SRAM hangs on a tap of its own together with the registers that capture
+its read data (``dout_q``, ``a_dout_q`` and ``b_dout_q`` of its wrapper). The
+macro's clock pins take the tap's net directly, and the capture registers a
+lead buffer (``sg13g2_buf_4``) with the tree builder's leaves under it, so the
+macro is clocked ahead of them by the delay of the lead buffer and the leaves.
+Their clock paths are common down to the tap, so timing gives back the
+pessimism of the derates above it. Placement puts every capture register at
+the halo edge in front of its ``DOUT`` bit, so the read runs on a short wire.
+
+The timed lead of a macro is the earliest arrival at its capture registers
+less the latest arrival at its clock pin, at the slow corner with derates,
+plus the pessimism of the common path. Its floor is 0.35 ns for the two
+delay-line macros and 0.2 ns for the others, and the clock script pads the
+lead buffer of a macro that comes within 0.05 ns of its floor. The lead is
+charged to the macro's address, data and enable paths, whose registers sit
+on the far side of the same edge.
+
+The macro taps count against the fanout limit of their branch buffer. A band
+takes its three macro taps beside five tiles. The west column, with seven
+macros, hangs its macro taps on a macro branch buffer and is cut into six
+tiles. The tap balance then treats each macro tap as a tap.
 
 Results
 -------
 
 The figures are those of ``make check_clocks`` on the routed layout. The
-func and shift modes give the same clock figures at each corner. Latency is
+func and shift modes give the same clock figures at each corner. In the
+170 MHz part (run U3) the tree has 31 taps of tiles and 18 macro taps, 252
+pads, and a clk insertion of 2.192 to 2.385 ns with a skew of 0.193 ns at the
+slow corner and 0.100 ns at the fast one; the SRAM clock pins run 0.328 to
+0.454 ns ahead of the register mean, and the timed leads are 0.363 to
+0.508 ns (``make sram_leads``). Latency is
 the middle of the early and late arrival. On the final floorplan (run Z4)
 the same structure gives a clk insertion of 2.110 to 2.329 ns and a skew of
 0.218 ns at the slow corner, 0.916 to 1.008 ns and 0.092 ns at the fast one,
@@ -693,18 +737,19 @@ plain names and the scripts as committed, with the same figures.
 Modes and test
 ==============
 
-=====  =========================  ==========================  =========================================
-mode   constraints                clocks                      case analysis
-=====  =========================  ==========================  =========================================
-func   ``constraints/func.sdc``   clk 6.666 ns, clk_reg 20    ``test_mode = 0``, ``scan_en = 0``
-shift  ``constraints/shift.sdc``  clk and clk_reg 40 ns       ``test_mode = 1``, ``scan_en = 1``
-=====  =========================  ==========================  =========================================
+=====  ============================  ==========================  =========================================
+mode   constraints                   clocks                      case analysis
+=====  ============================  ==========================  =========================================
+func   ``constraints/func_170.sdc``  clk 5.882 ns, clk_reg 20    ``test_mode = 0``, ``scan_en = 0``
+shift  ``constraints/shift.sdc``     clk and clk_reg 40 ns       ``test_mode = 1``, ``scan_en = 1``
+=====  ============================  ==========================  =========================================
 
 All registers become scan registers (``sg13g2_sdfrbp_1``) after synthesis,
 stitched in 31 chains on ``clk`` within 5% of each other's length and a 32nd
 chain of the ``clk_reg`` registers. In ``test_mode`` the reset synchronizers
-are bypassed (the internal resets follow ``rst_n`` and ``rst_reg_n``) and the
-clock gates pass the clock while ``scan_en`` is high.
+and the region release registers are bypassed (the internal resets follow
+``rst_n`` and ``rst_reg_n``) and the clock gates pass the clock while
+``scan_en`` is high.
 
 Clock gates are ``sg13g2_slgcp_1`` cells inside the ``clock_gate`` wrapper,
 with the test enable driven by ``scan_en``.
@@ -805,29 +850,30 @@ the 256 or so audio packets of one frame time.
 Timing
 ------
 
-The period is 6.666 ns, with 0.2 ns setup uncertainty and 5% derate on cells
-and nets at the slow corner (1.08 V, 125 C).
+The period is 5.882 ns, with 0.177 ns setup uncertainty (3%) and 5% derate
+on cells and nets at the slow corner (1.08 V, 125 C). Release 1.0 was timed
+at 6.666 ns with 0.2 ns, and every path loses about 0.76 ns against it. The
+port budgets belong to the neighbours and do not change.
 
-=====================================  ===========================================================  =========
-path                                   budget                                                       slack
-=====================================  ===========================================================  =========
-SRAM read to register                  clock-to-output 5.40 ns x 1.05, register setup 0.15 ns,        0.6 ns
-                                       wire 0.05 ns; register at the macro pins
-input ``rx_data``                      3.0 ns outside; straight into the input port register          3.3 ns
-output ``tx_data``                     3.6 ns outside; straight from the output port register         2.6 ns
-``aud_valid`` to the FIFO write         2.7 ns outside; one gate level and the write-enable setup      about 3 ns
-running disparity (one channel)        two sign decisions and two 5-bit additions, about 3 ns         about 3 ns
-BCH syndromes                          four unrolled register steps, two or three XOR levels         about 5 ns
-=====================================  ===========================================================  =========
+=====================================  ===========================================================  ==========
+path                                   budget at 5.882 ns                                           plan
+=====================================  ===========================================================  ==========
+SRAM read to register                  clock-to-output 5.13 to 5.57 ns x 1.05 and the scan          lead 0.35 ns
+                                       flop's setup of 0.32 to 0.34 ns exceed 5.882 - 0.177 ns;     (delay line),
+                                       the macro is clocked ahead of its capture registers          0.2 ns others
+register to SRAM input                 setup of address, data and enables 0.31 to 0.97 ns, less     lead charged
+                                       the lead
+input ``rx_data``                      3.0 ns outside; straight into the input port register         2.7 inside
+output ``tx_data``                     3.6 ns outside; straight from the output port register        2.1 inside
+``aud_valid`` and ``aud_data``         2.7 ns outside; straight into the link's input register      3.0 inside
+data-path reset release                one register per region; recovery from its clock edge        one clock
+                                       through the region's tree
+crossings                              one clk period, 5.882 ns                                      as 1.0
+=====================================  ===========================================================  ==========
 
 The macros' input hold times are up to 1.03 ns at the slow corner and 0.40 ns
-at the fast one. The SRAM clocks are planned about 0.4 ns ahead of the
-register tree, which helps those holds and costs the read path nothing,
-because the read register is clocked later by the same amount. In the
-designed tree a macro and its read registers can hang on different taps,
-which share the clock only down to their branch buffer, so on the worst read
-path of run T7 the lead is worth 0.19 ns and the register's setup is 0.34 ns
-(``doc/design_review.rst``, R4-3). That path meets with +0.58 ns.
+at the fast one, and the lead helps them. The timed lead of every macro and
+its read and input slack are reported by ``make sram_leads``.
 
 Power
 -----
@@ -842,11 +888,20 @@ power, the figure that sign-off measures, the limit is 2% / 1.25 = 1.6%, or
 Outline
 -------
 
+The 170 MHz part keeps release 1.0's die of 2318.88 x 1546.02 um and its
+core of 2238.24 x 1462.86 um, so that it drops into the same place on the
+chip. ``flow/floorplan.tcl`` reads the die from ``flow/interface_1.0.tsv``,
+the list of release 1.0's die and port shapes, and ``flow/pins.tcl`` places
+every signal pin as that list gives it; ``make check_interface`` fails on any
+difference in the die, a pin or a supply tap. Its netlist of 12,184
+registers fills the core to 62.7% at scan size (run U3). The derivation below
+is release 1.0's.
+
 The outline is sized from the synthesized netlist of the frozen RTL, at 62%
 starting utilization of the core, with the die at an aspect ratio of 1.5,
 because the die is what the chip top receives. Every register is counted at
 the size of its scan twin (``sg13g2_sdfrbp_1``, 68.95 um2, against 52.62 um2
-for ``sg13g2_dfrbp_1``), because the layout swaps all 11,927 of them before
+for ``sg13g2_dfrbp_1``), because the layout swaps all of them (11,927 in release 1.0) before
 placement. Cell areas are LEF outlines (the synthesis report's Liberty area is
 842,863 um2). The supply ring takes margins of m_x = 40.32 um (84 sites) and
 m_y = 41.58 um (11 rows) on each side. The die height H solves
@@ -871,7 +926,23 @@ inside the core is in ``doc/floorplan.rst``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f444e24, the last commit that changed ``rtl/``.
+The RTL of the 170 MHz part is frozen at commit df34f0e, the last commit that
+changed ``rtl/``. It differs from release 1.0's in three changes, each with
+its reason:
+
+=========================  ==============================================  =======================================
+change                     reason                                          commit
+=========================  ==============================================  =======================================
+a release register per     239 reset pins missed recovery at 5.882 ns on   a8b66d4 (``rtl/reset_release.v``)
+region of the data path    release 1.0's layout (run T170, SG-1)
+an input register per      audio inputs reached the FIFO and its SRAM      a8b66d4 (``rtl/audio_fifo.v``)
+audio link                 unregistered and missed (run T170, SG-3)
+a host slot whose valid    the bench's ``rules_host`` run failed at        df34f0e (``rtl/host_store.v``)
+bit clears is no longer a  5.882 ns: a clear in the clock of a choice
+choice                     ended an island (``runs/signoff.rst``, B170)
+=========================  ==============================================  =======================================
+
+Release 1.0's RTL was frozen at commit f444e24.
 At that point line coverage was 99.35% and branch coverage 99.21% (sign-off
 run V1), both over the 90% bar, and coverage runs in CI from then on. Every
 mutant of the last mutant run is caught but one, which ``tb/README.rst``

@@ -48,114 +48,118 @@ GDS (``runs/K1.rst``); the sign-off runs on K1 are Z1 and Z2 in
 the last stage reached, and the overflow is that of the trial route of the
 same floorplan.
 
-===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
-run  date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
-===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
-P2   2026-12-25  10fab7d        2  floorplan check     +0.467    0         n/a     2,280     n/a        n/a
-P4   2026-12-25  10fab7d        4  floorplan check     +0.445    0         n/a     23        n/a        n/a
-P5   2026-12-25  10fab7d        5  floorplan check     +0.084    0         n/a     310       n/a        n/a
-Q1   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     9,298     n/a        n/a
-Q2   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     6,062     n/a        n/a
-Q3   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
-Q4   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,002     n/a        n/a
-Q5   2026-12-25  59201a5        5  floorplan check     -0.84     -0.97     n/a     478       n/a        2,108,633
-Q6   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     76        n/a        n/a
-Q7   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     267       n/a        n/a
-Q8   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     69        n/a        n/a
-Q9   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     132       n/a        n/a
-Q10  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     412       n/a        n/a
-Q11  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     42        n/a        n/a
-Q12  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     670       n/a        n/a
-Q13  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     1,257     n/a        n/a
-Q14  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,529     n/a        n/a
-Q15  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     159       n/a        n/a
-Q16  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     236       n/a        n/a
-Q17  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     169       n/a        n/a
-Q18  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     80        n/a        n/a
-Q19  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     46        n/a        n/a
-Q20  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
-Q21  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     147       n/a        n/a
-Q22  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     130       n/a        n/a
-Q23  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     19        n/a        n/a
-Q24  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     81        n/a        n/a
-Q25  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     40        n/a        n/a
-Q26  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     708       n/a        n/a
-Q27  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     76        n/a        n/a
-Q28  2026-12-25  10fab7d        2  trial route         n/a       n/a       n/a     2,400     n/a        n/a
-Q29  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     127       n/a        n/a
-Q30  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     26        n/a        n/a
-Q31  2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     34        n/a        n/a
-Q32  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     22        n/a        n/a
-Q33  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     79        n/a        n/a
-Q34  2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
-Q35  2026-12-25  59201a5        4  floorplan check     -1.01     -5.05     n/a     40        n/a        1,760,327
-Q36  2026-12-25  59201a5        2  floorplan check     -0.51     -0.51     n/a     1,772     n/a        1,085,262
-Q37  2026-12-25  59201a5        5  floorplan check     -0.29     -0.88     n/a     111       n/a        2,108,219
-Q38  2026-12-25  59201a5        4  floorplan check     +0.37     0         n/a     72        n/a        1,763,941
-Q39  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     990       n/a        n/a
-Q40  2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     336       n/a        n/a
-Q41  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     95        n/a        n/a
-Q42  2026-12-25  59201a5        5  placement           -0.10     -0.78     n/a     127       n/a        2,106,697
-Q43  2026-12-25  59201a5        4  placement           +0.05     0         n/a     30        n/a        1,763,970
-Q44  2026-12-25  59201a5        5  placement           -0.73     -6.51     n/a     26        n/a        2,101,764
-Q45  2026-12-25  10fab7d        5  placement           -1.61     -6.75     n/a     127       n/a        2,102,535
-Q46  2026-12-25  59201a5        4  placement           -0.09     -0.15     n/a     45        n/a        1,758,795
-Q47  2026-12-25  59201a5        2  floorplan (failed)  n/a       n/a       n/a     n/a       n/a        n/a
-Q48  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     117       n/a        n/a
-Q49  2026-12-25  59201a5        5  placement           +0.11     0         n/a     141       n/a        2,107,704
-Q50  2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     29        n/a        n/a
-Q51  2026-12-25  59201a5        5  placement           -1.14     -5.21     n/a     31        n/a        2,105,026
-Q52  2026-12-25  59201a5        4  placement           +0.15     0         n/a     113       n/a        1,760,125
-F5   2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
-F4   2026-12-25  59201a5        4  floorplan check     +0.05     0         n/a     30        n/a        1,763,970
-F2   2026-12-25  59201a5        2  floorplan check     +0.47     0         n/a     1,364     n/a        1,082,428
-R1   2026-12-25  59201a5        5  floorplan check     -0.02     -0.02     n/a     46        n/a        2,108,677
-R1   2026-12-25  59201a5        4  floorplan check     -0.22     -0.22     n/a     48        n/a        1,762,963
-R1   2026-12-25  59201a5        2  floorplan check     +0.53     0         n/a     1,115     n/a        1,081,793
-R2   2026-12-25  59201a5        5  floorplan check     -1.44     -2.71     n/a     412       n/a        2,109,337
-R3   2026-12-25  59201a5        5  check (1 miss)      -0.41     -2.02     n/a     49        n/a        2,105,380
-S5   2026-12-25  59201a5        5  scan stitch         -0.45     -1.89     n/a     n/a       n/a        n/a
-C5   2026-12-25  59201a5        5  clock tree, repair  +0.346    0         +0.100  n/a       n/a        2,185,814
-G5   2026-12-25  59201a5        5  global route        -1.77     -1.81     -1.13   1,153     n/a        2,185,814
-S6   2026-12-25  0d4d1cd        5  scan stitch         +0.16     0         n/a     n/a       n/a        n/a
-C6   2026-12-25  0d4d1cd        5  clock tree, repair  >= 0      0         0       n/a       n/a        2,186,217
-G6   2026-12-25  0d4d1cd        5  global route        +0.20     0         -0.18   1,092     n/a        2,186,217
-D6   2026-12-25  0d4d1cd        5  detailed route      +0.55     0         -0.01   n/a       239        2,186,217
-S7   2026-12-25  0d4d1cd        5  scan stitch         -0.87     -1.68     n/a     n/a       n/a        n/a
-C7   2026-12-25  0d4d1cd        5  clock tree, repair  +0.36     0         +0.10   n/a       n/a        2,187,440
-G7   2026-12-25  0d4d1cd        5  global route        -0.16     -0.17     -0.02   296       n/a        2,187,440
-D7   2026-12-25  0d4d1cd        5  detailed route      +0.54     0         -0.02   n/a       0          2,187,440
-G8   2026-12-25  0d4d1cd        5  global route        +0.52     0         0.00    353       n/a        n/a
-F7   2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a     17        n/a        n/a
-H1   2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02   n/a       0          2,188,795
-H2   2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
-B1   2026-12-25  0d4d1cd        5  global route        -0.61     n/a       n/a     n/a       n/a        n/a
-B2   2026-12-25  0d4d1cd        5  global route        -0.60     n/a       n/a     n/a       n/a        n/a
-B3   2026-12-25  fd44bd6        5  route, hold repair  +0.674    0         +0.071  33        0          n/a
-G1   2026-12-25  6e21601        5  fill, GDS           +0.31     0         +0.05   n/a       1,544      n/a
-G2   2026-12-25  fd44bd6        5  fill, GDS           +0.592    0         +0.079  n/a       4,385      n/a
-K0   2026-12-25  5e37314        5  fill, GDS           +0.430    0         +0.066  160       725        n/a
-K1   2026-12-25  945babf        5  fill, GDS           +0.681    0         +0.051  21        see Z2     2,117,520
-PW1  2026-12-25  945babf        5  power, IR on K1     n/a       n/a       n/a     n/a       n/a        n/a
-N1   2026-12-25  9ae4f38        5  fill, GDS           not kept  not kept  +0.030  19        0          n/a
-DO   2026-12-25  9ae4f38        5  route, decap        -0.23     n/a       +0.011  n/a       0          n/a
-T7   2026-12-25  K1 placement   5  route, clock tree   +0.38     0         +0.028  21        0          n/a
-N2   2026-12-25  b6622e9        5  route               -1.50     -2.01     +0.064  26        0          2,117,821
-X1   2026-12-25  9de3dca        5  views of K1         n/a       n/a       n/a     n/a       n/a        n/a
-Z3   2026-12-25  080becf        5  sign-off (stopped)  -1.50     -2.01     +0.064  26        0          2,117,821
-Z4   2026-12-25  a2490ec        5  sign-off, clean     -1.50     -2.01     +0.049  26        0          2,117,821
-X2   2026-12-25  a2490ec        5  views of Z4         n/a       n/a       n/a     n/a       n/a        n/a
-EC2  2026-12-25  0835254        5  ECO sign-off, Z4    +0.226    0         +0.076  n/a       0          2,117,821
-X4   2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a     n/a       n/a        n/a
-EC1  2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
-RL1  2026-12-26  6833a22        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
-RE1  2026-12-26  6833a22        5  ECO release, RL1    +0.226    0         +0.076  n/a       0          2,117,821
-RL2  n/a         cb87aac        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
-RE2  n/a         cb87aac        5  ECO release (FAIL)  +0.226    0         +0.076  n/a       0          2,117,821
-ER1  2026-12-26  633c4ea        5  ECO rebuilt, RL1    n/a       n/a       n/a     n/a       n/a        n/a
-RL3  2026-12-26  633c4ea        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
-RE3  2026-12-26  633c4ea        5  ECO release, RL3    +0.226    0         +0.076  n/a       0          2,117,821
-===  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
+====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
+run   date        commit or RTL  N  stage reached       WNS (ns)  TNS (ns)  hold    overflow  DRC count  area (um2)
+====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
+P2    2026-12-25  10fab7d        2  floorplan check     +0.467    0         n/a     2,280     n/a        n/a
+P4    2026-12-25  10fab7d        4  floorplan check     +0.445    0         n/a     23        n/a        n/a
+P5    2026-12-25  10fab7d        5  floorplan check     +0.084    0         n/a     310       n/a        n/a
+Q1    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     9,298     n/a        n/a
+Q2    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     6,062     n/a        n/a
+Q3    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
+Q4    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,002     n/a        n/a
+Q5    2026-12-25  59201a5        5  floorplan check     -0.84     -0.97     n/a     478       n/a        2,108,633
+Q6    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     76        n/a        n/a
+Q7    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     267       n/a        n/a
+Q8    2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     69        n/a        n/a
+Q9    2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     132       n/a        n/a
+Q10   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     412       n/a        n/a
+Q11   2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     42        n/a        n/a
+Q12   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     670       n/a        n/a
+Q13   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     1,257     n/a        n/a
+Q14   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     1,529     n/a        n/a
+Q15   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     159       n/a        n/a
+Q16   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     236       n/a        n/a
+Q17   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     169       n/a        n/a
+Q18   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     80        n/a        n/a
+Q19   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     46        n/a        n/a
+Q20   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     183       n/a        n/a
+Q21   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     147       n/a        n/a
+Q22   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     130       n/a        n/a
+Q23   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     19        n/a        n/a
+Q24   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     81        n/a        n/a
+Q25   2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     40        n/a        n/a
+Q26   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     708       n/a        n/a
+Q27   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     76        n/a        n/a
+Q28   2026-12-25  10fab7d        2  trial route         n/a       n/a       n/a     2,400     n/a        n/a
+Q29   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     127       n/a        n/a
+Q30   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     26        n/a        n/a
+Q31   2026-12-25  59201a5        4  trial route         n/a       n/a       n/a     34        n/a        n/a
+Q32   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     22        n/a        n/a
+Q33   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     79        n/a        n/a
+Q34   2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
+Q35   2026-12-25  59201a5        4  floorplan check     -1.01     -5.05     n/a     40        n/a        1,760,327
+Q36   2026-12-25  59201a5        2  floorplan check     -0.51     -0.51     n/a     1,772     n/a        1,085,262
+Q37   2026-12-25  59201a5        5  floorplan check     -0.29     -0.88     n/a     111       n/a        2,108,219
+Q38   2026-12-25  59201a5        4  floorplan check     +0.37     0         n/a     72        n/a        1,763,941
+Q39   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     990       n/a        n/a
+Q40   2026-12-25  59201a5        5  trial route         n/a       n/a       n/a     336       n/a        n/a
+Q41   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     95        n/a        n/a
+Q42   2026-12-25  59201a5        5  placement           -0.10     -0.78     n/a     127       n/a        2,106,697
+Q43   2026-12-25  59201a5        4  placement           +0.05     0         n/a     30        n/a        1,763,970
+Q44   2026-12-25  59201a5        5  placement           -0.73     -6.51     n/a     26        n/a        2,101,764
+Q45   2026-12-25  10fab7d        5  placement           -1.61     -6.75     n/a     127       n/a        2,102,535
+Q46   2026-12-25  59201a5        4  placement           -0.09     -0.15     n/a     45        n/a        1,758,795
+Q47   2026-12-25  59201a5        2  floorplan (failed)  n/a       n/a       n/a     n/a       n/a        n/a
+Q48   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     117       n/a        n/a
+Q49   2026-12-25  59201a5        5  placement           +0.11     0         n/a     141       n/a        2,107,704
+Q50   2026-12-25  10fab7d        5  trial route         n/a       n/a       n/a     29        n/a        n/a
+Q51   2026-12-25  59201a5        5  placement           -1.14     -5.21     n/a     31        n/a        2,105,026
+Q52   2026-12-25  59201a5        4  placement           +0.15     0         n/a     113       n/a        1,760,125
+F5    2026-12-25  59201a5        5  floorplan check     +0.16     0         n/a     81        n/a        2,104,349
+F4    2026-12-25  59201a5        4  floorplan check     +0.05     0         n/a     30        n/a        1,763,970
+F2    2026-12-25  59201a5        2  floorplan check     +0.47     0         n/a     1,364     n/a        1,082,428
+R1    2026-12-25  59201a5        5  floorplan check     -0.02     -0.02     n/a     46        n/a        2,108,677
+R1    2026-12-25  59201a5        4  floorplan check     -0.22     -0.22     n/a     48        n/a        1,762,963
+R1    2026-12-25  59201a5        2  floorplan check     +0.53     0         n/a     1,115     n/a        1,081,793
+R2    2026-12-25  59201a5        5  floorplan check     -1.44     -2.71     n/a     412       n/a        2,109,337
+R3    2026-12-25  59201a5        5  check (1 miss)      -0.41     -2.02     n/a     49        n/a        2,105,380
+S5    2026-12-25  59201a5        5  scan stitch         -0.45     -1.89     n/a     n/a       n/a        n/a
+C5    2026-12-25  59201a5        5  clock tree, repair  +0.346    0         +0.100  n/a       n/a        2,185,814
+G5    2026-12-25  59201a5        5  global route        -1.77     -1.81     -1.13   1,153     n/a        2,185,814
+S6    2026-12-25  0d4d1cd        5  scan stitch         +0.16     0         n/a     n/a       n/a        n/a
+C6    2026-12-25  0d4d1cd        5  clock tree, repair  >= 0      0         0       n/a       n/a        2,186,217
+G6    2026-12-25  0d4d1cd        5  global route        +0.20     0         -0.18   1,092     n/a        2,186,217
+D6    2026-12-25  0d4d1cd        5  detailed route      +0.55     0         -0.01   n/a       239        2,186,217
+S7    2026-12-25  0d4d1cd        5  scan stitch         -0.87     -1.68     n/a     n/a       n/a        n/a
+C7    2026-12-25  0d4d1cd        5  clock tree, repair  +0.36     0         +0.10   n/a       n/a        2,187,440
+G7    2026-12-25  0d4d1cd        5  global route        -0.16     -0.17     -0.02   296       n/a        2,187,440
+D7    2026-12-25  0d4d1cd        5  detailed route      +0.54     0         -0.02   n/a       0          2,187,440
+G8    2026-12-25  0d4d1cd        5  global route        +0.52     0         0.00    353       n/a        n/a
+F7    2026-12-25  0d4d1cd        5  trial route         n/a       n/a       n/a     17        n/a        n/a
+H1    2026-12-25  0d4d1cd        5  detailed route      +0.41     0         -0.02   n/a       0          2,188,795
+H2    2026-12-25  0d4d1cd        5  route, hold repair  +0.41     0         +0.05   n/a       0          n/a
+B1    2026-12-25  0d4d1cd        5  global route        -0.61     n/a       n/a     n/a       n/a        n/a
+B2    2026-12-25  0d4d1cd        5  global route        -0.60     n/a       n/a     n/a       n/a        n/a
+B3    2026-12-25  fd44bd6        5  route, hold repair  +0.674    0         +0.071  33        0          n/a
+G1    2026-12-25  6e21601        5  fill, GDS           +0.31     0         +0.05   n/a       1,544      n/a
+G2    2026-12-25  fd44bd6        5  fill, GDS           +0.592    0         +0.079  n/a       4,385      n/a
+K0    2026-12-25  5e37314        5  fill, GDS           +0.430    0         +0.066  160       725        n/a
+K1    2026-12-25  945babf        5  fill, GDS           +0.681    0         +0.051  21        see Z2     2,117,520
+PW1   2026-12-25  945babf        5  power, IR on K1     n/a       n/a       n/a     n/a       n/a        n/a
+N1    2026-12-25  9ae4f38        5  fill, GDS           not kept  not kept  +0.030  19        0          n/a
+DO    2026-12-25  9ae4f38        5  route, decap        -0.23     n/a       +0.011  n/a       0          n/a
+T7    2026-12-25  K1 placement   5  route, clock tree   +0.38     0         +0.028  21        0          n/a
+N2    2026-12-25  b6622e9        5  route               -1.50     -2.01     +0.064  26        0          2,117,821
+X1    2026-12-25  9de3dca        5  views of K1         n/a       n/a       n/a     n/a       n/a        n/a
+Z3    2026-12-25  080becf        5  sign-off (stopped)  -1.50     -2.01     +0.064  26        0          2,117,821
+Z4    2026-12-25  a2490ec        5  sign-off, clean     -1.50     -2.01     +0.049  26        0          2,117,821
+X2    2026-12-25  a2490ec        5  views of Z4         n/a       n/a       n/a     n/a       n/a        n/a
+EC2   2026-12-25  0835254        5  ECO sign-off, Z4    +0.226    0         +0.076  n/a       0          2,117,821
+X4    2026-12-25  0835254        5  views of EC2        n/a       n/a       n/a     n/a       n/a        n/a
+EC1   2026-12-25  eco/rtl.patch  5  metal-only ECO, K1  +0.681    0         +0.051  n/a       491        2,117,520
+RL1   2026-12-26  6833a22        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE1   2026-12-26  6833a22        5  ECO release, RL1    +0.226    0         +0.076  n/a       0          2,117,821
+RL2   n/a         cb87aac        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE2   n/a         cb87aac        5  ECO release (FAIL)  +0.226    0         +0.076  n/a       0          2,117,821
+ER1   2026-12-26  633c4ea        5  ECO rebuilt, RL1    n/a       n/a       n/a     n/a       n/a        n/a
+RL3   2026-12-26  633c4ea        5  release sign-off    -1.50     -2.01     +0.049  26        0          2,117,821
+RE3   2026-12-26  633c4ea        5  ECO release, RL3    +0.226    0         +0.076  n/a       0          2,117,821
+T170  2026-12-26  6833a22        5  RL1 at 5.882 ns     -0.566    n/a       0 fail  n/a       n/a        n/a
+U1    2026-12-26  9d73063 (a)    5  route at 5.882 ns   +0.12     0         +0.044  n/a       0          n/a
+U2    2026-12-26  a8b66d4        5  route at 5.882 ns   +0.12     0         +0.033  n/a       0          n/a
+U3    2026-12-26  fb831d0        5  sign-off, 170 MHz   +0.12     0         +0.051  156       0          2,138,465
+====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
 run            arrangement
@@ -236,4 +240,11 @@ RL3            ``make signoff RELEASE=1`` from a clean checkout of 633c4ea, rele
                111 min in all, 20.0 GiB peak on the machine; its sign-off run 47 min
 RE3            the ECO of RL3, checked against the renamed reference; its sign-off run
                43 min, 17.9 GiB peak (``runs/signoff.rst``)
+T170           RL1's routed layout timed at 5.882 ns by endpoint class (``runs/T170.rst``)
+U1             the 170 MHz part's flow on release 1.0's RTL, with macro feeds, capture
+               registers at the DOUT pins and two global-route repair passes; (a) before
+               the west column's macro branch
+U2             U1 with the region reset release and the audio input registers
+U3             ``make signoff`` (``--record``) of the 170 MHz part with its frozen RTL
+               (``runs/signoff.rst``)
 =============  ===============================================================================

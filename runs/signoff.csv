@@ -18,6 +18,25 @@ vychegda_rpt,setup_slack_ns,0.225711
 vychegda_rpt,synth_cells,34188
 vychegda_rpt,timed_endpoints,77122
 vychegda_rpt,wire_length_um,5.11328e+06
+vychegda_rpt_170,bench_island_packets_min,16
+vychegda_rpt_170,bench_latency_clocks,272
+vychegda_rpt_170,bench_latency_spread_clocks,0
+vychegda_rpt_170,bench_packet_clocks_max,16
+vychegda_rpt_170,bench_power_window_end_ns,250688
+vychegda_rpt_170,bench_power_window_start_ns,95404
+vychegda_rpt_170,cell_area_um2,1.32185e+06
+vychegda_rpt_170,core_area_um2,3.27423e+06
+vychegda_rpt_170,die_area_um2,3.58503e+06
+vychegda_rpt_170,excepted_endpoints,24746
+vychegda_rpt_170,exceptions,16
+vychegda_rpt_170,hold_slack_ns,0.056335
+vychegda_rpt_170,max_delays_ns,45.882
+vychegda_rpt_170,period_ns,5.882
+vychegda_rpt_170,power_mw,158.223
+vychegda_rpt_170,setup_slack_ns,0.305222
+vychegda_rpt_170,synth_cells,35175
+vychegda_rpt_170,timed_endpoints,78655
+vychegda_rpt_170,wire_length_um,5.11557e+06
 vychegda_rpt_eco,bench_island_packets_min,16
 vychegda_rpt_eco,bench_latency_clocks,272
 vychegda_rpt_eco,bench_latency_spread_clocks,0

@@ -496,3 +496,95 @@ processes and 19.77 GiB on the machine, RE3's 16.75 and 17.90 GiB, the whole
 ``make signoff`` 20.0 GiB on the machine. The machine also ran the 170 MHz
 part's layout and the runs EV1 to EV9 and EV11 to EV16 during RL3, which took
 111 minutes against RL1's 89.
+
+B170: the bench at 5.882 ns on release 1.0's RTL
+================================================
+
+``signoff run signoff/vychegda_rpt_170.toml --only lock,design,bench`` with
+release 1.0's RTL, before any change for the 170 MHz part. Ten of the eleven
+bench runs passed; ``rules_host`` failed::
+
+   FAIL  bench        14 of 15 items passed, 135 s
+           fail run/test=rules_host: BENCH FAIL, after: 227343000 ERROR: output 0 character 76754:
+           island closed after 1 packets with room and an eligible packet
+
+A ``HOST_VALID`` write that clears a slot crosses from ``clk_reg`` and lands
+in some ``clk`` cycle. The scheduler chose output 0's host slot 0 for the
+second packet of an island in the very clock in which the write cleared that
+slot's valid bit, so the copy found the slot invalid in its first clock, was
+cancelled, and the island closed with slot 1 and a kept packet still
+eligible. ``rules_host`` moves the start of each slot update by 3 clocks a
+line; at 6.666 ns that is one ``clk_reg`` period and the clears fall on a fixed
+pattern of clocks that misses every choice, while at 5.882 ns they fall on
+every offset. Over 13 seeds of the bench on release 1.0's RTL, the clears met
+a choice 2 or 3 times a run at 5.882 ns and 6 runs failed, against none at
+6.666 ns. The fault was in release 1.0's RTL and is fixed in the 170 MHz
+part (commit df34f0e, ``doc/spec.rst``, RTL freeze): a slot whose valid bit
+clears at the next edge is left out of the choice, and the write is held for
+one clock in local registers so the choice reads it from nearby flip-flops.
+With the fix every bench run passes at 5.882 ns and at 6.666 ns, the failing
+seed and 12 more.
+
+U3: make signoff of the 170 MHz part
+====================================
+
+``make signoff`` (``--record``) in the tree of commit fb831d0, the frozen RTL
+of the 170 MHz part, with ``-j 6`` for sign-off. It built the layout from
+synthesis to the merged GDS, ran every project check and the views, and ran
+``signoff run signoff/vychegda_rpt_170.toml --record`` beside them. ``make``
+exited with 0 after 99 minutes::
+
+   === signoff passed in 3547 s
+   failed steps: none
+   listed misses: groute_trial
+   23 passed, 0 failed, 1 listed miss
+
+Verdict SIGNOFF PASS, 29 checks passed, 80 minutes (the slowest checks)::
+
+   PASS  slack        39 of 39 items passed, 825 s
+   PASS  routing      6 of 6 items passed, 3308 s
+   PASS  ir           2 of 2 items passed, 3556 s
+   PASS  gatesim      22 of 22 items passed, 3572 s
+   PASS  mutants      2 of 2 items passed, 3816 s
+   PASS  drc          3 of 3 items passed, 4779 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vychegda_rpt_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC ran all 862 rules of the kit's deck, the extra rules included, and
+found no marker. Figures of its report (``report.json``):
+
+===================================  ==================  ==================
+figure                               func                shift
+===================================  ==================  ==================
+setup slack, slow corner             +0.305 ns           +23.049 ns
+setup slack, typical corner          +1.517 ns           +24.510 ns
+setup slack, fast corner             +1.717 ns           +25.355 ns
+hold slack, slow corner              +0.268 ns           +0.268 ns
+hold slack, typical corner           +0.134 ns           +0.134 ns
+hold slack, fast corner              +0.056 ns           +0.056 ns
+===================================  ==================  ==================
+
+Recovery at the data-path reset pins is +0.438, +2.506 and +3.659 ns at the
+slow, typical and fast corners, and removal +0.696, +0.396 and +0.229 ns. The
+worst setup path is an SRAM read (AF 4, ``A_DOUT[2]`` to ``dout_q[2]``). The
+mutant run caught 30 of 30 mutants and 19 of 20 control mutants, the last
+proved equivalent as before, and coverage is 99.36% of lines and 99.22% of
+branches; the lines left uncovered include the cancelled-copy branch of the
+island scheduler (``rtl/island_scheduler.v``, lines 227 to 229), which the
+host store's choice no longer lets fire.
+
+Power over the workload's steady state (95,404 to 250,688 ns) is 158.2 mW,
+39.1 mW of it in the clock network and 21.0 mW in the SRAMs; the static drop
+is 0.632% on VDD (7.58 mV) and 0.686% on VSS (8.23 mV) against 1.6%. The
+layout holds 55,404 placed cells (1,321,848 um2) and 18 macros on release
+1.0's die (3,585,035 um2), with 5.116 m of wire and no router violation.
+The 19 figures of the record went to ``runs/signoff.csv``.
+
+``make sram_leads`` on the finished layout gave every macro a timed lead of
+0.363 to 0.508 ns (0.491 and 0.497 ns for DL_A and DL_B), read slacks of
++0.294 to +0.420 ns and input slacks of +0.450 ns or more. ``make
+check_clocks`` gave a clk skew of 0.193 ns slow and 0.100 ns fast among the
+registers; the sign-off command's own ``clock_skew_ns`` figure reads 0.326 ns
+(0.289 ns in RL1), which its report does not break down. Memory: 18.49 GiB of
+the run's processes, 18.60 GiB on the machine.

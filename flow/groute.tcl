@@ -32,6 +32,19 @@ report_tns -min
 # which read up to 0.6 ns worse once routed (runs B1, B2). They are repaired here on the global
 # routes, with the hold margins of the clock tree stage, and only the moved cells' nets are routed again.
 set_dont_use $repair_dont_use
+
+# the last repairs of a pass, with the port buffers held, and the end of its incremental route
+proc finish_repair {} {
+    repair_design -cap_margin $::repair_cap_margin
+    repair_timing -setup -setup_margin 0.05
+    unset_dont_touch $::kept_buffers
+    detailed_placement
+    check_placement
+    file delete -force $::report
+    global_route -end_incremental -congestion_report_file $::report -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *CLK"]
 global_route -start_incremental
 set_max_transition $repair_max_slew [current_design]
@@ -49,14 +62,7 @@ unset_clock_uncertainty -hold $sram_pins
 # buffer far from its driver left a sg13g2_buf_1 at 308.9 fF against 300 fF (run Z3), so the
 # repair after the hold buffers keeps 15% of each capacitance limit in hand. Hold buffers and
 # that repair can load a setup path, so setup is repaired once more.
-repair_design -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.05
-unset_dont_touch $kept_buffers
-detailed_placement
-check_placement
-file delete -force $report
-global_route -end_incremental -congestion_report_file $report -allow_congestion
-estimate_parasitics -global_routing
+finish_repair
 
 # second pass on the new routes
 # A repair buffer placed across a macro from its loads can be routed round the macro only when the
@@ -65,14 +71,7 @@ estimate_parasitics -global_routing
 report_tns -max
 global_route -start_incremental
 set_dont_touch $kept_buffers
-repair_design -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin 0.05
-unset_dont_touch $kept_buffers
-detailed_placement
-check_placement
-file delete -force $report
-global_route -end_incremental -congestion_report_file $report -allow_congestion
-estimate_parasitics -global_routing
+finish_repair
 
 # antennas
 repair_antennas -ratio_margin 30

@@ -456,7 +456,8 @@ Placement
 Global placement is timing driven and routability driven, at a target
 density 6 points over the mean of the free rows, so that no zone is filled
 while another stays empty. ``repair_design`` and detailed placement follow.
-Timing is read at the slow corner (1.08 V, 125 C) with ``constraints/func.sdc``
+Timing is read at the slow corner (1.08 V, 125 C) with release 1.0's
+``constraints/func.sdc`` (the 170 MHz part's ``constraints/func_170.sdc``)
 and ideal clocks.
 
 =================================  ===========  ===========  ===========
@@ -594,7 +595,7 @@ Checks
 
 ``scripts/check_floorplan.tcl`` reads the placed DEF of ``make place`` and the
 settings in ``flow/settings.tcl``, prints every figure and exits with 1 on any
-miss. ``make check_floorplan`` runs it on ``build/flow/spares.def``.
+miss. ``make check_floorplan`` runs it on ``build/170/flow/spares.def``.
 
 =========================================  =================================================
 check                                      rule

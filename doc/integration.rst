@@ -528,21 +528,22 @@ The 170 MHz part
 Main builds ``vychegda_rpt_170``, the speed grade of release 1.0 at a clk
 period of 5.882 ns. It keeps the function, the testbench, the die, every pin
 and the supply taps of release 1.0 (``make check_interface``), so its views
-replace release 1.0's in the same place on the chip. Its figures below come
-from run U3, ``make signoff`` of commit fb831d0 (``runs/signoff.rst``); the
-release run of the part has not been made yet.
+replace release 1.0's in the same place on the chip. It is release 1.1. Its
+figures below come from run R11, the release run ``make signoff RELEASE=1``
+of commit e35cd78 (``runs/signoff.rst``), whose report and views give the
+same figures as the earlier run U3.
 
 Power and static drop at the workload, 158.2 mW (39.1 mW in the clock
 network), and at 1.25 times it (197.8 mW):
 
 ====  ==================  ====================  ===============  ==================================
-rail  drop (U3)           block at 1.25 times   share of the 2%  left for the chip's grid to the taps
+rail  drop (R11)          block at 1.25 times   share of the 2%  left for the chip's grid to the taps
 ====  ==================  ====================  ===============  ==================================
 VDD   0.632% (7.58 mV)    0.790% (9.48 mV)      39%              1.210% (14.5 mV)
 VSS   0.686% (8.23 mV)    0.857% (10.28 mV)     43%              1.143% (13.7 mV)
 ====  ==================  ====================  ===============  ==================================
 
-Clock tree paths of the func models of U3's views, from each clock pin to
+Clock tree paths of the func models of R11's views, from each clock pin to
 the block's registers and SRAMs, at the smallest pin slew of the tables:
 
 =======  ======  =====================
@@ -559,7 +560,7 @@ clk_reg  fast    0.246 to 0.266
 The earliest clk paths are the SRAM clock pins, which run ahead of their
 capture registers by 0.36 to 0.51 ns at the slow corner (``make
 sram_leads``). The port budgets count from the mean arrival at the registers,
-2.366 ns slow, 1.522 ns typical and 1.052 ns fast in U3's sign-off.
+2.366 ns slow, 1.522 ns typical and 1.052 ns fast in R11's sign-off.
 
 The added register stages change nothing at the ports. The data-path reset
 leaves each region one clock later after ``rst_n`` or a BIST run, so

@@ -159,6 +159,7 @@ T170  2026-12-26  6833a22        5  RL1 at 5.882 ns     -0.566    n/a       0 fa
 U1    2026-12-26  9d73063 (a)    5  route at 5.882 ns   +0.12     0         +0.044  n/a       0          n/a
 U2    2026-12-26  a8b66d4        5  route at 5.882 ns   +0.12     0         +0.033  n/a       0          n/a
 U3    2026-12-26  fb831d0        5  sign-off, 170 MHz   +0.12     0         +0.051  156       0          2,138,465
+R11   2026-12-26  e35cd78        5  release 1.1         +0.12     0         +0.051  156       0          2,138,465
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -247,4 +248,7 @@ U1             the 170 MHz part's flow on release 1.0's RTL, with macro feeds, c
 U2             U1 with the region reset release and the audio input registers
 U3             ``make signoff`` (``--record``) of the 170 MHz part with its frozen RTL
                (``runs/signoff.rst``)
+R11            ``make signoff RELEASE=1`` of the 170 MHz part from a clean checkout of
+               e35cd78, release 1.1; 64 min in all, 16.5 GiB peak on the machine; its
+               sign-off run 45 min; route DEF and figures equal U3's (``runs/signoff.rst``)
 =============  ===============================================================================

@@ -588,3 +588,60 @@ check_clocks`` gave a clk skew of 0.193 ns slow and 0.100 ns fast among the
 registers; the sign-off command's own ``clock_skew_ns`` figure reads 0.326 ns
 (0.289 ns in RL1), which its report does not break down. Memory: 18.49 GiB of
 the run's processes, 18.60 GiB on the machine.
+
+R11: release 1.1, the 170 MHz part
+==================================
+
+``make signoff RELEASE=1`` on a clean clone of commit e35cd78, started in the
+first minute of a session, with an empty ``build/`` under ``/var/cache``, an
+empty home folder, 4 threads for the flow and ``-j 6`` for sign-off. It built
+the layout from synthesis to the merged GDS, ran every project check and the
+views, and ran ``signoff run signoff/vychegda_rpt_170.toml --release``
+beside them. ``make`` exited with 0 after 64 minutes::
+
+   === signoff passed in 1455 s
+   failed steps: none
+   listed misses: groute_trial
+   23 passed, 0 failed, 1 listed miss
+
+Verdict SIGNOFF PASS, 30 checks passed, 45 minutes (the slowest checks)::
+
+   PASS  slack        39 of 39 items passed, 478 s
+   PASS  lvs          12 of 12 items passed, 1399 s
+   PASS  drc          3 of 3 items passed, 1930 s
+   PASS  ir           2 of 2 items passed, 2143 s
+   PASS  routing      6 of 6 items passed, 2482 s
+   PASS  gatesim      22 of 22 items passed, 2522 s
+   PASS  mutants      2 of 2 items passed, 2667 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check compared all 19 figures of ``runs/signoff.csv`` (U3's) and
+found each within its bound. Of the 102 figures of the report, 101 equal
+U3's; the one that differs is the time of the RTL simulation (35.7 s against
+32.2 s). Setup and hold per corner and mode are therefore U3's: func setup
++0.305, +1.517 and +1.717 ns at the slow, typical and fast corners, hold
++0.268, +0.134 and +0.056 ns; shift setup +23.049, +24.510 and +25.355 ns,
+with the same hold. The equivalence proved 12,184 of 12,184 registers' next
+states, clocks and resets and 341 of 341 outputs against the synthesized
+netlist. Power is 158.2 mW and the layout holds 55,404 placed cells. The
+flow's route DEF has the same SHA-256 as U3's.
+
+The DRC ran 590 rules of the kit's deck and found no marker; the command
+leaves the kit's extra rules out of a release of over 10,000 cells. U3 ran
+all 862 rules with the extra rules and found none. ``make compare_gds`` with
+U3's GDS as the reference found R11's GDS equal on all 45 layers (34,750,411
+shapes). The two streams differ in 3,096 bytes, and read record by record,
+every differing byte lies in the dates of the BGNLIB record and of the 515
+BGNSTR records. The released GDS is therefore the layout that passed the
+extra rules in U3.
+
+The project checks gave U3's figures again: clk skew 0.193 ns slow and
+0.100 ns fast (``make check_clocks``), timed SRAM leads of 0.363 to
+0.508 ns with DL_A and DL_B at 0.491 and 0.497 ns (``make sram_leads``), and
+the trial global route 156 tracks over (listed, ``groute_trial``). Memory
+(``scripts/mem_watch.py``, 5 s samples): the sign-off run 15.84 GiB of its
+processes, the whole ``make signoff`` 16.11 GiB of its processes and
+16.48 GiB on the machine. A clean-clone run of ``.ci/run`` on e35cd78 shared
+the machine for the first 17 minutes.

@@ -52,3 +52,8 @@ RESET_SIM = $(SIM) --timescale 1ns/1ps --top reset_x_tb --seed 1 -nospecify -G N
 REFERENCE_CUT = $(call REFERENCE,$(1),$(2),$(3)) $(addprefix --remove-port ,$(4))
 EQUIV_ROUTED_FILES := tools/eqcheck_routed.job.in
 EQUIV_ROUTED_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck_routed.job.in
+
+# metal-only eco
+# the router's own option that cures antennas on the eco's routes with metal bridges alone, read
+# by flow/eco.tcl, so that no diode is added to the frozen layout
+export PNR_ECO_ROUTE_OPTIONS = -bridge_antennas

@@ -6,6 +6,7 @@ NUM_OUTPUTS ?= 5
 BUILD := build/170
 FUNC_SDC := constraints/func_170.sdc
 SHIFT_SDC := constraints/shift.sdc
+DESIGN_FILE := designs/vychegda_rpt_170.json
 
 .PHONY: FORCE
 
@@ -341,11 +342,12 @@ reset_sim:
 	RESET_SIM="$(RESET_SIM)" scripts/reset_sim.sh $(RESET_SIM_LIST) $(RESET_SIM_DIR)
 
 # sign-off
-# scripts/signoff.sh runs the sequence: the layout and its GDS, the sign-off run in the background
-# beside the project checks, and the views and their checks. Its peak memory lands in
-# $(BUILD)/signoff/NAME.memory and the whole sequence's in $(BUILD)/signoff/signoff.memory.
-# make signoff RELEASE=1 is the release run: the sign-off run with --release and no --record, so
-# that the record check compares its figures with runs/signoff.csv. Failed steps listed in
+# scripts/signoff.sh runs the sequence: the part's layout and its GDS, its sign-off run in the
+# background beside its project checks and views, the eco and its checks, then the eco's sign-off
+# run beside the eco's views. The two sign-off runs go one after the other. Each run's peak memory
+# lands in $(BUILD)/signoff/NAME.memory and the whole sequence's in $(BUILD)/signoff/signoff.memory.
+# make signoff RELEASE=1 is the release run: both sign-off runs with --release and no --record,
+# so that the record check compares their figures with runs/signoff.csv. Failed steps listed in
 # signoff/pending do not fail the target; the last line counts passed, failed and listed steps.
 SIGNOFF_CONFIG := signoff/vychegda_rpt_170.toml
 SIGNOFF_OUT := $(BUILD)/signoff/vychegda_rpt_170
@@ -358,6 +360,8 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MODE_FLAGS="$(SIGNOFF_MODE_FLAGS)" \
 	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) VIEWS_CHECKS="$(VIEWS_CHECKS)" \
+	ECO_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
+	ECO_VIEWS="$(ECO_VIEWS)" \
 	python3 scripts/mem_watch.py $(BUILD)/signoff/signoff.memory -- scripts/signoff.sh
 
 # layout picture
@@ -382,6 +386,7 @@ prove_mutant:
 
 # hand-off views
 # make views writes the views of one finished layout into VIEWS_DIR and builds nothing before it.
+# The eco's views, for example: make views $(ECO_VIEWS), with the variables that ECO_VIEWS sets.
 VIEWS_DB := $(FLOW_DIR)/finish.odb
 VIEWS_DEF := $(FLOW_DIR)/finish.def
 VIEWS_GDS := $(FLOW_DIR)/vychegda_rpt.gds
@@ -482,3 +487,204 @@ check_lef_pins_bad: $(VIEWS_DIR)/done
 		grep FAIL $(VIEWS_LOGS)/lef_pins_$$lef.log; \
 		grep -q '^signal_shapes .* FAIL' $(VIEWS_LOGS)/lef_pins_$$lef.log || { echo "check_lef_pins_bad: the $$lef copy fails for another reason"; exit 1; }; \
 	done
+
+# metal-only eco
+# The eco changes one reset value of output 3's rule table on the routed and filled database in
+# ECO_FROZEN_DIR. The RTL, bench and model are copied to ECO_DIR and patched there, so the frozen
+# design still builds from its own files.
+ECO_DIR := $(BUILD)/eco
+ECO_FROZEN_DIR := $(FLOW_DIR)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_COPIES = $(wildcard rtl/*.v tb/*.sv tb/*.svh model/*.sv) $(RTL_LIST) $(DESIGN_FILE)
+ECO_LIST = $(ECO_DIR)/rtl/sources.f
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_EQ_DIR = $(ECO_DIR)/eq
+
+.PHONY: eco_sources eco_synth eco_equiv
+eco_sources: $(ECO_DIR)/design.json
+eco_synth: $(ECO_SYNTH_DIR)/vychegda_rpt.v
+eco_equiv: $(ECO_EQ_DIR)/passed
+
+$(ECO_DIR)/sources.sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES) $(ECO_COPIES),$(ECO_DIR))
+
+# the bench includes its own files by their path from the repository root, so the copies are
+# pointed at each other, and the design file of the copies is written for sign-off
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
+	mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/model
+	cp rtl/*.v $(RTL_LIST) $(ECO_DIR)/rtl/
+	cp tb/*.sv tb/*.svh $(ECO_DIR)/tb/
+	cp model/*.sv $(ECO_DIR)/model/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO_DIR)/rtl/|' $(ECO_LIST)
+	sed -i 's|`include "tb/|`include "$(ECO_DIR)/tb/|' $(ECO_DIR)/tb/*.sv
+	sed -e 's|"rtl/|"$(ECO_DIR)/rtl/|' -e 's|"model/|"$(ECO_DIR)/model/|' -e 's|"tb/|"$(ECO_DIR)/tb/|' \
+		-e 's|"tb"|"$(ECO_DIR)/tb"|' $(DESIGN_FILE) > $@
+
+# synthesis of the patched RTL, with the command of make synth
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DIR)/design.json FORCE
+	$(call content_stamp,$(ECO_DIR)/rtl/*.v $(ECO_LIST) $(FUNC_SDC) $(SYNTH_FILES),NUM_OUTPUTS=$(NUM_OUTPUTS) $(SYNTH) $(SLOW_LIBS))
+
+$(ECO_SYNTH_DIR)/vychegda_rpt.v: $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	SYNTH_SDC=$(FUNC_SDC) $(SYNTH) $(ECO_LIST) $(NUM_OUTPUTS) $(ECO_SYNTH_DIR) $(THREADS) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(ECO_SYNTH_DIR)/vychegda_rpt.sdc
+	cat $(ECO_SYNTH_DIR)/cells.rpt
+
+# reference netlist for the sign-off equivalence: the synthesized netlist with each rewired
+# flip-flop named as the frozen layout names it, since synthesis names a flip-flop after its
+# reset value and the eco keeps the frozen flip-flop (scripts/eco_reference.py). eco_reference
+# proves that the copy differs from the synthesized netlist in those names alone, and
+# eco_reference_bad sees that proof fail on a copy with one connection changed.
+ECO_REF_DIR = $(ECO_DIR)/reference
+ECO_REF_SCRIPT := scripts/eco_reference.py
+
+.PHONY: eco_reference eco_reference_bad
+eco_reference: $(ECO_REF_DIR)/passed
+
+$(ECO_REF_DIR)/inputs.sha256: $(ECO_SYNTH_DIR)/vychegda_rpt.v FORCE
+	$(call content_stamp,$(ECO_SYNTH_DIR)/vychegda_rpt.v $(ECO_SYNTH_DIR)/registers.tsv $(ECO_SYNTH_DIR)/hints/* $(SYNTH_DIR)/registers.tsv $(ECO_REF_SCRIPT),)
+
+$(ECO_REF_DIR)/vychegda_rpt.v: $(ECO_REF_DIR)/inputs.sha256
+	rm -f $(ECO_REF_DIR)/passed
+	python3 $(ECO_REF_SCRIPT) write --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --hints $(ECO_SYNTH_DIR)/hints \
+		--eco-registers $(ECO_SYNTH_DIR)/registers.tsv --frozen-registers $(SYNTH_DIR)/registers.tsv --out $(ECO_REF_DIR)
+
+$(ECO_REF_DIR)/passed: $(ECO_REF_DIR)/vychegda_rpt.v
+	python3 $(ECO_REF_SCRIPT) check --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --renamed $< --list $(ECO_REF_DIR)/renamed.tsv
+	touch $@
+
+eco_reference_bad: $(ECO_REF_DIR)/vychegda_rpt.v
+	sed '0,/\.D(/s/\.D(/.D(!/' $< > $(ECO_REF_DIR)/bad.v
+	! cmp -s $< $(ECO_REF_DIR)/bad.v
+	! python3 $(ECO_REF_SCRIPT) check --netlist $(ECO_SYNTH_DIR)/vychegda_rpt.v --renamed $(ECO_REF_DIR)/bad.v \
+		--list $(ECO_REF_DIR)/renamed.tsv
+
+# equivalence of that reference with the patched RTL, as make equiv
+$(ECO_EQ_DIR)/in/reference.v: $(ECO_DIR)/design.json
+	mkdir -p $(@D)
+	$(call REFERENCE,$(ECO_LIST),$(NUM_OUTPUTS),$@) > $(ECO_EQ_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_DIR)/reference.log; exit 1; }
+
+$(ECO_EQ_DIR)/inputs.sha256: $(ECO_REF_DIR)/passed $(ECO_EQ_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(ECO_REF_DIR)/vychegda_rpt.v $(ECO_REF_DIR)/hints/* $(ECO_EQ_DIR)/in/reference.v $(EQUIV_FILES),$(EQUIV))
+
+$(ECO_EQ_DIR)/passed: $(ECO_EQ_DIR)/inputs.sha256
+	rm -f $@
+	rm -rf $(ECO_EQ_DIR)/in/hints
+	cp $(ECO_REF_DIR)/vychegda_rpt.v $(ECO_EQ_DIR)/in/
+	cp -r $(ECO_REF_DIR)/hints $(ECO_EQ_DIR)/in/hints
+	$(EQUIV_JOB) > $(ECO_EQ_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR))" && $(EQUIV)
+	touch $@
+
+# eco layout
+# flow/eco.tcl rewires spare gates on the frozen database and routes the touched nets again, and
+# the GDS is merged as make gds does
+ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_START=$(ECO_FROZEN_DIR)/finish.odb ECO_START_SPEF=$(ECO_FROZEN_DIR)/finish.spef \
+	ECO_REGISTERS=$(ECO_SYNTH_DIR)/registers.tsv SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON)
+ECO_FILES := flow/eco.tcl eco/metal_fill_tiles.py
+
+.PHONY: eco eco_gds
+eco: $(ECO_DIR)/eco.odb
+eco_gds: $(ECO_DIR)/vychegda_rpt.gds
+
+$(ECO_DIR)/eco.sha256: $(ECO_FROZEN_DIR)/finish.odb $(ECO_SYNTH_DIR)/vychegda_rpt.v FORCE
+	$(call content_stamp,$(ECO_FROZEN_DIR)/finish.odb $(ECO_SYNTH_DIR)/registers.tsv $(ECO_FILES) $(FLOW_COMMON) $(FILL_FILES) $(FLOW_SDC),$(PNR) $(PNR_ECO_ROUTE_OPTIONS) $(LAYOUT_PYTHON))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sha256
+	$(ECO_ENV) $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep '^eco:' $(ECO_DIR)/eco.log
+
+$(ECO_DIR)/vychegda_rpt.gds: $(ECO_DIR)/eco.odb $(GDS_FILES)
+	$(LAYOUT_PYTHON) scripts/gds_merge.py --def $(ECO_DIR)/eco.def --platform $(PLATFORM_DIR) \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) --densities --out $@ \
+		> $(ECO_DIR)/gds.log 2>&1 || { rm -f $@; tail -30 $(ECO_DIR)/gds.log; exit 1; }
+
+# checks of the eco layout
+# The routed netlist is checked against the patched RTL as make equiv_routed does, the chains of
+# the frozen layout are shifted through the eco database, and the wells are checked as make
+# check_wells does. check_base_layers compares every layer below Metal1 of the eco GDS with the
+# frozen GDS, and check_base_layers_bad moves one cell of a copy, which must fail.
+ECO_EQ_ROUTED_DIR = $(ECO_DIR)/eq_routed
+ECO_SCAN_SIM_DIR = $(ECO_DIR)/scan_sim
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_LAYERS_CHECK = $(LAYOUT_PYTHON) scripts/check_base_layers.py compare --layer-names $(KIT_LAYERS)
+
+.PHONY: eco_equiv_routed eco_scan_sim eco_reset_sim eco_check_wells check_base_layers check_base_layers_bad
+eco_equiv_routed: $(ECO_EQ_ROUTED_DIR)/passed
+eco_scan_sim: $(ECO_SCAN_SIM_DIR)/passed
+
+$(ECO_EQ_ROUTED_DIR)/in/reference.v: $(ECO_DIR)/design.json
+	mkdir -p $(@D)
+	$(call REFERENCE_CUT,$(ECO_LIST),$(NUM_OUTPUTS),$@,$(EQ_ROUTED_PORTS)) > $(ECO_EQ_ROUTED_DIR)/reference.log 2>&1 || { tail -20 $(ECO_EQ_ROUTED_DIR)/reference.log; exit 1; }
+
+$(ECO_EQ_ROUTED_DIR)/eco_cut.v: $(ECO_DIR)/eco.odb $(EQ_ROUTED_SCRIPT)
+	mkdir -p $(@D)
+	NETLIST_DB=$(ECO_DIR)/eco.odb NETLIST=$(ECO_EQ_ROUTED_DIR)/eco.v NETLIST_CUT=$@ NETLIST_CUT_PORTS="$(EQ_ROUTED_PORTS)" \
+		PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(EQ_ROUTED_SCRIPT) > $(ECO_EQ_ROUTED_DIR)/netlist.log 2>&1 || { rm -f $@; tail -20 $(ECO_EQ_ROUTED_DIR)/netlist.log; exit 1; }
+	grep '^netlist:' $(ECO_EQ_ROUTED_DIR)/netlist.log
+
+$(ECO_EQ_ROUTED_DIR)/inputs.sha256: $(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/reference.v FORCE
+	$(call content_stamp,$(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/reference.v $(EQUIV_ROUTED_FILES),$(EQUIV))
+
+$(ECO_EQ_ROUTED_DIR)/passed: $(ECO_EQ_ROUTED_DIR)/inputs.sha256
+	rm -f $@
+	cp $(ECO_EQ_ROUTED_DIR)/eco_cut.v $(ECO_EQ_ROUTED_DIR)/in/vychegda_rpt.v
+	$(EQUIV_ROUTED_JOB) > $(ECO_EQ_ROUTED_DIR)/job.yaml
+	cd "$$(realpath $(ECO_EQ_ROUTED_DIR))" && $(EQUIV)
+	touch $@
+
+$(ECO_SCAN_SIM_DIR)/passed: $(ECO_DIR)/eco.odb $(ECO_FROZEN_DIR)/scan_chains.txt $(SCAN_SIM_FILES)
+	rm -f $@
+	PNR="$(PNR)" SCAN_SIM="$(SCAN_SIM)" scripts/scan_shift_sim.sh $(ECO_DIR)/eco.odb $(ECO_FROZEN_DIR)/scan_chains.txt $(@D)
+	touch $@
+
+eco_reset_sim: $(ECO_DIR)/design.json
+	$(MAKE) reset_sim RESET_SIM_LIST=$(ECO_LIST) RESET_SIM_DIR=$(ECO_DIR)/reset_sim
+
+eco_check_wells: $(ECO_DIR)/vychegda_rpt.gds
+	LAYOUT_PYTHON=$(LAYOUT_PYTHON) scripts/check_wells.sh $< $(ECO_DIR)/wells
+
+check_base_layers: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rpt.gds
+	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/vychegda_rpt.gds
+
+# only a found difference counts, so a check that cannot run fails here too
+check_base_layers_bad: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rpt.gds
+	$(LAYOUT_PYTHON) scripts/check_base_layers.py move $(ECO_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds
+	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds; test $$? -eq 1
+
+# sign-off of the eco (scripts/signoff.sh lists the eco's checks) and its views
+ECO_SIGNOFF_CONFIG := signoff/vychegda_rpt_170_eco.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/vychegda_rpt_170_eco
+ECO_SIGNOFF_FLAGS = -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_DIR) -D design=$(ECO_DIR)/design.json
+ECO_VIEWS = VIEWS_DB=$(ECO_DIR)/eco.odb VIEWS_DEF=$(ECO_DIR)/eco.def VIEWS_GDS=$(ECO_DIR)/vychegda_rpt.gds \
+	VIEWS_NAME=vychegda_rpt_170_eco
+
+# slack of the rewired paths, one corner and mode a session (scripts/eco_paths.tcl); the table
+# lands in $(ECO_DIR)/paths.tsv, and eco_paths_bad sees the script fail on a copy of the
+# constraints with 10 ns of setup uncertainty
+ECO_PATHS_ENV = ECO_DB=$(ECO_DIR)/eco.odb ECO_SPEF=$(ECO_DIR)/eco.spef REWIRED=$(ECO_DIR)/rewired.tsv \
+	THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: eco_paths eco_paths_bad
+eco_paths: $(ECO_DIR)/eco.odb
+	@rm -f $(ECO_DIR)/paths.tsv
+	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		sdc=$$(case $$mode in func) echo $(FUNC_SDC);; shift) echo $(SHIFT_SDC);; esac); \
+		$(ECO_PATHS_ENV) CORNER=$$corner MODE=$$mode SDC=$$sdc OUT=$(ECO_DIR)/paths_$${mode}_$$corner.tsv \
+			$(PNR) scripts/eco_paths.tcl > $(ECO_DIR)/paths_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep '^eco_paths: [a-z]* [a-z]*,\|FAIL' $(ECO_DIR)/paths_$${mode}_$$corner.log || { echo "eco_paths: $$mode $$corner gave no result"; status=1; }; \
+		grep -hv '^#' $(ECO_DIR)/paths_$${mode}_$$corner.tsv >> $(ECO_DIR)/paths.tsv 2>/dev/null; \
+	done; done; \
+	awk -F'\t' '$$6 != "none" && (s == "" || $$6 < s) {s = $$6; sp = $$1 " " $$2 " " $$3 " " $$4} \
+		$$7 != "none" && (h == "" || $$7 < h) {h = $$7; hp = $$1 " " $$2 " " $$3 " " $$4} \
+		END {printf "eco_paths: worst setup %s ns (%s), worst hold %s ns (%s)\n", s, sp, h, hp}' $(ECO_DIR)/paths.tsv; \
+	exit $$status
+
+eco_paths_bad: $(ECO_DIR)/eco.odb
+	{ cat $(FUNC_SDC); echo "set_clock_uncertainty -setup 10 [all_clocks]"; } > $(ECO_DIR)/paths_bad.sdc
+	! $(ECO_PATHS_ENV) CORNER=slow MODE=func SDC=$(ECO_DIR)/paths_bad.sdc OUT=$(ECO_DIR)/paths_bad.tsv \
+		$(PNR) scripts/eco_paths.tcl > $(ECO_DIR)/paths_bad.log 2>&1
+	grep 'eco_paths: FAIL, [0-9]* negative' $(ECO_DIR)/paths_bad.log

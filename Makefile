@@ -384,6 +384,19 @@ MUTANT_DIR = $(BUILD)/formal/$(MUTANT_SCOPE)_$(MUTANT)
 prove_mutant:
 	scripts/prove_mutant.sh $(MUTANT_SCOPE) "/^ *$(MUTANT) <= [0-9]*'s\{0,1\}[bd]0;$$/d" $(MUTANT_DIR)
 
+# the scheduler's cancelled-copy branch can no longer be reached (doc/spec.rst): the proof passes
+# on the RTL and must fail on a copy with release 1.0's host store
+.PHONY: prove_host_cancel prove_host_cancel_bad
+prove_host_cancel:
+	scripts/prove_host_cancel.sh $(RTL_LIST) $(BUILD)/formal/host_cancel
+
+prove_host_cancel_bad:
+	rm -rf $(BUILD)/formal/host_cancel_bad
+	mkdir -p $(BUILD)/formal/host_cancel_bad/release_1.0
+	cp -r rtl $(BUILD)/formal/host_cancel_bad/release_1.0/
+	patch -p1 -d $(BUILD)/formal/host_cancel_bad/release_1.0 < tb/formal/host_store_1.0.patch
+	scripts/prove_host_cancel.sh $(BUILD)/formal/host_cancel_bad/release_1.0/rtl $(BUILD)/formal/host_cancel_bad; test $$? -eq 1
+
 # hand-off views
 # make views writes the views of one finished layout into VIEWS_DIR and builds nothing before it.
 # The eco's views, for example: make views $(ECO_VIEWS), with the variables that ECO_VIEWS sets.

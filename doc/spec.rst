@@ -331,6 +331,13 @@ replace   the packet is not used, and the entry's host slot becomes pending
 The table is read when word 0 of the packet arrives. A rule write takes effect
 for every packet whose word 0 arrives after the write.
 
+Rules 0 to 2 of every output reset to drop Null, audio sample and General
+Control Packets, and the other rules reset disabled. The metal-only ECO of
+release 1.2 makes rule 3 of output 3 reset to 80000183h, which drops SPD
+InfoFrames (type 83h) on that output from reset (``interface.rst``, Metal-only
+ECO). The RTL gives that value as the ``RULE3_RESET`` parameter of
+``rule_table`` after ``eco/rtl.patch``, and the frozen RTL leaves it 0.
+
 Kept buffer
 -----------
 
@@ -375,10 +382,27 @@ The scheduler copies a slot's four memory words in four consecutive clocks.
 The copy has priority over the host, so a host access to the store waits for
 it. A copy starts only if the slot's valid bit is set in its first clock,
 which the choice above ensures. A copy cancelled there would leave its island
-slot empty and end the island; the check is kept, although the choice leaves
-no clock in which it can fire. To
-change a slot, the host clears the valid bit, rewrites the slot and sets the
-valid bit again, so a packet is never sent half old and half new.
+slot empty and end the island (``rtl/island_scheduler.v``, the ``host_cancel``
+branch). To change a slot, the host clears the valid bit, rewrites the slot
+and sets the valid bit again, so a packet is never sent half old and half new.
+
+The cancelled-copy branch can no longer fire. The store raises ``cancel`` only
+while ``take`` is high and the valid bit of ``take_slot`` is clear. ``take``
+is high for one clock after a choice, because the pending start or the running
+island keeps the scheduler clock running in that clock and its next edge
+clears ``take``. ``take_slot`` is the slot chosen at that edge, and only a
+slot whose valid bit is still set after the edge can be chosen. The slot's
+valid bit is therefore set in the one clock in which ``take`` is high, and a
+``HOST_VALID`` clear that lands in a later clock of the copy finds ``take``
+low. ``make prove_host_cancel`` proves this for ``host_store`` and
+``island_scheduler`` connected as in ``tx_editor``, with every other input
+free, once with ``test_enable`` low and once with it free
+(``tb/formal/host_cancel.sby``). The same proof fails on release 1.0's host
+store (``make prove_host_cancel_bad``), where a clear in the clock of a choice
+takes the branch at the next edge, as the bench once showed. The branch stays
+in the frozen RTL and is uncovered by the bench; its removal, with the
+store's ``cancel`` output, is listed for the next change of ``rtl/`` (see
+`RTL freeze`_).
 
 General Control Packet
 ----------------------
@@ -948,6 +972,11 @@ run V1), both over the 90% bar, and coverage runs in CI from then on. Every
 mutant of the last mutant run is caught but one, which ``tb/README.rst``
 lists with its analysis. A later change of ``rtl/`` needs a reason from a
 report, a review or a failing test, and is listed here with that reason.
+
+Listed for the next change of ``rtl/``: the removal of the scheduler's
+cancelled-copy branch and of the host store's ``cancel`` output, which the
+proof of ``make prove_host_cancel`` shows can no longer be reached. The RTL of
+releases 1.1 and 1.2 keeps them, because their layouts are frozen.
 
 Verification
 ============

@@ -164,23 +164,29 @@ offset     name             type  fields                                        
 ``ACTION`` is 0 keep, 1 drop, 2 replace, 3 keep. Reset values of the rule
 table:
 
-======  ===========  ===================================
+======  ===========  ========================================================
 rule    reset value  meaning
-======  ===========  ===================================
+======  ===========  ========================================================
 0       80000100h    drop Null packets (type 00h)
 1       80000102h    drop audio sample packets (02h)
 2       80000103h    drop General Control Packets (03h)
-3-15    0            disabled
-======  ===========  ===================================
+3       0            disabled, on outputs 0, 1, 2 and 4
+3       80000183h    ECO: on output 3, drop SPD InfoFrames (83h), release 1.2
+4-15    0            disabled
+======  ===========  ========================================================
+
+Rule 3 of output 3 resets to 0 in releases 1.0 to 1.1 and to 80000183h in
+release 1.2, whose metal-only ECO sets it (see `Metal-only ECO`_).
 
 Metal-only ECO
 --------------
 
-The ECO layout (``make eco``) differs from the frozen design in one reset
-value. Rule 3 of output 3 resets to 80000183h, so output 3 drops SPD
-InfoFrames (type 83h) from reset. In the frozen design rule 3 resets to 0 and
-output 3 keeps them through ``RULE_DEFAULT``. Every other register, and rule 3
-of every other output, is unchanged.
+The ECO layout (``make eco``, release 1.2) differs from the frozen design of
+the 170 MHz part (release 1.1) in one reset value. Rule 3 of output 3 resets
+to 80000183h, so output 3 drops SPD InfoFrames (type 83h) from reset. In the
+frozen design rule 3 resets to 0 and output 3 keeps them through
+``RULE_DEFAULT``. Every other register, and rule 3 of every other output, is
+unchanged.
 
 =========  ======  ==========  ==========  ======================================================
 register   output  frozen      ECO         seen at the ports after ``rst_n``

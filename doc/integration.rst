@@ -49,7 +49,7 @@ Views
 ``build/views/<VIEWS_NAME>/``. It reads the layout named by ``VIEWS_DB``,
 ``VIEWS_DEF`` and ``VIEWS_GDS`` (by default the finish stage and GDS of
 ``build/flow``) and builds nothing before it. The views of the ECO are written
-the same way from ``build/eco`` (see `ECO`_). Each step runs in a router
+the same way from ``build/eco`` (see `ECO of release 1.0`_ and `ECO of the 170 MHz part`_). Each step runs in a router
 session of its own, and every Liberty model in a session with its corner
 alone.
 
@@ -440,8 +440,8 @@ the names in the DEF and both GDS layers, the rectangles and the label
 The make targets of these checks and their bad inputs are listed in
 ``VIEWS_CHECKS`` of the Makefile.
 
-ECO
-===
+ECO of release 1.0
+==================
 
 The metal-only ECO makes rule 3 of output 3 reset to 80000183h instead of 0,
 so that output drops SPD InfoFrames (type 83h) from reset (``interface.rst``,
@@ -572,6 +572,63 @@ or up to nine clocks later if that word waits out the scheduler's reads;
 ``aud_ready`` keeps its rule. A ``HOST_VALID`` write reaches the host store
 two clocks after its strobe, still before the acknowledge. The latency of the
 video path stays 272 clocks.
+
+ECO of the 170 MHz part
+=======================
+
+Release 1.2 is the 170 MHz part of release 1.1 with the metal-only ECO of
+release 1.0 made on its routed and filled layout. Rule 3 of output 3 resets
+to 80000183h instead of 0, so that output drops SPD InfoFrames (type 83h)
+from reset (``interface.rst``, Metal-only ECO). At the ports, a read of 404Ch
+after ``rst_n`` returns 80000183h, and input SPD InfoFrames no longer appear
+in ``tx_data[239:180]``. A host write of ``RULE3`` replaces the value as
+before, so a write of 0 gives release 1.1's behaviour back until the next
+``rst_n``. Every other port, register and output behaves as in release 1.1,
+and the die, pins, supply taps and grid are release 1.1's.
+
+The five registers whose reset changes (``action_q[0]``, ``enable_q``,
+``type_q[0]``, ``type_q[1]`` and ``type_q[7]`` of
+``g_out[3].u_editor.u_rules.g_rule[3]``) take their data through spare gates
+that invert, 33.1 to 106.9 um away, and their Q and Q_N loads are swapped.
+The scan path to the next register of each chain stays on Q, including the
+hold buffer between ``action_q[0]`` and its successor (``runs/EC3.rst``). No
+cell is added, removed, moved or resized, and only wires, vias and fill on
+Metal1 to Metal5 change.
+
+The ECO changes what test patterns must expect, as the ECO of release 1.0
+did. The five registers keep their chains and places (chains 6, 7 and 9) and
+every chain keeps its length and order, so the scan-in and scan-out
+sequences keep their lengths and the chain map of release 1.1 still holds.
+Each of the five registers now holds the inverse of the value that release
+1.1 holds there: a value shifted into it reaches the logic inverted, through
+Q_N, and a capture loads the inverse of its functional next state. Patterns
+generated on release 1.1's netlist therefore load and expect the wrong value
+in these five bits, and the patterns and their expected responses must be
+generated again from the ECO's netlist (the netlist of the
+``vychegda_rpt_170_eco`` views). ``make eco_scan_sim`` shifts every chain of
+the ECO's routed netlist with release 1.1's chain list (run EC3).
+
+Power and static drop at the workload, from the ECO's sign-off (run EC3),
+against the part's run R11:
+
+=====================  ========================  ========================
+figure                 ECO (EC3)                 part (R11)
+=====================  ========================  ========================
+power                  158.2 mW                  158.2 mW
+power, clock network   39.1 mW                   39.1 mW
+static drop, VDD       0.632% (7.58 mV)          0.632% (7.58 mV)
+static drop, VSS       0.686% (8.23 mV)          0.686% (8.23 mV)
+=====================  ========================  ========================
+
+The ECO's power is 0.0006 mW above the part's (158.2233 against
+158.2228 mW), with 619 um more wire (0.012%), and its drop equals the part's
+to the last digit given. The shares of the 2% at 1.25 times the power under
+`The 170 MHz part`_ therefore hold for release 1.2.
+
+The ECO's views are written by ``make views`` with the variables of
+``ECO_VIEWS`` in the Makefile into ``build/170/views/vychegda_rpt_170_eco/``,
+and ``make signoff`` runs the targets of ``VIEWS_CHECKS`` on them as on the
+part's views.
 
 Open points
 ===========

@@ -160,6 +160,8 @@ U1    2026-12-26  9d73063 (a)    5  route at 5.882 ns   +0.12     0         +0.0
 U2    2026-12-26  a8b66d4        5  route at 5.882 ns   +0.12     0         +0.033  n/a       0          n/a
 U3    2026-12-26  fb831d0        5  sign-off, 170 MHz   +0.12     0         +0.051  156       0          2,138,465
 R11   2026-12-26  e35cd78        5  release 1.1         +0.12     0         +0.051  156       0          2,138,465
+EC3   2026-12-26  1422101        5  ECO sign-off, R11   +0.305    0         +0.056  n/a       0          2,138,465
+EF3   2026-12-26  1422101        5  frozen bench, EC3   n/a       n/a       n/a     n/a       n/a        n/a
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -251,4 +253,9 @@ U3             ``make signoff`` (``--record``) of the 170 MHz part with its froz
 R11            ``make signoff RELEASE=1`` of the 170 MHz part from a clean checkout of
                e35cd78, release 1.1; 64 min in all, 16.5 GiB peak on the machine; its
                sign-off run 45 min; route DEF and figures equal U3's (``runs/signoff.rst``)
+EC3            the metal-only ECO on R11's layout and its sign-off run with ``--record``,
+               85 min, 23.2 GiB peak beside EF3 (``runs/EC3.rst``, ``runs/signoff.rst``)
+EF3            the gate-level check of the ECO's configuration with the frozen design
+               file and bench, run once; fails in ``regport`` alone, as it must
+               (``runs/EC3.rst``)
 =============  ===============================================================================

@@ -37,6 +37,25 @@ vychegda_rpt_170,setup_slack_ns,0.305222
 vychegda_rpt_170,synth_cells,35175
 vychegda_rpt_170,timed_endpoints,78655
 vychegda_rpt_170,wire_length_um,5.11557e+06
+vychegda_rpt_170_eco,bench_island_packets_min,16
+vychegda_rpt_170_eco,bench_latency_clocks,272
+vychegda_rpt_170_eco,bench_latency_spread_clocks,0
+vychegda_rpt_170_eco,bench_packet_clocks_max,16
+vychegda_rpt_170_eco,bench_power_window_end_ns,250688
+vychegda_rpt_170_eco,bench_power_window_start_ns,95404
+vychegda_rpt_170_eco,cell_area_um2,1.32185e+06
+vychegda_rpt_170_eco,core_area_um2,3.27423e+06
+vychegda_rpt_170_eco,die_area_um2,3.58503e+06
+vychegda_rpt_170_eco,excepted_endpoints,24746
+vychegda_rpt_170_eco,exceptions,16
+vychegda_rpt_170_eco,hold_slack_ns,0.05633
+vychegda_rpt_170_eco,max_delays_ns,45.882
+vychegda_rpt_170_eco,period_ns,5.882
+vychegda_rpt_170_eco,power_mw,158.223
+vychegda_rpt_170_eco,setup_slack_ns,0.305222
+vychegda_rpt_170_eco,synth_cells,35159
+vychegda_rpt_170_eco,timed_endpoints,78655
+vychegda_rpt_170_eco,wire_length_um,5.11618e+06
 vychegda_rpt_eco,bench_island_packets_min,16
 vychegda_rpt_eco,bench_latency_clocks,272
 vychegda_rpt_eco,bench_latency_spread_clocks,0

@@ -645,3 +645,42 @@ the trial global route 156 tracks over (listed, ``groute_trial``). Memory
 processes, the whole ``make signoff`` 16.11 GiB of its processes and
 16.48 GiB on the machine. A clean-clone run of ``.ci/run`` on e35cd78 shared
 the machine for the first 17 minutes.
+
+EC3: the ECO of the 170 MHz part, with --record
+===============================================
+
+The ECO's sign-off run on R11's layout (``runs/EC3.rst``), with the command
+line of ``make signoff`` and ``--record``, on commit 1422101. Verdict SIGNOFF
+PASS, 30 checks passed, in 84.5 minutes, most of it in the DRC's extra
+rules::
+
+   PASS  equiv        6 of 6 items passed, 384 s
+   PASS  frozen       9 of 9 items passed, 629 s
+   PASS  bench        15 of 15 items passed, 571 s
+   PASS  gatesim      22 of 22 items passed, 3380 s
+   PASS  drc          3 of 3 items passed, 5059 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vychegda_rpt_170_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The equivalence took 384 s and proved 12,184 of 12,184 registers' next
+states, clocks and resets, 341 of 341 outputs and 3,824 of 3,824 macro inputs
+against the renamed reference. The frozen check found no change in the base
+layers, placement, pins, pin order, outline, TopMetal1, TopVia1, TopMetal2 or
+TopVia2 against R11's ``finish.def``, and the goals found 0 cells added,
+removed, moved and resized; 25 nets were rerouted. The bench passed every run
+on the patched RTL, and the gate-level check every run on the reference and
+the routed netlist from all four starts. The DRC ran all 862 rules with the
+extra rules and found no marker.
+
+Against R11 the figures differ only where the ECO touched: 25 rerouted nets,
+31 more vias, 619 um more wire, 16 fewer synthesized cells in the patched
+netlist (35,159) and power 0.0006 mW higher. Setup and hold are R11's to the
+picosecond or less: func setup +0.305, +1.517 and +1.717 ns, hold +0.268,
++0.134 and +0.056 ns; shift setup +23.049, +24.510 and +25.355 ns. Power is
+158.2 mW (39.1 mW in the clock network), and the static drop 0.632% on VDD
+(7.58 mV) and 0.686% on VSS (8.23 mV).
+
+Memory (``scripts/mem_watch.py``, 5 s samples): 23.17 GiB of the run's
+processes and 23.36 GiB on the machine, at 29 minutes, while run EF3 shared
+the machine.

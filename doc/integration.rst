@@ -608,8 +608,11 @@ generated again from the ECO's netlist (the netlist of the
 ``vychegda_rpt_170_eco`` views). ``make eco_scan_sim`` shifts every chain of
 the ECO's routed netlist with release 1.1's chain list (run EC3).
 
-Power and static drop at the workload, from the ECO's sign-off (run EC3),
-against the part's run R11:
+The figures below come from run EC3, the ECO's sign-off with ``--record``.
+The release run of release 1.2 (RE12, ``runs/signoff.rst``) rebuilt EC3's ECO
+DEF byte for byte, and every figure of its report but the RTL simulation's
+time equals EC3's. Power and static drop at the workload, against the part's
+run R11:
 
 =====================  ========================  ========================
 figure                 ECO (EC3)                 part (R11)
@@ -628,7 +631,8 @@ to the last digit given. The shares of the 2% at 1.25 times the power under
 The ECO's views are written by ``make views`` with the variables of
 ``ECO_VIEWS`` in the Makefile into ``build/170/views/vychegda_rpt_170_eco/``,
 and ``make signoff`` runs the targets of ``VIEWS_CHECKS`` on them as on the
-part's views.
+part's views. In RE12 the ECO's LEF equals the part's byte for byte, and its
+Liberty models differ from the part's by at most 0.67 ps in any table value.
 
 Open points
 ===========

@@ -162,6 +162,8 @@ U3    2026-12-26  fb831d0        5  sign-off, 170 MHz   +0.12     0         +0.0
 R11   2026-12-26  e35cd78        5  release 1.1         +0.12     0         +0.051  156       0          2,138,465
 EC3   2026-12-26  1422101        5  ECO sign-off, R11   +0.305    0         +0.056  n/a       0          2,138,465
 EF3   2026-12-26  1422101        5  frozen bench, EC3   n/a       n/a       n/a     n/a       n/a        n/a
+R12   2026-12-26  73a637c        5  release 1.2, part   +0.12     0         +0.051  156       0          2,138,465
+RE12  2026-12-26  73a637c        5  release 1.2, ECO    +0.305    0         +0.056  n/a       0          2,138,465
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -258,4 +260,9 @@ EC3            the metal-only ECO on R11's layout and its sign-off run with ``--
 EF3            the gate-level check of the ECO's configuration with the frozen design
                file and bench, run once; fails in ``regport`` alone, as it must
                (``runs/EC3.rst``)
+R12            ``make signoff RELEASE=1`` from a clean checkout of 73a637c, release 1.2:
+               the part, 110 min in all with the ECO, 16.1 GiB peak on the machine; its
+               sign-off run 45 min; route DEF and figures equal R11's (``runs/signoff.rst``)
+RE12           the ECO of R12 in the same ``make signoff``; its sign-off run 44 min; ECO
+               DEF equal to EC3's, figures equal EC3's (``runs/signoff.rst``)
 =============  ===============================================================================

@@ -684,3 +684,65 @@ picosecond or less: func setup +0.305, +1.517 and +1.717 ns, hold +0.268,
 Memory (``scripts/mem_watch.py``, 5 s samples): 23.17 GiB of the run's
 processes and 23.36 GiB on the machine, at 29 minutes, while run EF3 shared
 the machine.
+
+R12 and RE12: release 1.2, the part and its ECO
+===============================================
+
+``make signoff RELEASE=1`` on a clean checkout of commit 73a637c, started 104
+minutes into a session with an empty ``build/`` under ``/var/cache`` and an
+empty home folder, 4 threads for the flow and ``-j 6`` for sign-off. It built
+the part, ran its project checks and views, made the ECO on the part's
+finished database and ran the ECO's checks and views, with the two sign-off
+runs one after the other. ``make`` exited with 0 after 109.5 minutes::
+
+   === signoff passed in 419 s
+   === signoff_eco passed in 2499 s
+   failed steps: none
+   listed misses: groute_trial
+   42 passed, 0 failed, 1 listed miss
+
+R12, the part, verdict SIGNOFF PASS, 30 checks passed, 45.1 minutes::
+
+   PASS  drc          3 of 3 items passed, 1982 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the 102 figures of R12's report, 101 equal R11's; the other is the time of
+the RTL simulation (35.3 s against 35.7 s). The route DEF has R11's SHA-256
+(356b5584...37e3e3). ``make compare_gds`` with U3's GDS as the reference
+found R12's GDS equal on all 45 layers (34,750,411 shapes), and the 3,096
+differing bytes lie in the dates of the BGNLIB record and the 515 BGNSTR
+records.
+
+RE12, the ECO, verdict SIGNOFF PASS, 31 checks passed, 43.8 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       9 of 9 items passed, 438 s
+   PASS  bench        15 of 15 items passed, 504 s
+   PASS  equiv        6 of 6 items passed, 539 s
+   PASS  gatesim      22 of 22 items passed, 2401 s
+   PASS  drc          3 of 3 items passed, 2501 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The equivalence took 539 s and proved 12,184 of 12,184 registers' next
+states, clocks and resets against the renamed reference. Of the 107 figures
+of RE12's report, 106 equal EC3's; the other is the time of the RTL
+simulation (29.9 s against 34.7 s). The ECO's DEF has EC3's SHA-256
+(6b36ff12...846d87d7), its rewired registers, spares and the table of
+``make eco_paths`` equal EC3's, and the frozen check and goals found no change
+of base layers, placement, pins, pin order, outline or top metal and 0 cells
+added, removed, moved and resized. The DRC ran 590 rules without the extra
+rules and found no marker. ``make compare_gds`` with EC3's GDS as the
+reference found RE12's GDS equal on all 45 layers (34,750,537 shapes); the
+3,096 differing bytes lie in the same dates. The released ECO GDS is
+therefore the layout that passed all 862 rules in EC3.
+
+The ECO's LEF equals the part's byte for byte. Its six Liberty models differ
+from the part's by at most 0.67 ps in any table value, and every check of
+``VIEWS_CHECKS`` passed on both. Memory (``scripts/mem_watch.py``, 5 s
+samples): R12's sign-off run 14.53 GiB of its processes, RE12's 15.77 GiB,
+the whole ``make signoff`` 17.60 GiB of its processes and 16.13 GiB on the
+machine. A clean-clone run of ``.ci/run`` on 73a637c shared the machine for
+the first 22 minutes.

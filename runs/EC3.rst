@@ -100,6 +100,24 @@ register         D setup / hold     Q setup / hold     Q_N setup / hold
 ``type_q[7]``    +1.311 / +3.071    +2.021 / +0.374    +2.150 / +0.436
 ===============  =================  =================  =================
 
+The worst setup and hold slack (ns) over each register's five pins, at every
+corner in both modes (the same table in EC3 and RE12):
+
+===============  =====  =================  =================  =================
+register         mode   slow               typ                fast
+===============  =====  =================  =================  =================
+``action_q[0]``  func   +2.141 / +0.350    +3.468 / +0.195    +4.248 / +0.104
+                 shift  +35.236 / +0.350   +36.563 / +0.195   +37.343 / +0.104
+``enable_q``     func   +1.401 / +0.477    +2.979 / +0.283    +3.937 / +0.168
+                 shift  +34.496 / +0.477   +36.074 / +0.283   +37.032 / +0.168
+``type_q[0]``    func   +1.870 / +0.363    +3.298 / +0.209    +4.109 / +0.118
+                 shift  +34.965 / +0.363   +36.393 / +0.209   +37.204 / +0.118
+``type_q[1]``    func   +1.773 / +0.464    +3.233 / +0.275    +4.067 / +0.163
+                 shift  +34.868 / +0.464   +36.328 / +0.275   +37.162 / +0.163
+``type_q[7]``    func   +1.311 / +0.374    +2.928 / +0.215    +3.900 / +0.122
+                 shift  +34.406 / +0.374   +36.023 / +0.215   +36.995 / +0.122
+===============  =====  =================  =================  =================
+
 ``make eco_paths_bad`` adds 10 ns of setup uncertainty to a copy of the
 constraints, and the script fails on all 25 pins (``eco_paths: FAIL, 25
 negative slacks``). The sign-off's slack check times every path of the ECO

@@ -739,6 +739,12 @@ reference found RE12's GDS equal on all 45 layers (34,750,537 shapes); the
 3,096 differing bytes lie in the same dates. The released ECO GDS is
 therefore the layout that passed all 862 rules in EC3.
 
+The project's own equivalence checks of the ECO in the same ``make``
+were both equivalent: ``make eco_equiv`` (the renamed reference against the
+patched RTL) in 15 s and ``make eco_equiv_routed`` (the ECO's routed netlist
+against the patched RTL) in 22 s, each with 12,352 sequential outputs of the
+RTL reference in its proof and the registers free rather than paired.
+
 The ECO's LEF equals the part's byte for byte. Its six Liberty models differ
 from the part's by at most 0.67 ps in any table value, and every check of
 ``VIEWS_CHECKS`` passed on both. Memory (``scripts/mem_watch.py``, 5 s

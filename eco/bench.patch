@@ -86,7 +86,7 @@
  
 --- a/tb/vychegda_rpt_tb.sv
 +++ b/tb/vychegda_rpt_tb.sv
-@@ -368,6 +368,7 @@
+@@ -372,6 +372,7 @@
      case (type_mix)
        1: return (r < 50) ? 8'h82 : (r < 80) ? 8'h84 : 8'h81;
        2: return (r < 25) ? 8'h82 : (r < 45) ? 8'h84 : (r < 60) ? 8'h81 : (r < 75) ? 8'h83 : (r < 88) ? 8'h00 : 8'h02;
@@ -94,7 +94,7 @@
        default: return (r < 40) ? 8'h82 : (r < 60) ? 8'h84 : (r < 75) ? 8'h81 : (r < 88) ? 8'h00 : 8'h02;
      endcase
    endfunction
-@@ -739,7 +740,7 @@
+@@ -743,7 +744,7 @@
      for (int k = 0; k < NUM_OUTPUTS; k++) begin
        host_valid_now[k] = 16'h0;
        if (full) begin
@@ -103,7 +103,7 @@
          rule_default_now[k] = 32'h0;
          host_line_now[k] = 16'h0;
          board[k].set_gcp(8'h00, 8'h00, cycle);
-@@ -1426,7 +1427,7 @@
+@@ -1430,7 +1431,7 @@
      islands_on = 1'b1;
      island_packets_max = 3;
      island_percent = 70;
@@ -112,7 +112,7 @@
      for (int k = 0; k < NUM_OUTPUTS; k++) begin
        audio_mode[k] = 0;
        audio_interval[k] = 600.0 + 37.0 * k;
-@@ -1436,6 +1437,15 @@
+@@ -1440,6 +1441,15 @@
      strict_after_now();
      wait_lines(20);
      drain_and_check(10);

@@ -1,5 +1,11 @@
+// The number of outputs comes from the define VRPT_NUM_OUTPUTS, 5 where it is absent, so that
+// each part's design file chooses it without overriding a parameter.
+`ifndef VRPT_NUM_OUTPUTS
+`define VRPT_NUM_OUTPUTS 5
+`endif
+
 module vychegda_rpt #(
-    parameter NUM_OUTPUTS = 5
+    parameter NUM_OUTPUTS = `VRPT_NUM_OUTPUTS
 ) (
     input                        clk,
     input                        rst_n,

@@ -1,12 +1,29 @@
 include tools/tools.mk
 
-NUM_OUTPUTS ?= 5
-
-# the 170 MHz part builds in a folder of its own, so that another part's checkout can build beside it
+# parts
+# PART names the level. It sets the number of outputs, the build folder, the interface list that
+# holds the outline, pins and supply taps, and with them the design file and sign-off
+# configurations of its name. Both parts take the same RTL, constraints and scripts, and each
+# builds in a folder of its own, so that the two can build side by side.
+#   vychegda_rpt_170   five outputs, 18 macros, release 1.0's outline and pins
+#   vychegda_rpt4_170  four outputs, 15 macros, its own outline and pins (flow/interface_rpt4_170.tsv)
+PART ?= vychegda_rpt_170
+ifeq ($(PART),vychegda_rpt_170)
+NUM_OUTPUTS := 5
 BUILD := build/170
+INTERFACE_REF := flow/interface_1.0.tsv
+PICTURE_FILE := doc/layout.png
+else ifeq ($(PART),vychegda_rpt4_170)
+NUM_OUTPUTS := 4
+BUILD := build/rpt4_170
+INTERFACE_REF := flow/interface_rpt4_170.tsv
+PICTURE_FILE := doc/layout_rpt4_170.png
+else
+$(error PART $(PART) is neither vychegda_rpt_170 nor vychegda_rpt4_170)
+endif
 FUNC_SDC := constraints/func_170.sdc
 SHIFT_SDC := constraints/shift.sdc
-DESIGN_FILE := designs/vychegda_rpt_170.json
+DESIGN_FILE := designs/$(PART).json
 
 .PHONY: FORCE
 
@@ -77,7 +94,15 @@ NETLIST = $(SYNTH_DIR)/vychegda_rpt.v
 FLOW_SDC := $(FUNC_SDC)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
-FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+# The outline and pins come from the part's interface list. make derive_interface writes that list
+# once, from the part's first netlist, in a flow folder of its own: the outline from the area by
+# the rule of flow/settings.tcl, the pins by the rules of flow/pins_derive.tcl and the supply taps
+# from the power grid. Every later run is held to it by check_interface.
+FLOW_DERIVE :=
+INTERFACE = $(if $(FLOW_DERIVE),,$(INTERFACE_REF))
+DERIVE_DIR := $(BUILD)/derive
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) NETLIST=$(NETLIST) SDC=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	PART=$(PART) INTERFACE=$(INTERFACE) FLOW_DERIVE=$(FLOW_DERIVE)
 
 .PHONY: floorplan place groute_trial check_floorplan
 floorplan: $(FLOW_DIR)/pdn.odb
@@ -88,13 +113,13 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha256
 	$(FLOW_ENV) $(PNR) flow/$*.tcl > $(FLOW_DIR)/$*.log 2>&1 || { rm -f $@; tail -30 $(FLOW_DIR)/$*.log; exit 1; }
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call content_stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl,$(PNR))
+	$(call content_stamp,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl $(INTERFACE),$(PNR) $(FLOW_DERIVE))
 
 $(FLOW_DIR)/macros.sha256: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/floorplan.sha256 flow/macros.tcl)
 
 $(FLOW_DIR)/pins.sha256: $(FLOW_DIR)/macros.odb FORCE
-	$(call content_stamp,$(FLOW_DIR)/macros.sha256 flow/pins.tcl)
+	$(call content_stamp,$(FLOW_DIR)/macros.sha256 flow/pins.tcl $(if $(FLOW_DERIVE),flow/pins_derive.tcl))
 
 $(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/pins.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/pins.sha256 flow/scan_swap.tcl)
@@ -114,12 +139,19 @@ $(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/groute_trial.sha256: $(FLOW_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(FLOW_DIR)/pdn.sha256 flow/groute_trial.tcl)
 
+# the list is written only where it does not exist yet: an outline derived again from a later
+# netlist could round to another row count and move every pin under a chip integration
+.PHONY: derive_interface
+derive_interface:
+	@test ! -e $(INTERFACE_REF) || { echo "derive_interface: $(INTERFACE_REF) exists; the part's interface is fixed"; exit 1; }
+	$(MAKE) $(DERIVE_DIR)/pdn.odb FLOW_DIR=$(DERIVE_DIR) FLOW_DERIVE=1
+	python3 scripts/interface.py write $(DERIVE_DIR)/pdn.def $(INTERFACE_REF)
+
 check_floorplan: $(FLOW_DIR)/spares.odb
 	CHECK_DEF=$(FLOW_DIR)/spares.def $(PNR) scripts/check_floorplan.tcl
 
-# outline, pins and supply taps against those of release 1.0, where the chip top expects the
-# part; check_interface_bad moves one pin of a copy of the reference by a track, which must fail
-INTERFACE_REF := flow/interface_1.0.tsv
+# outline, pins and supply taps against the part's interface list, where the chip top expects
+# the part; check_interface_bad moves one pin of a copy of the list by a track, which must fail
 INTERFACE_STAGE := spares
 
 .PHONY: check_interface check_interface_bad
@@ -349,8 +381,8 @@ reset_sim:
 # make signoff RELEASE=1 is the release run: both sign-off runs with --release and no --record,
 # so that the record check compares their figures with runs/signoff.csv. Failed steps listed in
 # signoff/pending do not fail the target; the last line counts passed, failed and listed steps.
-SIGNOFF_CONFIG := signoff/vychegda_rpt_170.toml
-SIGNOFF_OUT := $(BUILD)/signoff/vychegda_rpt_170
+SIGNOFF_CONFIG := signoff/$(PART).toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(PART)
 SIGNOFF_JOBS := 6
 RELEASE ?=
 SIGNOFF_MODE_FLAGS := $(if $(RELEASE),--release,--record)
@@ -369,7 +401,7 @@ PICTURE_STAGE := finish
 
 .PHONY: picture
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
-	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE=doc/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE=$(PICTURE_FILE) PLATFORM_DIR=$(PLATFORM_DIR) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 # mutant proof
@@ -403,7 +435,7 @@ prove_host_cancel_bad:
 VIEWS_DB := $(FLOW_DIR)/finish.odb
 VIEWS_DEF := $(FLOW_DIR)/finish.def
 VIEWS_GDS := $(FLOW_DIR)/vychegda_rpt.gds
-VIEWS_NAME := vychegda_rpt_170
+VIEWS_NAME := $(PART)
 VIEWS_DIR = $(BUILD)/views/$(VIEWS_NAME)
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
@@ -669,11 +701,11 @@ check_base_layers_bad: $(ECO_DIR)/vychegda_rpt.gds $(ECO_FROZEN_DIR)/vychegda_rp
 	$(BASE_LAYERS_CHECK) $(ECO_FROZEN_DIR)/vychegda_rpt.gds $(ECO_DIR)/base_layers_bad.gds; test $$? -eq 1
 
 # sign-off of the eco (scripts/signoff.sh lists the eco's checks) and its views
-ECO_SIGNOFF_CONFIG := signoff/vychegda_rpt_170_eco.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/vychegda_rpt_170_eco
+ECO_SIGNOFF_CONFIG := signoff/$(PART)_eco.toml
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(PART)_eco
 ECO_SIGNOFF_FLAGS = -D eco=$(ECO_DIR) -D frozen=$(ECO_FROZEN_DIR) -D design=$(ECO_DIR)/design.json
 ECO_VIEWS = VIEWS_DB=$(ECO_DIR)/eco.odb VIEWS_DEF=$(ECO_DIR)/eco.def VIEWS_GDS=$(ECO_DIR)/vychegda_rpt.gds \
-	VIEWS_NAME=vychegda_rpt_170_eco
+	VIEWS_NAME=$(PART)_eco
 
 # slack of the rewired paths, one corner and mode a session (scripts/eco_paths.tcl); the table
 # lands in $(ECO_DIR)/paths.tsv, and eco_paths_bad sees the script fail on a copy of the

@@ -358,8 +358,8 @@ dict for {region members} $region_sinks {
         dict set taps $region clk_tap_${region}_$index [list $input $location]
         incr index
     }
-    puts [format "clock tree: %-7s %5d sinks, %d taps on tiles of %.0f x %.0f um" $region [llength $members] \
-        $index [expr {$width / $columns}] [expr {$height / $rows}]]
+    puts [format "clock tree: %-7s %5d sinks, %d taps on tiles of %.0f x %.0f um, largest span %.0f um, %d of %d branch loads left to tiles" \
+        $region [llength $members] $index [expr {$width / $columns}] [expr {$height / $rows}] $span $tile_limit $fanout_limit]
 }
 
 # macro taps, fed like the other taps of their region or from its macro branch

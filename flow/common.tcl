@@ -38,6 +38,12 @@ proc stage_path {name} {
     return [file join $::env(FLOW_DIR) $name]
 }
 
+# core box in um: x0 y0 x1 y1
+proc core_bounds {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]
+}
+
 proc microns {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -18,9 +18,14 @@ foreach master $sram_masters {
 set site_name CoreSite
 
 # floorplan
-# The die and every pin are those of release 1.0, so that the part drops into the same place on
-# the chip. The list was written from that layout by scripts/interface.py.
-set interface_reference [file join [file dirname [info script]] interface_1.0.tsv]
+# The die and every pin come from the part's interface list (INTERFACE): for the five-output part
+# those of release 1.0, so that it drops into the same place on the chip. Where a list is first
+# derived (FLOW_DERIVE), the die holds derive_aspect_ratio and its core the netlist's cells, with
+# flip-flops at scan size, and its macros at derive_utilization.
+set interface_reference [expr {[info exists ::env(INTERFACE)] ? $::env(INTERFACE) : ""}]
+set flow_derive [expr {[info exists ::env(FLOW_DERIVE)] && $::env(FLOW_DERIVE) ne ""}]
+set derive_utilization 0.62
+set derive_aspect_ratio 1.5
 # core margins of whole sites in x and whole rows in y, both on the track grid
 set core_margin_x 40.32
 set core_margin_y 41.58

@@ -1,6 +1,7 @@
 # Step bookkeeping shared by scripts/ci.sh and scripts/signoff.sh (sourced, not run).
 # A step that fails and heads a row of signoff/pending is a listed miss and fails nothing;
-# any other failure counts. summary prints the lists and one plain count line.
+# any other failure counts. summary prints the lists and one plain count line. STEP_PREFIX, where
+# set, heads every step name, so that the steps of one part are told from those of another.
 
 passed=0
 failed=0
@@ -14,7 +15,7 @@ listed() {
 }
 
 step() {
-    local name=$1
+    local name=${STEP_PREFIX:-}$1
     shift
     echo "=== $name"
     local start=$SECONDS

@@ -1,0 +1,7 @@
+include = ["signoff/vychegda_rpt4_170.limits.toml", "signoff/vychegda_rpt.common.toml"]
+design = "designs/vychegda_rpt4_170.json"
+
+[files]
+synth = "build/rpt4_170/synth/vychegda_rpt.v"
+def = "build/rpt4_170/flow/finish.def"
+gds = "build/rpt4_170/flow/vychegda_rpt.gds"

@@ -217,6 +217,15 @@ foreach entry $changed {
     }
     set scan_loads [llength $scan_path]
 
+    # where every load of Q was on the scan path, Q_N is left nothing to drive, and the net that
+    # it would hold alone is taken out rather than left with a single pin
+    if {[llength [$q_net getITerms]] + [llength [$q_net getBTerms]] < 2} {
+        $qn_pin disconnect
+        puts "eco: $register drives only the scan path, so Q_N is left open and [$q_net getName] is taken out"
+        odb::dbNet_destroy $q_net
+        set q_net NULL
+    }
+
     foreach net [list $data_net $inverted_net $q_net $qn_net] {
         if {$net ne "NULL"} {
             dict set touched [$net getName] $net

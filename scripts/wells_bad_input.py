@@ -16,10 +16,11 @@ for instance in top.each_inst():
 else:
     sys.exit("wells_bad_input: no SRAM in the layout")
 
-# below the bottom edge in the cell's frame is the pin edge of an R0 macro, so this lands
-# either in a pin halo or beside a pinless edge, clear of any tie
+# an SRAM's pins lie on its bottom edge, which faces down when it is placed R0 and up when it is
+# mirrored (MX), and the pin edge faces the halo, where no cell and no other macro stands; the
+# other edge can face another macro of a double row, whose n-well the square would join
 x = box.left + 20.0
-y = box.bottom - 4.0 if box.bottom > 10.0 else box.top + 1.0
+y = box.top + 1.0 if instance.dcplx_trans.is_mirror() else box.bottom - 4.0
 top.shapes(nwell).insert(db.DBox(x, y, x + 3.0, y + 3.0))
 layout.write(sys.argv[2])
 print(f"wells_bad_input: n-well square at ({x:.2f}, {y:.2f}) um beside {instance.cell.name}")

@@ -13,11 +13,13 @@ NUM_OUTPUTS := 5
 BUILD := build/170
 INTERFACE_REF := flow/interface_1.0.tsv
 PICTURE_FILE := doc/layout.png
+STEP_PREFIX :=
 else ifeq ($(PART),vychegda_rpt4_170)
 NUM_OUTPUTS := 4
 BUILD := build/rpt4_170
 INTERFACE_REF := flow/interface_rpt4_170.tsv
 PICTURE_FILE := doc/layout_rpt4_170.png
+STEP_PREFIX := rpt4_
 else
 $(error PART $(PART) is neither vychegda_rpt_170 nor vychegda_rpt4_170)
 endif
@@ -381,6 +383,7 @@ reset_sim:
 # make signoff RELEASE=1 is the release run: both sign-off runs with --release and no --record,
 # so that the record check compares their figures with runs/signoff.csv. Failed steps listed in
 # signoff/pending do not fail the target; the last line counts passed, failed and listed steps.
+# make signoff PART=vychegda_rpt4_170 runs the same sequence on the four-output part.
 SIGNOFF_CONFIG := signoff/$(PART).toml
 SIGNOFF_OUT := $(BUILD)/signoff/$(PART)
 SIGNOFF_JOBS := 6
@@ -393,7 +396,7 @@ signoff:
 	MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_MODE_FLAGS="$(SIGNOFF_MODE_FLAGS)" \
 	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_OUT=$(SIGNOFF_OUT) VIEWS_CHECKS="$(VIEWS_CHECKS)" \
 	ECO_SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) ECO_SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" \
-	ECO_VIEWS="$(ECO_VIEWS)" \
+	ECO_VIEWS="$(ECO_VIEWS)" PART=$(PART) STEP_PREFIX=$(STEP_PREFIX) \
 	python3 scripts/mem_watch.py $(BUILD)/signoff/signoff.memory -- scripts/signoff.sh
 
 # layout picture

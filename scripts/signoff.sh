@@ -2,7 +2,8 @@
 # The sequence behind make signoff. The Makefile passes MAKE, SIGNOFF_JOBS, SIGNOFF_MODE_FLAGS
 # (--record for a working run, --release for the release run), both configurations with their
 # output folders, the eco's -D flags, the views' checks and the make variables that point the
-# views at the eco's layout.
+# views at the eco's layout, with PART and the STEP_PREFIX that names its steps. Each part builds in
+# a folder of its own, so the two parts' sequences can run side by side in one checkout.
 #
 #  1. the part's layout and its GDS; its sign-off run starts in the background
 #  2. the part's project checks, views and view checks, beside that run

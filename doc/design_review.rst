@@ -12,7 +12,9 @@ N1 (rows R3-1 to R3-7), and the designed clk tree against the requirements and
 the routed layout of run T7 (rows R4-1 to R4-4). The plan of the 170 MHz
 speed grade was reviewed against its budgets, with the kit's Liberty and a
 rebuild of release 1.0 (rows SG-1 to SG-6), and each row was then read against
-release 1.0's layout timed at 5.882 ns (run T170).
+release 1.0's layout timed at 5.882 ns (run T170). The plan of the four-output
+part was reviewed against the five-output part's tree, outline rule and CI
+(rows DV-1 to DV-3).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -327,11 +329,18 @@ The status column says where the case stands in the current design.
        the 300 um span, and at NUM_OUTPUTS 4 a band would need 10 to 12
        tiles. The claim that the structure serves any outline does not hold.
      - moderate
-     - Not changed for NUM_OUTPUTS 5, which is fixed; the specification now
-       states the limit. A region needing more than 8 tiles needs a
-       sub-branch level.
-     - clock tree stage log (tiles per region), ``make check_clocks``
-     - open, met at NUM_OUTPUTS 5
+     - Not changed. The tree stage widens the tile span until a region's
+       tiles and macro taps fit its branch buffer's 8 loads, and prints the
+       largest span of each region. At four outputs (run FL4) the bands take
+       4 tiles of 318 x 334 um at a span of 347 um and the west column 6
+       tiles of 387 x 410 um at 422 um; skew is 0.223 ns slow and 0.125 ns
+       fast, the worst clock slew 0.222 ns, every net within 8 loads, and
+       every SRAM lead over its floor (0.365 to 0.533 ns), so no sub-branch
+       level is needed. At five outputs the spans are 300 um in the bands and
+       465 um in the west column.
+     - clock tree stage log (tiles and span per region), ``make
+       check_clocks`` and ``make sram_leads`` on both parts' routed layouts
+     - met on both parts, no sub-branch level
    * - R4-3
      - The SRAM clock lead is worth 0.19 ns, not 0.4 ns, on the worst read
        path: ``u_delay.u_ram_hi`` hangs on ``clk_tap_west_1`` and its read
@@ -421,3 +430,33 @@ The status column says where the case stands in the current design.
        synthesis at the new period and the clock tree.
      - the bench's latency figure (272, spread 0)
      - met in the 170 MHz part
+   * - DV-1
+     - The plan gave the tree a sub-branch level wherever a region needs more
+       than 8 tiles of 300 um, but the five-output west column would then need
+       one, which changes release 1.2's route DEF, and the count left out the
+       macro taps that share the branch buffer.
+     - serious
+     - The tree stage keeps its rule: tiles and macro feeds within the
+       branch buffer's 8 loads, the span widened from 300 um until they fit,
+       and it prints the largest span of each region. A sub-branch level only
+       where the four-output part misses skew, slew or a lead; none missed
+       (R4-2).
+     - the four-output tree stage log (run FL4: bands 347 um, west 422 um),
+       ``make check_clocks`` and ``make sram_leads PART=vychegda_rpt4_170``
+       on its finished layout, and the five-output route DEF against R11's
+       SHA-256 (356b5584...) after the change
+     - met, no sub-branch level
+   * - DV-2
+     - The die limit of 3,070,000 um2 leaves one row: the four-output core is
+       355.92 rows high before rounding, so about 80 more registers at scan
+       size round it to 357 rows and a die over the limit, and an outline
+       derived from every netlist moves the pins under a chip integration.
+     - moderate
+     - The outline and pins are derived once, from the first four-output
+       netlist, by ``make derive_interface`` (run FD4), and written to
+       ``flow/interface_rpt4_170.tsv``; the target refuses to write it again,
+       and every later run reads it.
+     - ``make check_interface PART=vychegda_rpt4_170`` (595 pins and 603
+       port shapes equal to the list) and ``make check_interface_bad``, which
+       fails on a copy with ``rx_data[0]`` moved by a track
+     - met

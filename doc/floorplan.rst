@@ -648,3 +648,118 @@ Open points
   southern stores singly rather than in back-to-back pairs, depart from the
   first plan. The later reviews worked cases through the arrangement as it
   stands (rows R3-1 to R3-7 of ``doc/design_review.rst``).
+
+Four-output part
+================
+
+The part ``vychegda_rpt4_170`` (``make PART=vychegda_rpt4_170``) has four
+outputs and 15 macros, and an outline and pins of its own. Its outline and
+pins were derived once, from its first netlist, by ``make derive_interface
+PART=vychegda_rpt4_170`` (run FD4): the floorplan stage sizes the outline by
+the rule of `Outline`_ (``derive_utilization`` and ``derive_aspect_ratio`` in
+``flow/settings.tcl``), the macros take the arrangement of `Macro
+arrangement`_, ``flow/pins_derive.tcl`` places the pins by the rules of
+`Pins`_, and the grid stage adds the supply taps. ``scripts/interface.py``
+then wrote the die and all 603 port shapes to ``flow/interface_rpt4_170.tsv``,
+the part's interface list. Every later run reads the outline and pins from
+that list, as the five-output part reads ``flow/interface_1.0.tsv``, and
+``make check_interface PART=vychegda_rpt4_170`` holds the layout to it (its
+bad-input run moves one pin by a track and must fail). The target refuses to
+write the list again while it exists: the core height comes to 355.92 rows
+before rounding, so about 80 more registers at scan size would round it to
+357 rows and a die of about 3,078,600 um2, over the limit of 3,070,000 um2,
+and a list derived from each netlist would move the pins under a chip
+integration. A second derivation from the same netlist into another folder
+gave the same 603 shapes.
+
+=======================================  ====================  ====================
+figure                                   four outputs, FD4     five outputs, N1
+=======================================  ====================  ====================
+netlist cells (macros, registers)        29,135 (15, 10,078)   34,188 (18, 11,927)
+standard cells, at scan size (um2)       879,265               1,037,782
+macros (um2)                             840,887               990,353
+core area at 62% (um2)                   2,774,439
+core height before rounding (rows)       355.92
+core (um)                                2062.56 x 1345.68     2238.24 x 1462.86
+                                         (356 rows)
+die (um)                                 2143.20 x 1428.84     2318.88 x 1546.02
+die area (um2)                           3,062,290             3,585,035
+utilization after rounding               62.0%                 61.9%
+=======================================  ====================  ====================
+
+The four-output netlist is that of release 1.2's RTL with
+``VRPT_NUM_OUTPUTS=4``, synthesized by ``make synth PART=vychegda_rpt4_170``.
+The five-output column is the outline of release 1.0, which the five-output
+part keeps.
+
+Macros. The west column keeps the order of the arrangement: HS0 and HS1 back
+to back over the spine, DL_A on the spine's north side, DL_B and the log on a
+tie on its south side, and HS2 and HS3 singly below, each facing north. With
+an even number of outputs no store goes to the south edge. The two double
+rows stand flush with the east edge, AF0/KB0 over AF1/KB1 in the north half
+and AF2/KB2 over AF3/KB3 in the south half.
+
+=====  ======  ========  ========  ==========================================
+macro  orient  x (um)    y (um)    position in FD4
+=====  ======  ========  ========  ==========================================
+HS0    MX      40.32     1236.06   west column, top, pins up
+HS1    R0      40.32     1168.02   back to back under HS0, pins down
+DL_A   R0      40.32     945.00    north side of the spine, pins down
+DL_B   MX      40.32     495.18    south side of the spine, pins up
+LOG    R0      40.32     427.14    back to back under DL_B, pins down
+HS2    MX      40.32     192.78    pins up
+HS3    MX      40.32     41.58     south edge of the core, pins up
+AF0    MX      1267.68   1050.84   north double row, upper, pins up
+KB0    MX      1686.24   1050.84
+AF1    R0      1267.68   928.28    north double row, lower, pins down
+KB1    R0      1686.24   928.28
+AF2    MX      1267.68   378.00    south double row, upper, pins up
+KB2    MX      1686.24   378.00
+AF3    R0      1267.68   255.44    south double row, lower, pins down
+KB3    R0      1686.24   255.44
+=====  ======  ========  ========  ==========================================
+
+The west column holds 603.1 um of macros in a core 1345.68 um high, against
+602 um in 1462.86 um at five outputs, which leaves the spine 314.5 um and
+each of the five other pin faces 45.6 um beyond its halo. The corridor beside
+each double row is 442.9 um wide (524.5 um beside output 1's row).
+
+Trial route. ``make groute_trial PART=vychegda_rpt4_170`` (run FL4) ends
+with 57 tracks over the adjusted capacity on 39 gcell edges, one of them
+short of real tracks, and 27 congested gcells in its report, against 156
+tracks, 146 edges and 261 gcells for the five-output part in run U3. 24 of
+the 27 gcells lie in the 40 um margin west of the west column, level with the
+gaps between its macros (y about 180 to 260, 930 and 1080 um): nets from the
+strips between the west macros, such as the register port's captured write
+data and the delay line's write data, turn north or south there because the
+macros block every other vertical track. The other three lie in the corridor
+near x = 750 to 864 um. The cause is the one of DR-7: the west column keeps
+its seven macros, and the core is 117 um lower. The step is listed in
+``signoff/pending`` as ``rpt4_groute_trial``. The placed design routed clean
+in detail in FL4, as the five-output part does.
+
+Zones. ``make check_floorplan PART=vychegda_rpt4_170`` on FL4's placed
+design passes every check:
+
+===========  ==============  ===========  ===========
+zone in FL4  free (um2)      density      core mean
+===========  ==============  ===========  ===========
+west         675,781         63.7%        63.0%
+editor 0     219,495         62.2%        63.0%
+editor 1     216,328         63.2%        63.0%
+editor 2     219,495         61.5%        63.0%
+editor 3     216,328         62.5%        63.0%
+===========  ==============  ===========  ===========
+
+Placed utilization is 65.4%. 187 spare groups leave every logic cell within
+122.9 um of a complete group (150 um allowed), and the supply taps keep
+their split of 3 and 2 per rail, at 0.1, 0.3, 0.5, 0.7 and 0.9 of the
+narrower die (x = 214.3, 643.0, 1071.6, 1500.2 and 1928.9 um), with the ring
+wires 6.00 um apart on TopMetal2.
+
+Pins. The rules of `Pins`_ place ``clk``, ``rst_n`` and 60 ``rx_data`` pins
+on the west edge along the spine, 240 ``tx_data`` pins on the east edge in
+transmitter order within each output's band, the register port (86 pins)
+and the four audio links (136 pins) on the north edge, the five test and
+BIST pins and the 64 scan ports on the south edge, and the ten taps. The
+signal pins count 593 and the port shapes 603.

@@ -3,7 +3,8 @@ Ports and registers
 ====================
 
 This is what is seen at the ports and registers of ``vychegda_rpt``, with
-``N = NUM_OUTPUTS``. Timing budgets are counted from the mean clock arrival at
+``N = NUM_OUTPUTS``, 5 in the part ``vychegda_rpt_170`` and 4 in the part
+``vychegda_rpt4_170``. Timing budgets are counted from the mean clock arrival at
 the port registers. Every input is driven by an ``sg13g2_buf_4`` and every
 output carries 20 fF.
 
@@ -170,13 +171,14 @@ rule    reset value  meaning
 0       80000100h    drop Null packets (type 00h)
 1       80000102h    drop audio sample packets (02h)
 2       80000103h    drop General Control Packets (03h)
-3       0            disabled, on outputs 0, 1, 2 and 4
+3       0            disabled, on every output but output 3
 3       80000183h    ECO: on output 3, drop SPD InfoFrames (83h), release 1.2
 4-15    0            disabled
 ======  ===========  ========================================================
 
 Rule 3 of output 3 resets to 0 in releases 1.0 to 1.1 and to 80000183h in
-release 1.2, whose metal-only ECO sets it (see `Metal-only ECO`_).
+release 1.2 and in both parts of release 1.3, whose metal-only ECOs set it
+(see `Metal-only ECO`_).
 
 Metal-only ECO
 --------------

@@ -43,10 +43,15 @@ Sizing
 
 ``NUM_OUTPUTS`` is the only sizing parameter (planned 4, accepted 2 to 5).
 Per-output throughput does not depend on it. The register map, the BIST macro
-numbering and the floorplan bands follow it. It is set to 5, the value whose
-placed cell count comes nearest the planned 95,000: the first placements gave
-22,348 cells at 2 outputs, 36,886 at 4 and 44,800 at 5 (runs P2, P4 and P5 of
-``runs/runs.rst``). With 5 outputs the block holds 18 macros.
+numbering and the floorplan bands follow it. The top takes it from the define
+``VRPT_NUM_OUTPUTS``, and 5 where the define is absent, so that each part's
+design file sets it without overriding a parameter. The part
+``vychegda_rpt_170`` is built at 5, the value whose placed cell count came
+nearest the planned 95,000: the first placements gave 22,348 cells at 2
+outputs, 36,886 at 4 and 44,800 at 5 (runs P2, P4 and P5 of
+``runs/runs.rst``). With 5 outputs the block holds 18 macros. The part
+``vychegda_rpt4_170`` is built at 4, the planned value, for a chip with four
+transmitters, and holds 15 macros (``floorplan.rst``, Four-output part).
 
 The planned size is corrected to the measured one. At 5 outputs the routed
 layout holds 52,161 placed cells as sign-off counts them, without fill and

@@ -460,3 +460,15 @@ The status column says where the case stands in the current design.
        port shapes equal to the list) and ``make check_interface_bad``, which
        fails on a copy with ``rx_data[0]`` moved by a track
      - met
+   * - DV-3
+     - CI for the five-output part alone took 22 minutes, and the CI script
+       named its build folder and configuration, so the two parts one after
+       the other would take about 40 minutes.
+     - moderate
+     - ``scripts/ci.sh`` takes the part as a setting and, without one, runs
+       both parts side by side at 4 threads each, failing if either fails;
+       the cancel proofs, which read only the shared RTL, run once.
+     - CI on a clean clone: 22.0 minutes for both parts on commit 5df8974
+       (``23 passed`` and ``21 passed``, no failure), while two sign-off
+       runs shared the machine; the landing's time is in ``README.rst``
+     - met

@@ -634,6 +634,116 @@ and ``make signoff`` runs the targets of ``VIEWS_CHECKS`` on them as on the
 part's views. In RE12 the ECO's LEF equals the part's byte for byte, and its
 Liberty models differ from the part's by at most 0.67 ps in any table value.
 
+The four-output part
+====================
+
+``vychegda_rpt4_170`` is the part for a chip with four transmitters. It is
+release 1.2's part at ``NUM_OUTPUTS`` 4 (``VRPT_NUM_OUTPUTS=4`` in its
+design file): the same RTL, constraints, clocks, port budgets, register map
+and ECO, with four editors, 15 macros and 240 ``tx_data`` bits, in an outline
+of its own (``floorplan.rst``, Four-output part). ``CONFIG`` reads 4, and
+the windows, interrupt bits and BIST result bits of output 4 read zero
+(``interface.rst``). Its figures below come from the sign-off run FS4 and
+the views of the same layout, built by ``make views PART=vychegda_rpt4_170``
+on commit d6f5639 (``runs/signoff.rst``).
+
+Die and pins. The block is 2143.20 x 1428.84 um (3,062,290 um2, 1.5:1),
+against 2318.88 x 1546.02 um for the five-output part, and its 603 port
+shapes are those of ``flow/interface_rpt4_170.tsv``, which ``make
+check_interface PART=vychegda_rpt4_170`` holds every layout to. Pins keep the
+form of the five-output part: 0.20 um wide, 0.72 um deep, on Metal3 on the
+west and east edges and on Metal4 on the north and south. Positions are pin
+centres along the edge:
+
+=====  ======  =======================================================  ====  ====================
+edge   layer   ports                                                    pins  along the edge (um)
+=====  ======  =======================================================  ====  ====================
+west   Metal3  ``rx_data[59:0]``, ``clk``, ``rst_n``                    62    716.94 to 892.50
+east   Metal3  ``tx_data[59:0]``, output 0                              60    1263.78 to 1313.34
+east   Metal3  ``tx_data[119:60]``, output 1                            60    754.74 to 804.30
+east   Metal3  ``tx_data[179:120]``, output 2                           60    588.42 to 637.98
+east   Metal3  ``tx_data[239:180]``, output 3                           60    82.74 to 132.30
+north  Metal4  ``clk_reg``, ``rst_reg_n``, ``reg_*``                    86    825.60 to 1043.52
+north  Metal4  ``aud_data[31:0]``, ``aud_valid[0]``, ``aud_ready[0]``   34    1319.04 to 1580.16
+north  Metal4  ``aud_*`` of outputs 1 to 3                              102   1170.24 to 1267.20
+south  Metal4  ``mbist_start``, ``test_mode``, ``mbist_done``,          5     667.20 to 824.64
+               ``mbist_fail``, ``scan_en``
+south  Metal4  ``scan_in[31:0]``, ``scan_out[31:0]``                    64    56.64 to 2086.56
+=====  ======  =======================================================  ====  ====================
+
+``clk`` stands at y = 727.02 um and ``rst_n`` at 854.70 um, among the
+``rx_data`` pins.
+
+Supply taps. Each rail keeps five TopMetal2 taps, 20 um wide, at 0.1, 0.3,
+0.5, 0.7 and 0.9 of the narrower die, with the split of 3 and 2 and the ring
+geometry of the five-output part (`Supply`_):
+
+=====  ===  ===================================  ===================
+edge   net  centres, x (um)                      extent, y (um)
+=====  ===  ===================================  ===================
+north  VDD  214.3, 1071.6, 1928.9                1392.26 to 1428.84
+north  VSS  643.0, 1500.2                        1408.26 to 1428.84
+south  VSS  214.3, 1071.6, 1928.9                0 to 20.58
+south  VDD  643.0, 1500.2                        0 to 36.58
+=====  ===  ===================================  ===================
+
+Power and static drop at the workload, 131.4 mW (30.7 mW in the clock
+network, 20.9 mW in the macros), and at 1.25 times it (164.3 mW), run FS4:
+
+====  ==================  ====================  ===============  ==================================
+rail  drop (FS4)          block at 1.25 times   share of the 2%  left for the chip's grid to the taps
+====  ==================  ====================  ===============  ==================================
+VDD   0.554% (6.65 mV)    0.692% (8.31 mV)      35%              1.308% (15.7 mV)
+VSS   0.596% (7.15 mV)    0.745% (8.94 mV)      37%              1.255% (15.1 mV)
+====  ==================  ====================  ===============  ==================================
+
+The five-output part draws 158.2 mW and leaves the chip's grid 1.210% and
+1.143% (`The 170 MHz part`_). The workload's power window at four outputs
+holds 13 lines, from 82,463 to 250,688 ns, against 12 at five
+(``tb/README.rst``).
+
+Clock tree paths of the func models of the four-output views, from each
+clock pin to the block's registers and SRAMs, earliest and latest of rise
+and fall at the smallest pin slew of the tables:
+
+=======  ======  =====================
+clock    corner  clock tree path (ns)
+=======  ======  =====================
+clk      slow    1.651 to 2.358
+clk      typ     1.048 to 1.535
+clk      fast    0.697 to 1.067
+clk_reg  slow    0.370 to 0.426
+clk_reg  typ     0.242 to 0.279
+clk_reg  fast    0.168 to 0.194
+=======  ======  =====================
+
+The port budgets count from the mean arrival at the registers, 2.283 ns
+slow, 1.469 ns typical and 1.016 ns fast in FS4's sign-off; the earliest
+paths are the SRAM clock pins, 0.365 to 0.533 ns ahead of their capture
+registers at the slow corner (``make sram_leads``).
+
+ECO. The four-output part carries the same metal-only ECO as the
+five-output part, made on its own routed and filled layout from its own
+spare cells and signed off with ``signoff/vychegda_rpt4_170_eco.toml`` (run
+FE4, ``runs/FE4.rst``): rule 3 of output 3 resets to 80000183h and output 3
+drops SPD InfoFrames from reset. The same five registers of
+``g_out[3].u_editor.u_rules.g_rule[3]`` take their data through spare gates
+13.3 to 90.7 um away. No cell is added, removed, moved or resized, and the
+ECO's power and drop equal the part's to the digits given above (131.4 mW;
+0.554% and 0.596%). The effect on test is that of the five-output ECO: the
+five registers keep their chains (1, 2 and 3) and places, every chain keeps
+its length and order, and each of the five holds the inverse of the frozen
+layout's value, so patterns and their expected responses must be generated
+from the ECO's netlist (the netlist of the ``vychegda_rpt4_170_eco`` views).
+``enable_q`` now drives its logic and the scan path from Q and leaves Q_N
+open.
+
+Which part. A chip with four transmitters takes ``vychegda_rpt4_170_eco``,
+the four-output part with its ECO, from release 1.3. It carries no fifth
+editor, three fewer macros and 60 fewer output pins, and its die is 14.6%
+smaller in area than the five-output part's (3,062,290 against
+3,585,035 um2). A chip with five transmitters takes ``vychegda_rpt_170_eco``.
+
 Open points
 ===========
 

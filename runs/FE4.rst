@@ -161,3 +161,27 @@ inverse of the value that the part's frozen layout holds there, so patterns
 generated on the part's netlist load and expect the wrong value in these
 five bits, and must be generated again from the ECO's netlist, as for the
 five-output part (``doc/integration.rst``).
+
+The frozen bench on the ECO (run FF4)
+=====================================
+
+The bench of the frozen design must fail on the ECO, in the run that reads
+the rule tables' reset values. FF4 is the gate-level check of the ECO's
+sign-off configuration with the part's own design file and bench, run once
+on commit d6f5639::
+
+   signoff run signoff/vychegda_rpt4_170_eco.toml --only gatesim --out build/rpt4_170/signoff/frozen_bench \
+       -j 4 -D eco=build/rpt4_170/eco -D frozen=build/rpt4_170/flow -D design=designs/vychegda_rpt4_170.json
+
+It ended ``SIGNOFF FAIL``, as it must, in ``regport`` alone, on both
+netlists and from every start::
+
+   FAIL  gatesim      20 of 22 items passed, 574 s
+     fail synth/test=regport: fails from seed1, seed2, seed3, ones: %Error: reg_bfm.svh:102: Assertion
+          failed in vychegda_rpt_tb.reg_expect: read 404c = 80000183, expected 00000000 (mask ffffffff)
+     fail final/test=regport: fails from seed1, seed2, seed3, ones: (the same)
+
+The other 20 items pass, as in run EF3 on the five-output ECO. 404Ch is
+``RULE3`` of output 3; the patched bench expects 80000183h there and passes
+every run on the ECO's RTL and both netlists in FE4 (bench 15 of 15, gatesim
+22 of 22).

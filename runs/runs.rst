@@ -164,6 +164,11 @@ EC3   2026-12-26  1422101        5  ECO sign-off, R11   +0.305    0         +0.0
 EF3   2026-12-26  1422101        5  frozen bench, EC3   n/a       n/a       n/a     n/a       n/a        n/a
 R12   2026-12-26  73a637c        5  release 1.2, part   +0.12     0         +0.051  156       0          2,138,465
 RE12  2026-12-26  73a637c        5  release 1.2, ECO    +0.305    0         +0.056  n/a       0          2,138,465
+FD4   2026-12-26  76e1119 (b)    4  interface derived   n/a       n/a       n/a     n/a       n/a        n/a
+FL4   2026-12-26  76e1119        4  fill, GDS           +0.223    0         +0.080  57        0          1,787,924
+FS4   2026-12-26  d6f5639        4  sign-off, N = 4     +0.273    0         +0.021  57        0          1,787,924
+FE4   2026-12-26  d6f5639        4  ECO sign-off, FL4   +0.226    0         +0.021  n/a       0          1,787,924
+FF4   2026-12-26  d6f5639        4  frozen bench, FE4   n/a       n/a       n/a     n/a       n/a        n/a
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -265,4 +270,20 @@ R12            ``make signoff RELEASE=1`` from a clean checkout of 73a637c, rele
                sign-off run 45 min; route DEF and figures equal R11's (``runs/signoff.rst``)
 RE12           the ECO of R12 in the same ``make signoff``; its sign-off run 44 min; ECO
                DEF equal to EC3's, figures equal EC3's (``runs/signoff.rst``)
+FD4            ``make derive_interface PART=vychegda_rpt4_170``: the four-output outline and
+               pins from the first four-output netlist, written to
+               ``flow/interface_rpt4_170.tsv`` (``doc/floorplan.rst``, Four-output part);
+               (b) the scripts as committed in 76e1119, run before that commit, and run again
+               into another folder with the same 603 shapes
+FL4            ``make gds PART=vychegda_rpt4_170`` and ``make groute_trial``, 4 threads: the
+               four-output layout, routed clean with 0 violations; the trial route 57 tracks
+               over on 39 edges (``signoff/pending``, ``rpt4_groute_trial``)
+FS4            ``signoff run signoff/vychegda_rpt4_170.toml --record -j 6`` on FL4, beside
+               FE4: SIGNOFF PASS, 29 checks, 862 DRC rules, 76 min, 17.9 GiB peak of its
+               own (``runs/signoff.rst``)
+FE4            the ECO on FL4's layout and its sign-off run with ``--record``, beside FS4:
+               SIGNOFF PASS, 30 checks, 75 min, 17.9 GiB peak of its own
+               (``runs/FE4.rst``, ``runs/signoff.rst``)
+FF4            the gate-level check of FE4's configuration with the part's own design file
+               and bench, run once; fails in ``regport`` alone, as it must (``runs/FE4.rst``)
 =============  ===============================================================================

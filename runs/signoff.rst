@@ -752,3 +752,66 @@ samples): R12's sign-off run 14.53 GiB of its processes, RE12's 15.77 GiB,
 the whole ``make signoff`` 17.60 GiB of its processes and 16.13 GiB on the
 machine. A clean-clone run of ``.ci/run`` on 73a637c shared the machine for
 the first 22 minutes.
+
+FS4 and FE4: the four-output part and its ECO, with --record
+=============================================================
+
+The four-output part's layout FL4 (``make gds PART=vychegda_rpt4_170``) and
+its ECO (``make eco_gds PART=vychegda_rpt4_170``) were judged by two
+sign-off runs with ``--record`` side by side, on commit d6f5639, each with
+``-j 6``, as ``make signoff PART=vychegda_rpt4_170`` runs them but at the same
+time. Both ran every check, the kit's extra DRC rules included, and wrote
+their figures to ``runs/signoff.csv``.
+
+FS4, the part, verdict SIGNOFF PASS, 29 checks passed, 76.2 minutes::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 264 s
+   PASS  slack        39 of 39 items passed, 374 s
+   PASS  bench        15 of 15 items passed, 469 s
+   PASS  clocks       16 of 16 items passed, 843 s
+   PASS  power        4 of 4 items passed, 1567 s
+   PASS  lvs          12 of 12 items passed, 1879 s
+   PASS  ir           2 of 2 items passed, 2371 s
+   PASS  gatesim      22 of 22 items passed, 3562 s
+   PASS  mutants      2 of 2 items passed, 3840 s
+   PASS  drc          3 of 3 items passed, 4562 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vychegda_rpt4_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC ran 862 rules with density and found no marker; LVS compared 103,374
+instances, 56,051 nets and 595 ports. Static drop is 0.554% on VDD and
+0.596% on VSS against 1.6%, at 131.4 mW. Setup slack is +0.273 ns (func,
+slow) and hold slack +0.021 ns (func, fast). The die is 3,062,290 um2 against
+the goal of at most 3,070,000, with 44,857 placed cells and 28,230 cells
+(buffers and ties aside) against 92,000. The command's clock figure
+``clock_skew_ns`` reads 0.415 ns (0.326 ns for the five-output part); its
+port-skew items, at most 0.205 ns at the slow corner, and the project's
+``make check_clocks``, 0.223 ns slow and 0.125 ns fast, pass.
+
+FE4, the ECO, verdict SIGNOFF PASS, 30 checks passed, 75.0 minutes::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 341 s
+   PASS  frozen       9 of 9 items passed, 442 s
+   PASS  slack        39 of 39 items passed, 537 s
+   PASS  bench        15 of 15 items passed, 637 s
+   PASS  clocks       16 of 16 items passed, 975 s
+   PASS  power        4 of 4 items passed, 1502 s
+   PASS  lvs          12 of 12 items passed, 2174 s
+   PASS  ir           2 of 2 items passed, 2590 s
+   PASS  gatesim      22 of 22 items passed, 3204 s
+   PASS  mutants      2 of 2 items passed, 3647 s
+   PASS  drc          3 of 3 items passed, 4486 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vychegda_rpt4_170_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found no change of base layers, placement, pins, pin order,
+outline or top metal, and the goals 0 cells added, removed, moved and
+resized, with 23 nets rerouted. Setup slack is +0.226 ns and hold slack
++0.021 ns; power and drop equal FS4's. Memory (``scripts/mem_watch.py``):
+17.87 GiB for FS4's processes and 17.86 GiB for FE4's, 33.2 GiB on the
+machine with both and the project checks.

@@ -645,7 +645,9 @@ of its own (``floorplan.rst``, Four-output part). ``CONFIG`` reads 4, and
 the windows, interrupt bits and BIST result bits of output 4 read zero
 (``interface.rst``). Its figures below come from the sign-off run FS4 and
 the views of the same layout, built by ``make views PART=vychegda_rpt4_170``
-on commit d6f5639 (``runs/signoff.rst``).
+on commit d6f5639 (``runs/signoff.rst``); the release runs FR13 and FE13 of
+release 1.3 gave the same recorded figures, and their GDS files equal those
+that passed the kit's extra DRC rules in FS13 and FC13.
 
 Die and pins. The block is 2143.20 x 1428.84 um (3,062,290 um2, 1.5:1),
 against 2318.88 x 1546.02 um for the five-output part, and its 603 port

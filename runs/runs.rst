@@ -169,6 +169,12 @@ FL4   2026-12-26  76e1119        4  fill, GDS           +0.223    0         +0.0
 FS4   2026-12-26  d6f5639        4  sign-off, N = 4     +0.273    0         +0.021  57        0          1,787,924
 FE4   2026-12-26  d6f5639        4  ECO sign-off, FL4   +0.226    0         +0.021  n/a       0          1,787,924
 FF4   2026-12-26  d6f5639        4  frozen bench, FE4   n/a       n/a       n/a     n/a       n/a        n/a
+R13   2026-12-26  377249f        5  release 1.3, part   +0.12     0         +0.051  156       0          2,138,465
+RE13  2026-12-26  377249f        5  release 1.3, ECO    +0.305    0         +0.056  n/a       0          2,138,465
+FR13  2026-12-26  377249f        4  release 1.3, part   +0.273    0         +0.021  57        0          1,787,924
+FE13  2026-12-26  377249f        4  release 1.3, ECO    +0.226    0         +0.021  n/a       0          1,787,924
+FS13  2026-12-26  377249f        4  record, extra DRC   +0.273    0         +0.021  57        0          1,787,924
+FC13  2026-12-26  377249f        4  ECO record, FS13    +0.226    0         +0.021  n/a       0          1,787,924
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -286,4 +292,24 @@ FE4            the ECO on FL4's layout and its sign-off run with ``--record``, b
                (``runs/FE4.rst``, ``runs/signoff.rst``)
 FF4            the gate-level check of FE4's configuration with the part's own design file
                and bench, run once; fails in ``regport`` alone, as it must (``runs/FE4.rst``)
+R13            ``make signoff RELEASE=1`` of the five-output part from a clean checkout of
+               377249f, side by side with FR13 in the same checkout, release 1.3: 57 min in
+               all with the ECO; its sign-off run 24.5 min; route DEF and recorded figures
+               equal R12's (``runs/signoff.rst``)
+RE13           the ECO of R13 in the same ``make signoff``; its sign-off run 24.1 min; ECO
+               DEF and recorded figures equal RE12's (``runs/signoff.rst``)
+FR13           ``make signoff RELEASE=1 PART=vychegda_rpt4_170`` from the same checkout as
+               R13, beside it: 46 min in all with the ECO; its sign-off run 19.5 min;
+               recorded figures equal FS4's (``runs/signoff.rst``)
+FE13           the ECO of FR13 in the same ``make signoff``; its sign-off run 19.9 min;
+               recorded figures equal FE4's (``runs/signoff.rst``)
+FS13           ``make gds PART=vychegda_rpt4_170`` in a second clean checkout of 377249f
+               and ``signoff run signoff/vychegda_rpt4_170.toml --record -j 6`` on it, with
+               the kit's extra DRC rules: SIGNOFF PASS, 29 checks, 32 min; route DEF equal
+               to FR13's, GDS compared with FR13's by ``make compare_gds``
+               (``runs/signoff.rst``)
+FC13           ``make eco_gds`` and ``make eco_reference`` with ``PART=vychegda_rpt4_170``
+               in FS13's checkout and the ECO's sign-off run with ``--record`` and the
+               extra rules: SIGNOFF PASS, 30 checks, 31 min; GDS compared with FE13's
+               (``runs/signoff.rst``)
 =============  ===============================================================================

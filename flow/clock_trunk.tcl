@@ -293,20 +293,33 @@ dict for {role macro} [find_macros] {
             dict unset port_sinks $sink
         }
     }
+    # a single-port wrapper clocks its capture registers through a gate, which then takes the lead
     set capture_pins {}
-    foreach register [get_cells -quiet "$wrapper.*dout_q*"] {
-        set pin "[get_full_name $register]/CLK"
+    set capture_count 0
+    set capture_gate [get_cells -quiet "$wrapper.u_capture_gate.u_cell"]
+    if {$capture_gate ne ""} {
+        set pin "[get_full_name $capture_gate]/CLK"
         if {[dict exists $port_sinks $pin]} {
             lappend capture_pins [dict get $port_sinks $pin]
             dict unset port_sinks $pin
+            set capture_count [llength [registers_below $capture_gate]]
+        }
+    } else {
+        foreach register [get_cells -quiet "$wrapper.*dout_q*"] {
+            set pin "[get_full_name $register]/CLK"
+            if {[dict exists $port_sinks $pin]} {
+                lappend capture_pins [dict get $port_sinks $pin]
+                dict unset port_sinks $pin
+                incr capture_count
+            }
         }
     }
-    if {![llength $clock_pins] || ![llength $capture_pins]} {
-        error "macro feed $role: [llength $clock_pins] clock pins and [llength $capture_pins] capture registers on the clock port"
+    if {![llength $clock_pins] || !$capture_count} {
+        error "macro feed $role: [llength $clock_pins] clock pins and $capture_count capture registers on the clock port"
     }
     set location [free_spot {*}[centroid [lmap pin $capture_pins {pin_location $pin}]]]
     set lead_input [tree_buffer clk_lead_[regsub -all {\s} $role _] $capture_pins $location $::macro_lead_buffer]
-    dict set macro_feeds $role [list $clock_pins $lead_input $location [llength $capture_pins]]
+    dict set macro_feeds $role [list $clock_pins $lead_input $location $capture_count]
 }
 
 set region_sinks [dict create]

@@ -2,6 +2,7 @@ module audio_fifo (
     input         clk,
     input         rst_n,
     input         rst_cfg_n,
+    input         test_enable,
     input         stream_live,
     input  [31:0] aud_data,
     input         aud_valid,
@@ -163,6 +164,7 @@ module audio_fifo (
     // the wrapper keeps its BIST compare out of the data-path reset
     sram_1p_256x32 u_ram (
         .clk         (clk),
+        .test_enable (test_enable),
         .rst_n       (rst_cfg_n),
         .men         (write_now | read_active),
         .wen         (write_now),

@@ -213,6 +213,7 @@ module host_store (
     // the wrapper keeps its BIST compare out of the data-path reset
     sram_1p_64x64 u_ram (
         .clk         (clk),
+        .test_enable (test_enable),
         .rst_n       (rst_cfg_n),
         .men         (copy_now | host_mem),
         .wen         (~copy_now & host_issue & host_write),

@@ -2,6 +2,7 @@ module kept_buffer (
     input         clk,
     input         rst_n,
     input         rst_cfg_n,
+    input         test_enable,
     input         bus_valid,
     input  [31:0] bus_word,
     input         rule_valid,
@@ -174,6 +175,7 @@ module kept_buffer (
     // the wrapper keeps its BIST compare out of the data-path reset
     sram_1p_256x32 u_ram (
         .clk         (clk),
+        .test_enable (test_enable),
         .rst_n       (rst_cfg_n),
         .men         (write_now | read_grant),
         .wen         (write_now),

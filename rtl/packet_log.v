@@ -2,6 +2,7 @@ module packet_log (
     input          clk,
     input          rst_n,
     input          rst_ram_n,
+    input          test_enable,
     input          write_start,
     input  [247:0] packet,
     input          corrected,
@@ -115,6 +116,7 @@ module packet_log (
 
     sram_1p_64x64 u_ram (
         .clk         (clk),
+        .test_enable (test_enable),
         .rst_n       (rst_ram_n),
         .men         (write_active_q | read_issue),
         .wen         (write_active_q),

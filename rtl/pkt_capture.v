@@ -385,6 +385,7 @@ module pkt_capture (
 
     packet_log u_log (
         .clk         (clk),
+        .test_enable (test_enable),
         .rst_n       (rst_n),
         .rst_ram_n   (rst_cfg_n),
         .write_start (log_start),

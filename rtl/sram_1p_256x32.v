@@ -15,7 +15,8 @@ module sram_1p_256x32 (
     input  [7:0]  bist_addr,
     input         bist_data,
     input         bist_clear,
-    output        bist_fail
+    output        bist_fail,
+    input         test_enable
 );
 
     wire [31:0] macro_dout;
@@ -41,8 +42,26 @@ module sram_1p_256x32 (
         .A_BIST_BM   ({32{1'b1}})
     );
 
-    // read register at the macro pins
+    // read register at the macro pins, clocked only after a functional or bist read
+    wire bist_read = bist_en & bist_men & bist_ren;
+    wire capture_clk;
+    reg  capture_q;
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            capture_q <= 1'b0;
+        else
+            capture_q <= (men & ren) | bist_read;
+    end
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_q),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n)
             dout_q <= 32'd0;
         else
@@ -65,7 +84,7 @@ module sram_1p_256x32 (
             expected_q <= 1'b0;
             expected_check_q <= 1'b0;
         end else begin
-            read_issued_q <= bist_en & bist_men & bist_ren;
+            read_issued_q <= bist_read;
             read_check_q <= read_issued_q;
             expected_q <= bist_data;
             expected_check_q <= expected_q;

@@ -122,6 +122,7 @@ module tx_editor #(
 
     kept_buffer u_kept (
         .clk          (clk),
+        .test_enable  (test_enable),
         .rst_n        (rst_n),
         .rst_cfg_n    (rst_cfg_n),
         .bus_valid    (bus_valid),
@@ -159,6 +160,7 @@ module tx_editor #(
 
     audio_fifo u_audio (
         .clk          (clk),
+        .test_enable  (test_enable),
         .rst_n        (rst_n),
         .rst_cfg_n    (rst_cfg_n),
         .stream_live  (stream_live),

@@ -34,6 +34,10 @@ module audio_fifo (
     reg        read_active;
     reg  [2:0] read_word;
     reg  [4:0] read_slot;
+    reg        tag1_valid;
+    reg  [2:0] tag1_word;
+    reg        tag2_valid;
+    reg  [2:0] tag2_word;
 
     // input register at the link pins
     // ready_q is low in every read clock, so a held word always finds a free
@@ -56,8 +60,16 @@ module audio_fifo (
     wire write_next = word_in & ~hold_data[31] & write_active;
     wire write_now = start_packet | write_next;
     wire packet_done = write_next & (write_word == 3'd7);
+    wire write_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (start_packet | write_next | take),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot <= 5'd0;
             write_word <= 3'd0;
@@ -85,7 +97,7 @@ module audio_fifo (
             count_next = complete_count - 6'd1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n)
             complete_count <= 6'd0;
         else
@@ -96,8 +108,17 @@ module audio_fifo (
 
     // eight consecutive reads after a take
     wire read_next = take | (read_active & (read_word != 3'd7));
+    wire read_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // the tags keep shifting for two clocks after the last read
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (take | read_active | tag1_valid | tag2_valid),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_slot <= 5'd0;
             read_active <= 1'b0;
@@ -136,12 +157,7 @@ module audio_fifo (
 
     assign aud_ready = ready_q;
 
-    reg       tag1_valid;
-    reg [2:0] tag1_word;
-    reg       tag2_valid;
-    reg [2:0] tag2_word;
-
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag1_valid <= 1'b0;
             tag1_word <= 3'd0;

@@ -49,15 +49,31 @@ module kept_buffer (
     wire write_next = bus_valid & ~bus_word[31] & write_active;
     wire write_now = write_first | write_next;
     wire packet_done = write_next & (write_word == 3'd7);
+    wire write_clk;
+    wire count_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (first_word | start_packet | write_next),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (packet_done | take),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n)
             first_full_q <= 1'b0;
         else if (first_word)
             first_full_q <= buffer_full;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_slot <= 5'd0;
             write_word <= 3'd0;
@@ -76,7 +92,7 @@ module kept_buffer (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n)
             complete_count <= 6'd0;
         else if (packet_done && !take)
@@ -85,7 +101,7 @@ module kept_buffer (
             complete_count <= complete_count - 6'd1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge count_clk or negedge rst_n) begin
         if (!rst_n)
             head_slot <= 5'd0;
         else if (take)
@@ -97,8 +113,16 @@ module kept_buffer (
     // full drops
     reg [15:0] drop_count_q;
     reg        full_pulse_q;
+    wire       drop_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (count_clear | full_pulse_q | drop_packet),
+        .test_enable (test_enable),
+        .gated_clk   (drop_clk)
+    );
+
+    always @(posedge drop_clk or negedge rst_n) begin
         if (!rst_n)
             drop_count_q <= 16'd0;
         else if (count_clear)
@@ -107,7 +131,7 @@ module kept_buffer (
             drop_count_q <= drop_count_q + 16'd1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge drop_clk or negedge rst_n) begin
         if (!rst_n)
             full_pulse_q <= 1'b0;
         else
@@ -146,8 +170,21 @@ module kept_buffer (
     reg       tag2_valid;
     reg       tag2_accept;
     reg [2:0] tag2_word;
+    wire      tag_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // read_word moves only on a read start or grant, and each leaves read_active
+    // or tag1_valid set a clock later. the accept flags open the gate when they differ
+    wire tag_enable = read_active | tag1_valid | tag2_valid |
+                      (read_accept ^ tag1_accept) | (tag1_accept ^ tag2_accept);
+
+    clock_gate u_tag_gate (
+        .clk         (clk),
+        .enable      (tag_enable),
+        .test_enable (test_enable),
+        .gated_clk   (tag_clk)
+    );
+
+    always @(posedge tag_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag1_valid <= 1'b0;
             tag1_accept <= 1'b0;

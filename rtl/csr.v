@@ -4,6 +4,7 @@ module csr #(
     input                        clk,
     input                        rst_n,
     input                        rst_dp_n,
+    input                        test_enable,
     input                        acc_req,
     input                        acc_we,
     input  [15:0]                acc_addr,
@@ -82,6 +83,16 @@ module csr #(
     reg                    log_rd_req_q;
     reg [NUM_OUTPUTS-1:0]  ed_sel_q;
 
+    wire access_enable = acc_req | busy | ack_q | log_rd_req_q | (|ed_sel_q);
+    wire access_clk;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (access_enable),
+        .test_enable (test_enable),
+        .gated_clk   (access_clk)
+    );
+
     wire active = (acc_req | busy) & ~bist_active;
     wire local_access = active & ~forwarded & ~(page_log & ~acc_we) & ~in_window;
     wire write_strobe = local_access & acc_we;
@@ -99,7 +110,7 @@ module csr #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
             forwarded <= 1'b0;
@@ -156,7 +167,17 @@ module csr #(
     reg                   status_bist;
     reg                   log_clear_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire config_enable = acc_req | busy | log_clear_q;
+    wire config_clk;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (config_enable),
+        .test_enable (test_enable),
+        .gated_clk   (config_clk)
+    );
+
+    always @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             ctrl <= 2'b11;
             enable_global <= 3'd0;
@@ -197,7 +218,18 @@ module csr #(
     reg [1:0]              status_capture;
     reg [NUM_OUTPUTS-1:0]  status_kept;
 
-    always @(posedge clk or negedge rst_n) begin
+    // status and counter clock
+    wire event_enable = acc_req | busy | bist_done_pulse | ev_packet | ev_corrected | ev_dropped | ev_logged | (|kept_full_irq);
+    wire event_clk;
+
+    clock_gate u_event_gate (
+        .clk         (clk),
+        .enable      (event_enable),
+        .test_enable (test_enable),
+        .gated_clk   (event_clk)
+    );
+
+    always @(posedge event_clk or negedge rst_n) begin
         if (!rst_n)
             status_bist <= 1'b0;
         else if (bist_done_pulse)
@@ -206,7 +238,7 @@ module csr #(
             status_bist <= 1'b0;
     end
 
-    always @(posedge clk or negedge rst_dp_n) begin
+    always @(posedge event_clk or negedge rst_dp_n) begin
         if (!rst_dp_n) begin
             status_capture <= 2'd0;
             status_kept <= {NUM_OUTPUTS{1'b0}};
@@ -234,7 +266,7 @@ module csr #(
     reg [15:0] corrected_count;
     reg [15:0] packet_count;
 
-    always @(posedge clk or negedge rst_dp_n) begin
+    always @(posedge event_clk or negedge rst_dp_n) begin
         if (!rst_dp_n) begin
             drop_count <= 16'd0;
             corrected_count <= 16'd0;

@@ -3,6 +3,7 @@ module mbist #(
 ) (
     input                       clk,
     input                       rst_n,
+    input                       test_enable,
     input                       start_async,
     output                      bist_active,
     output                      bist_en,
@@ -99,7 +100,17 @@ module mbist #(
     reg [RESULT_BITS-1:0] result_q;
     reg                   done_pulse_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire run_enable = start_rise | (state != IDLE) | clear_q | done_pulse_q;
+    wire run_clk;
+
+    clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (run_enable),
+        .test_enable (test_enable),
+        .gated_clk   (run_clk)
+    );
+
+    always @(posedge run_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             wait_count <= 2'd0;

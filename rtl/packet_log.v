@@ -4,6 +4,7 @@ module packet_log (
     input          rst_ram_n,
     input          test_enable,
     input          write_start,
+    input          packet_new,
     input  [247:0] packet,
     input          corrected,
     input          dropped,
@@ -39,7 +40,21 @@ module packet_log (
 
     wire write_last = write_active_q & (write_word_q == 2'd3);
 
-    always @(posedge clk or negedge rst_n) begin
+    // write_start comes only with a new packet, in the clock after it is held
+    reg [1:0] read_state_q;
+    reg       read_ack_q;
+
+    wire control_enable = packet_new | write_active_q | log_clear | log_rd_req | (read_state_q != READ_IDLE) | read_ack_q;
+    wire control_clk;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      (control_enable),
+        .test_enable (test_enable),
+        .gated_clk   (control_clk)
+    );
+
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_active_q <= 1'b0;
             write_word_q <= 2'd0;
@@ -57,7 +72,7 @@ module packet_log (
     end
 
     // a clear in the same clock as the last write wins
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             next_q <= 4'd0;
             count_q <= 5'd0;
@@ -86,13 +101,11 @@ module packet_log (
     end
 
     // host reads wait for capture
-    reg [1:0] read_state_q;
-    reg       read_half_q;
-    reg       read_ack_q;
+    reg read_half_q;
 
     wire read_issue = log_rd_req & (read_state_q == READ_IDLE) & ~write_active_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_state_q <= READ_IDLE;
             read_half_q <= 1'b0;

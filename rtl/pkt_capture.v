@@ -77,7 +77,19 @@ module pkt_capture (
     reg [11:0] held_data_q;
     reg [2:0]  held_flag_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    // held_data_q and held_flag_q load only with cap_valid[1], because every use is
+    // under pair_valid, which is held_valid_q whenever the held character is selected
+    wire hold_enable = cap_valid[1] | held_valid_q | cap_start[1] | held_start_q | cap_start[0];
+    wire hold_clk;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_enable),
+        .test_enable (test_enable),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
         if (!rst_n) begin
             odd_q <= 1'b0;
             held_valid_q <= 1'b0;
@@ -105,7 +117,19 @@ module pkt_capture (
     reg [3:0] pair_count_q;
     wire [3:0] pair_index = pair_first ? 4'd0 : pair_count_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    // pair counter, syndromes and flag counts
+    reg  packet_end_q;
+    wire pair_enable = pair_valid | packet_end_q;
+    wire pair_clk;
+
+    clock_gate u_pair_gate (
+        .clk         (clk),
+        .enable      (pair_enable),
+        .test_enable (test_enable),
+        .gated_clk   (pair_clk)
+    );
+
+    always @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n)
             pair_count_q <= 4'd0;
         else if (pair_valid)
@@ -181,7 +205,6 @@ module pkt_capture (
     reg [2:0]  subpacket_flag_count_q;
     reg [4:0]  header_position_q;
     reg [5:0]  subpacket_position_q;
-    reg        packet_end_q;
 
     wire [7:0]  header_syndrome_base = pair_first ? 8'd0 : header_syndrome_q;
     wire [31:0] subpacket_syndrome_base = pair_first ? 32'd0 : subpacket_syndrome_q;
@@ -219,7 +242,7 @@ module pkt_capture (
             subpacket_flag_slot = 2'd3;
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge pair_clk or negedge rst_n) begin
         if (!rst_n) begin
             header_syndrome_q <= 8'd0;
             subpacket_syndrome_q <= 32'd0;
@@ -301,13 +324,30 @@ module pkt_capture (
     end
 
     // status and events
-    reg ev_packet_q;
-    reg ev_corrected_q;
-    reg ev_dropped_q;
-    reg accepted_q;
-    reg fixed_q;
+    reg        ev_packet_q;
+    reg        ev_corrected_q;
+    reg        ev_dropped_q;
+    reg        accepted_q;
+    reg        fixed_q;
+    reg        ev_logged_q;
+    reg        bus_active_q;
+    reg        bus_valid_q;
+    reg [31:0] bus_word_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    // an idle bus holds word 0, so a low bus_word_q[31] opens the gate for the
+    // reload after reset and after the last word of a packet
+    wire result_enable = packet_end_q | ev_packet_q | ev_corrected_q | ev_dropped_q | accepted_q | fixed_q
+                       | ev_logged_q | bus_active_q | bus_valid_q | ~bus_word_q[31];
+    wire result_clk;
+
+    clock_gate u_result_gate (
+        .clk         (clk),
+        .enable      (result_enable),
+        .test_enable (test_enable),
+        .gated_clk   (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             ev_packet_q <= 1'b0;
             ev_corrected_q <= 1'b0;
@@ -328,10 +368,7 @@ module pkt_capture (
     assign ev_dropped = ev_dropped_q;
 
     // packet bus, one word every second clock
-    reg        bus_active_q;
     reg [3:0]  bus_count_q;
-    reg        bus_valid_q;
-    reg [31:0] bus_word_q;
     reg [30:0] bus_data;
 
     always @* begin
@@ -347,7 +384,7 @@ module pkt_capture (
         endcase
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
             bus_active_q <= 1'b0;
             bus_count_q <= 4'd0;
@@ -372,9 +409,8 @@ module pkt_capture (
     // packet log
     wire type_match = (((packet_q[7:0] ^ log_type) & log_mask) == 8'd0);
     wire log_start = log_enable & ((accepted_q & type_match) | (ev_dropped_q & log_dropped));
-    reg  ev_logged_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n)
             ev_logged_q <= 1'b0;
         else
@@ -389,6 +425,7 @@ module pkt_capture (
         .rst_n       (rst_n),
         .rst_ram_n   (rst_cfg_n),
         .write_start (log_start),
+        .packet_new  (ev_packet_q),
         .packet      (packet_q),
         .corrected   (fixed_q),
         .dropped     (ev_dropped_q),

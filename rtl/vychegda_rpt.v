@@ -197,12 +197,13 @@ module vychegda_rpt #(
     pipe_bus #(
         .NUM_OUTPUTS (NUM_OUTPUTS)
     ) u_bus_fanout (
-        .clk       (clk),
-        .rst_n     (rst_spine_n),
-        .in_valid  (bus_valid),
-        .in_word   (bus_word),
-        .out_valid (editor_bus_valid),
-        .out_word  (editor_bus_word)
+        .clk         (clk),
+        .rst_n       (rst_spine_n),
+        .test_enable (scan_en),
+        .in_valid    (bus_valid),
+        .in_word     (bus_word),
+        .out_valid   (editor_bus_valid),
+        .out_word    (editor_bus_word)
     );
 
     // register access
@@ -236,6 +237,7 @@ module vychegda_rpt #(
         .clk             (clk),
         .rst_n           (rst_cfg_n),
         .rst_clk_async_n (rst_n),
+        .test_enable     (scan_en),
         .acc_req         (acc_req),
         .acc_we          (acc_we),
         .acc_addr        (acc_addr),
@@ -252,6 +254,7 @@ module vychegda_rpt #(
         .clk             (clk),
         .rst_n           (rst_cfg_n),
         .rst_dp_n        (rst_west_n),
+        .test_enable     (scan_en),
         .acc_req         (acc_req),
         .acc_we          (acc_we),
         .acc_addr        (acc_addr),
@@ -295,6 +298,7 @@ module vychegda_rpt #(
     ) u_mbist (
         .clk         (clk),
         .rst_n       (rst_cfg_n),
+        .test_enable (scan_en),
         .start_async (mbist_start),
         .bist_active (bist_active),
         .bist_en     (bist_en),

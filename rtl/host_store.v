@@ -16,7 +16,6 @@ module host_store (
     output [3:0]  pending_slot,
     input         take,
     input  [3:0]  take_slot,
-    output        cancel,
     output        land_valid,
     output [1:0]  land_pair,
     output [63:0] land_data,
@@ -47,8 +46,16 @@ module host_store (
     // coming clear without a timing path from the register port
     reg         valid_load_q;
     reg  [15:0] valid_bits_q;
+    wire        valid_bits_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_valid_bits_gate (
+        .clk         (clk),
+        .enable      (valid_write | valid_load_q),
+        .test_enable (test_enable),
+        .gated_clk   (valid_bits_clk)
+    );
+
+    always @(posedge valid_bits_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_load_q <= 1'b0;
             valid_bits_q <= 16'd0;
@@ -96,8 +103,18 @@ module host_store (
     wire [15:0] replace_bits = replace ? (16'd1 << replace_slot) : 16'd0;
     wire [15:0] take_bits = take ? (16'd1 << take_slot) : 16'd0;
     wire [15:0] set_bits = valid_q & (({16{line_edge}} & line_q) | ({16{frame_edge}} & ~line_q) | replace_bits);
+    wire        pending_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    // pending_q never holds a bit that valid_q lacks, so it keeps its value in a clock without a
+    // take, an edge, a replace or a HOST_VALID load
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (take | line_edge | frame_edge | replace | valid_load_q),
+        .test_enable (test_enable),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n)
             pending_q <= 16'd0;
         else
@@ -131,9 +148,9 @@ module host_store (
     wire [1:0] copy_read_pair = copy_active ? copy_pair : 2'd0;
     wire [3:0] copy_read_slot = copy_active ? copy_slot : take_slot;
 
-    assign cancel = take & ~valid_q[take_slot];
+    wire       access_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             copy_active <= 1'b0;
             copy_pair <= 2'd0;
@@ -154,7 +171,7 @@ module host_store (
     wire host_issue = host_request & ~host_busy & ~copy_now;
     wire host_read = host_issue & ~host_write;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge access_clk or negedge rst_n) begin
         if (!rst_n)
             host_busy <= 1'b0;
         else if (host_issue)
@@ -173,26 +190,41 @@ module host_store (
     reg       tag2_host;
     reg       tag2_high;
 
-    always @(posedge clk or negedge rst_n) begin
+    // copy, host access and tags
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (take | copy_active | host_request | host_busy | tag1_copy | tag1_host | tag1_write | tag2_copy | tag2_host),
+        .test_enable (test_enable),
+        .gated_clk   (access_clk)
+    );
+
+    always @(posedge access_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag1_copy <= 1'b0;
             tag1_pair <= 2'd0;
             tag1_host <= 1'b0;
-            tag1_high <= 1'b0;
             tag1_write <= 1'b0;
             tag2_copy <= 1'b0;
             tag2_pair <= 2'd0;
             tag2_host <= 1'b0;
-            tag2_high <= 1'b0;
         end else begin
             tag1_copy <= copy_now;
             tag1_pair <= copy_read_pair;
             tag1_host <= host_read;
-            tag1_high <= host_address[0];
             tag1_write <= host_issue & host_write;
             tag2_copy <= tag1_copy;
             tag2_pair <= tag1_pair;
             tag2_host <= tag1_host;
+        end
+    end
+
+    // word half follows the address in every clock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag1_high <= 1'b0;
+            tag2_high <= 1'b0;
+        end else begin
+            tag1_high <= host_address[0];
             tag2_high <= tag1_high;
         end
     end

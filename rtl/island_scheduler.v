@@ -6,7 +6,6 @@ module island_scheduler (
     input          stream_live,
     input          host_pending,
     input  [3:0]   host_pending_slot,
-    input          host_cancel,
     input  [5:0]   audio_count,
     input  [5:0]   kept_count,
     output         take_host,
@@ -59,8 +58,17 @@ module island_scheduler (
             wire       load = (|hit) & (~armed | (count == 8'd0));
             wire       armed_next = load | (armed & (count != 8'd0));
             wire [7:0] count_next = load ? 8'd255 : (armed ? count - 8'd1 : count);
+            wire       timer_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            // an idle timer holds until its event
+            clock_gate u_timer_gate (
+                .clk         (clk),
+                .enable      (armed | (|hit)),
+                .test_enable (test_enable),
+                .gated_clk   (timer_clk)
+            );
+
+            always @(posedge timer_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     armed <= 1'b0;
                     count <= 8'd0;
@@ -99,8 +107,16 @@ module island_scheduler (
     wire signed [10:0] vsync_step = vsync_distance - 11'sd2;
     wire               vsync_armed_next = vsync_load | (vsync_armed & (vsync_step > -11'sd638));
     wire signed [10:0] vsync_distance_next = vsync_load ? (vsync_hit[0] ? 11'sd510 : 11'sd511) : (vsync_armed ? vsync_step : vsync_distance);
+    wire               vsync_clk;
 
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_vsync_gate (
+        .clk         (clk),
+        .enable      (vsync_armed | (|vsync_hit)),
+        .test_enable (test_enable),
+        .gated_clk   (vsync_clk)
+    );
+
+    always @(posedge vsync_clk or negedge rst_n) begin
         if (!rst_n) begin
             vsync_armed <= 1'b0;
             vsync_distance <= 11'sd0;
@@ -224,9 +240,6 @@ module island_scheduler (
             next_filled <= filled;
             if (filled)
                 slot_count <= slot_count + 5'd1;
-        end else if (host_cancel) begin
-            start_pending <= 1'b0;
-            next_filled <= 1'b0;
         end else if (start_pending) begin
             start_count <= start_count - 4'd1;
             if (start_count == 4'd0)

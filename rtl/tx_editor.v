@@ -192,7 +192,6 @@ module tx_editor #(
     wire [3:0]  host_pending_slot;
     wire        take_host;
     wire [3:0]  take_host_slot;
-    wire        host_cancel;
     wire        host_land;
     wire [1:0]  host_land_pair;
     wire [63:0] host_data;
@@ -217,7 +216,6 @@ module tx_editor #(
         .pending_slot (host_pending_slot),
         .take         (take_host),
         .take_slot    (take_host_slot),
-        .cancel       (host_cancel),
         .land_valid   (host_land),
         .land_pair    (host_land_pair),
         .land_data    (host_data),
@@ -259,7 +257,6 @@ module tx_editor #(
         .stream_live       (stream_live),
         .host_pending      (host_pending),
         .host_pending_slot (host_pending_slot),
-        .host_cancel       (host_cancel),
         .audio_count       (audio_count),
         .kept_count        (kept_count),
         .take_host         (take_host),
@@ -319,7 +316,16 @@ module tx_editor #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (reg_sel | ack_q | host_request_q),
+        .test_enable (test_enable),
+        .gated_clk   (response_clk)
+    );
+
+    always @(posedge response_clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_q <= 1'b0;
             rdata_q <= 32'd0;

@@ -33,7 +33,6 @@ module host_cancel (
     wire [3:0]   host_pending_slot;
     wire         take_host;
     wire [3:0]   take_host_slot;
-    wire         host_cancel;
     wire         host_land;
     wire [1:0]   host_land_pair;
     wire [63:0]  host_data;
@@ -69,7 +68,6 @@ module host_cancel (
         .pending_slot (host_pending_slot),
         .take         (take_host),
         .take_slot    (take_host_slot),
-        .cancel       (host_cancel),
         .land_valid   (host_land),
         .land_pair    (host_land_pair),
         .land_data    (host_data),
@@ -98,7 +96,6 @@ module host_cancel (
         .stream_live       (stream_live),
         .host_pending      (host_pending),
         .host_pending_slot (host_pending_slot),
-        .host_cancel       (host_cancel),
         .audio_count       (audio_count),
         .kept_count        (kept_count),
         .take_host         (take_host),
@@ -148,6 +145,8 @@ module host_cancel (
     wire first_decide = u_sched.first_decide;
     wire next_decide = u_sched.next_decide;
     wire sched_clk = u_sched.sched_clk;
+    // the removed branch tested the store's former cancel output, a take of a slot that is not valid
+    wire host_cancel = take_host & ~host_valid[take_host_slot];
     wire cancel_branch = host_cancel & ~first_decide & ~next_decide;
     reg  cancel_taken;
 
@@ -183,7 +182,8 @@ module sram_1p_64x64 (
     input  [7:0]  bist_addr,
     input         bist_data,
     input         bist_clear,
-    output        bist_fail
+    output        bist_fail,
+    input         test_enable
 );
 
     (* anyseq *) wire [63:0] free_data;

@@ -293,7 +293,8 @@ dict for {role macro} [find_macros] {
             dict unset port_sinks $sink
         }
     }
-    # a single-port wrapper clocks its capture registers through a gate, which then takes the lead
+    # A single-port wrapper clocks its capture registers through a gate, which stands in place of the
+    # lead buffer. A buffer ahead of the gate made those registers another 0.13 ns later.
     set capture_pins {}
     set capture_count 0
     set capture_gate [get_cells -quiet "$wrapper.u_capture_gate.u_cell"]
@@ -318,7 +319,11 @@ dict for {role macro} [find_macros] {
         error "macro feed $role: [llength $clock_pins] clock pins and $capture_count capture registers on the clock port"
     }
     set location [free_spot {*}[centroid [lmap pin $capture_pins {pin_location $pin}]]]
-    set lead_input [tree_buffer clk_lead_[regsub -all {\s} $role _] $capture_pins $location $::macro_lead_buffer]
+    if {$capture_gate ne ""} {
+        set lead_input [lindex $capture_pins 0]
+    } else {
+        set lead_input [tree_buffer clk_lead_[regsub -all {\s} $role _] $capture_pins $location $::macro_lead_buffer]
+    }
     dict set macro_feeds $role [list $clock_pins $lead_input $location $capture_count]
 }
 
@@ -392,7 +397,10 @@ dict for {region roles} $macro_regions {
         dict set taps $region $name [list $input $location]
         lappend inputs $input
         lappend points $location
-        lappend lead_nets [get_nets -of_objects [get_pins -of_objects [get_property $lead_input instance] -filter "direction == output"]]
+        set lead_cell [get_property $lead_input instance]
+        if {![get_property [get_property $lead_cell liberty_cell] is_clock_gate]} {
+            lappend lead_nets [get_nets -of_objects [get_pins -of_objects $lead_cell -filter "direction == output"]]
+        }
         puts [format "clock tree: %-7s macro feed %s, %d clock pins and %d capture registers" $region $name \
             [llength $clock_pins] $count]
     }
@@ -494,7 +502,8 @@ while {[llength $level]} {
 # the Liberty default alone let it hang up to 27 loads on a tap.
 set_max_fanout $fanout_limit [current_design]
 foreach nets [lreverse $gate_levels] {
-    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $fanout_limit {*}$tree_options
+    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$gated_tree_options \
+        {*}$leaf_tree_options
 }
 set leaf_nets $lead_nets
 foreach inst $tap_buffers net $tap_nets {
@@ -502,7 +511,7 @@ foreach inst $tap_buffers net $tap_nets {
         lappend leaf_nets $net
     }
 }
-clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $fanout_limit {*}$tree_options
+clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$leaf_tree_options
 set_propagated_clock [all_clocks]
 
 # macro leads
@@ -563,8 +572,16 @@ proc tap_middle {inst} {
 proc tap_deficits {} {
     estimate_parasitics -placement
     set middles [dict map {inst pins} $::tap_registers {tap_middle $inst}]
+    # The target is the latest register tap. A macro tap's capture registers sit behind their gate
+    # and come later than any register tap, and padding every tap up to them put the mean arrival,
+    # from which the port budgets count, 0.14 ns after release 1.3's at the slow corner.
     if {![info exists ::balance_target]} {
-        set ::balance_target [tcl::mathfunc::max {*}[dict values $middles]]
+        set register_middles [dict filter $middles script {inst middle} {expr {[get_full_name $inst] ni $::macro_taps}}]
+        set ::balance_target [tcl::mathfunc::max {*}[dict values $register_middles]]
+        foreach {inst middle} [lsort -stride 2 -index 1 -real -decreasing $middles] {
+            puts [format "clock tree: tap %-24s middle %.3f ns" [get_full_name $inst] $middle]
+        }
+        puts [format "clock tree: balance target %.3f ns" $::balance_target]
     }
     return [dict map {inst middle} $middles {expr {$::balance_target - $middle}}]
 }

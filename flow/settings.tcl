@@ -67,6 +67,13 @@ set clock_tree_ndr_scale *2
 # Each SRAM is clocked ahead of the registers that capture its read data. The floors are the
 # timed leads that the read budget at 5.882 ns needs, and the margin covers the routed wires.
 set macro_lead_buffer sg13g2_buf_4
+# Trees behind clock gates are built of buffers no larger than buf_8. The tree builder's own
+# choice hung inverters of up to inv_16 on a gate's output, which made those trees the latest of
+# their taps by up to 0.7 ns and set the balance target of every other tap.
+set gated_tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -no_inverters}
+# Every leaf is a buf_4, which drives its 8 clock pins within the slew limits, where the tree
+# builder took buf_8 and buf_16. The later leaves also bring the mean arrival back to release 1.3's.
+set leaf_tree_options {-sink_clustering_buffer sg13g2_buf_4}
 set macro_lead_floor_delay_line 0.35
 set macro_lead_floor 0.2
 set macro_lead_margin 0.05

@@ -57,3 +57,7 @@ EQUIV_ROUTED_JOB = sed -e 's|@KIT_VIEWS@|$(KIT_VIEWS)|g' -e 's|@THREADS@|$(THREA
 # the router's own option that cures antennas on the eco's routes with metal bridges alone, read
 # by flow/eco.tcl, so that no diode is added to the frozen layout
 export PNR_ECO_ROUTE_OPTIONS = -bridge_antennas
+
+# netlist simulation of the power estimate
+# words: Verilator's options and files; at most THREADS threads build and simulate
+POWER_SIM = poppy verilate --threads $(THREADS) -j $(THREADS)

@@ -351,6 +351,32 @@ $(EQ_ROUTED_DIR)/passed: $(EQ_ROUTED_DIR)/inputs.sha256
 	cd "$$(realpath $(EQ_ROUTED_DIR))" && $(EQUIV)
 	touch $@
 
+# power estimate at a layout stage
+# scripts/cts_power.sh simulates the stage's netlist on the workload, dumps its power window and
+# has the router report power at the typical corner with placement parasitics and propagated
+# clocks. POWER_DB on the command line names a database, such as a copy, that is read as it is,
+# without the stage rules. POWER_WINDOW gives the window's start and end in ns in place of a first
+# run that finds them. cts_power_bad gives a window of no length, which must fail.
+POWER_STAGE ?= cts
+POWER_DB ?= $(FLOW_DIR)/$(POWER_STAGE).odb
+POWER_DIR ?= $(FLOW_DIR)/power_$(POWER_STAGE)
+POWER_WINDOW ?=
+POWER_ENV = PNR="$(PNR)" POWER_SIM="$(POWER_SIM)" SDC=$(FUNC_SDC) DESIGN_FILE=$(DESIGN_FILE) NUM_OUTPUTS=$(NUM_OUTPUTS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+
+ifeq ($(origin POWER_DB),command line)
+$(POWER_DB): ;
+endif
+
+.PHONY: cts_power cts_power_bad
+cts_power: $(POWER_DB)
+	$(POWER_ENV) scripts/cts_power.sh $(POWER_DB) $(POWER_DIR) $(POWER_WINDOW)
+
+cts_power_bad: $(POWER_DB)
+	@mkdir -p $(POWER_DIR)
+	! $(POWER_ENV) scripts/cts_power.sh $(POWER_DB) $(POWER_DIR)/bad 100000 100000 > $(POWER_DIR)/bad.log 2>&1
+	grep 'cts_power: FAIL, the window from 100000 to 100000 ns holds no time' $(POWER_DIR)/bad.log
+
 # landing checks
 .PHONY: ci
 ci:

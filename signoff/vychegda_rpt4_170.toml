@@ -5,3 +5,8 @@ design = "designs/vychegda_rpt4_170.json"
 synth = "build/rpt4_170/synth/vychegda_rpt.v"
 def = "build/rpt4_170/flow/finish.def"
 gds = "build/rpt4_170/flow/vychegda_rpt.gds"
+
+# release 1.4's power goal at the workload
+[[goal]]
+figure = "power_mw"
+max = 120.0

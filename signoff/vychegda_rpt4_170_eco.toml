@@ -39,3 +39,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# release 1.4's power goal at the workload, as for the part
+[[goal]]
+figure = "power_mw"
+max = 120.0

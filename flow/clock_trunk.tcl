@@ -478,6 +478,15 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
+# capture gates
+set capture_gates {}
+dict for {role feed} $macro_feeds {
+    set gate [get_property [lindex $feed 1] instance]
+    if {[get_property [get_property $gate liberty_cell] is_clock_gate]} {
+        lappend capture_gates [get_full_name $gate]
+    }
+}
+
 # leaves
 # Gated trees are built first, deepest first, so that the tap trees see the time behind each gate
 # and balance it. Built in one run with the taps, gated registers came out up to 0.9 ns later than
@@ -501,9 +510,26 @@ while {[llength $level]} {
 # The tree builder keeps a tap's own net to the fanout limit only where the design carries one, and
 # the Liberty default alone let it hang up to 27 loads on a tap.
 set_max_fanout $fanout_limit [current_design]
+# A capture gate's tree takes the tree builder's own cells. Built of buf_8 and smaller cells, it put
+# the capture registers 0.27 ns after the mean arrival, over the skew limit.
 foreach nets [lreverse $gate_levels] {
-    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$gated_tree_options \
-        {*}$leaf_tree_options
+    set capture_nets {}
+    set other_nets {}
+    foreach net $nets {
+        set gate [get_full_name [get_property [get_pins -of_objects $net -filter "direction == output"] instance]]
+        if {$gate in $capture_gates} {
+            lappend capture_nets $net
+        } else {
+            lappend other_nets $net
+        }
+    }
+    if {[llength $other_nets]} {
+        clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$gated_tree_options \
+            {*}$leaf_tree_options
+    }
+    if {[llength $capture_nets]} {
+        clock_tree_synthesis -clk_nets $capture_nets -sink_clustering_size $fanout_limit {*}$tree_options
+    }
 }
 set leaf_nets $lead_nets
 foreach inst $tap_buffers net $tap_nets {

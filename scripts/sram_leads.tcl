@@ -35,7 +35,11 @@ proc clock_path {pin} {
             break
         }
         lappend pins $driver
+        # a clock gate is passed on its clock input
         set pin [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+        if {[llength $pin] > 1} {
+            set pin [get_pins -quiet -of_objects [get_property $driver instance] -filter "direction == input && name == CLK"]
+        }
         if {[llength $pin] != 1} {
             break
         }

@@ -510,8 +510,9 @@ while {[llength $level]} {
 # The tree builder keeps a tap's own net to the fanout limit only where the design carries one, and
 # the Liberty default alone let it hang up to 27 loads on a tap.
 set_max_fanout $fanout_limit [current_design]
-# A capture gate's tree takes the tree builder's own cells. Built of buf_8 and smaller cells, it put
-# the capture registers 0.27 ns after the mean arrival, over the skew limit.
+# A capture gate's tree is built in a run of its own with the tree builder's own cells. Built with
+# the other gated trees, it put the capture registers 0.27 ns after the mean arrival, over the
+# skew limit.
 foreach nets [lreverse $gate_levels] {
     set capture_nets {}
     set other_nets {}

@@ -23,11 +23,13 @@ set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*
 # a fanout of 8, which binds the leaves and every level above them. A distance between buffers is
 # left to the tree builder, because 160 um doubled the latency.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
+# clk_reg's tree is built first, because the tree builder keeps options such as -no_inverters from
+# one run to the next, and clk_reg built after the gated trees of clk came 0.33 ns later
 estimate_parasitics -placement
-set tree_clock clk
-source [file join [file dirname [info script]] clock_trunk.tcl]
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks clk_reg] sources]] \
     -sink_clustering_size 8 {*}$tree_options
+set tree_clock clk
+source [file join [file dirname [info script]] clock_trunk.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -60,6 +60,28 @@ dict for {role macro} [find_macros] {
     puts [format "place: %-5s %d capture registers at its DOUT pins" $role [llength [dict get $captures $wrapper]]]
 }
 
+# clk_reg registers
+# clk_reg's registers stand along the north edge by the reg_* pins. One that global placement draws
+# far south, such as the first stage of a synchronizer pulled towards its source in clk, stretches
+# clk_reg's small tree and makes the whole domain later. Such a register moves north to the median
+# height of its domain.
+set domain {}
+foreach pin [all_registers -clock clk_reg -edge_triggered -clock_pins] {
+    lappend domain [sta::sta_to_db_inst [get_property $pin instance]]
+}
+set heights [lsort -integer [lmap inst $domain {lindex [$inst getLocation] 1}]]
+set median_y [lindex $heights [expr {[llength $heights] / 2}]]
+set moved 0
+foreach inst $domain {
+    lassign [$inst getLocation] x y
+    if {$median_y - $y > [dbu $clock_reg_reach]} {
+        $inst setLocation $x $median_y
+        incr moved
+    }
+}
+puts [format "place: %d of %d clk_reg registers moved north to their domain's median height of %.1f um" $moved \
+    [llength $domain] [microns $median_y]]
+
 estimate_parasitics -placement
 set_max_transition $repair_max_slew [current_design]
 repair_design

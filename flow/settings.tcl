@@ -64,6 +64,8 @@ set clock_tree_tap_span 300.0
 set clock_tree_repeater_distance 650.0
 set clock_tree_layers Metal4-Metal5
 set clock_tree_ndr_scale *2
+# farthest that a clk_reg register may stand south of its domain's median height after global placement
+set clock_reg_reach 200.0
 # Each SRAM is clocked ahead of the registers that capture its read data. The floors are the
 # timed leads that the read budget at 5.882 ns needs, and the margin covers the routed wires.
 set macro_lead_buffer sg13g2_buf_4

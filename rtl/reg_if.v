@@ -13,7 +13,6 @@ module reg_if #(
     input         clk,
     input         rst_n,
     input         rst_clk_async_n,
-    input         test_enable,
     output        acc_req,
     output        acc_we,
     output [15:0] acc_addr,
@@ -247,20 +246,10 @@ module reg_if #(
             toggle_q <= ~toggle_q;
     end
 
-    wire transfer_enable = req_sync | (clk_state != CLK_IDLE) | acc_req_q;
-    wire transfer_clk;
-
-    clock_gate u_transfer_gate (
-        .clk         (clk),
-        .enable      (transfer_enable),
-        .test_enable (test_enable),
-        .gated_clk   (transfer_clk)
-    );
-
     // the access goes out only after three more high samples of the
     // request. A request cut short by rst_reg_n is then never performed
     // with a half-cleared command
-    always @(posedge transfer_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clk_state <= CLK_IDLE;
             hold_count <= 2'd0;

@@ -237,7 +237,6 @@ module vychegda_rpt #(
         .clk             (clk),
         .rst_n           (rst_cfg_n),
         .rst_clk_async_n (rst_n),
-        .test_enable     (scan_en),
         .acc_req         (acc_req),
         .acc_we          (acc_we),
         .acc_addr        (acc_addr),

@@ -28,6 +28,33 @@ set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OP
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks clk_reg] sources]] \
     -sink_clustering_size 8 {*}$tree_options
+
+# clk_reg arrival
+# The reg_* budgets count from clk_reg's mean arrival, which each part holds to that of its release
+# 1.3 tree. Where the tree comes out earlier by more than half a pad, pads go in between the port
+# and the tree's root.
+set_propagated_clock [get_clocks clk_reg]
+proc clock_reg_mean {} {
+    estimate_parasitics -placement
+    set late [lmap pin [register_clock_pins clk_reg] {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+set clock_reg_target [dict get $clock_reg_arrival $::env(PART)]
+set clock_reg_port_net [get_nets -of_objects [get_property [get_clocks clk_reg] sources]]
+set clock_reg_pads {}
+while {[llength $clock_reg_pads] < 4 && [clock_reg_mean] < $clock_reg_target - 0.05} {
+    set loads [get_pins -of_objects $clock_reg_port_net -filter "direction == input"]
+    lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+    set name clk_reg_pad_[llength $clock_reg_pads]
+    lappend clock_reg_pads [insert_buffer -buffer_cell $clock_tree_pad -load_pins $loads -location [list [microns $x] [microns $y]] \
+        -buffer_name $name -net_name ${name}_clk]
+}
+if {[llength $clock_reg_pads]} {
+    set_dont_touch $clock_reg_pads
+}
+puts [format "cts: clk_reg mean arrival %.3f ns at the slow corner against %.3f ns, %d pads" [clock_reg_mean] \
+    $clock_reg_target [llength $clock_reg_pads]]
+
 set tree_clock clk
 source [file join [file dirname [info script]] clock_trunk.tcl]
 set_propagated_clock [all_clocks]

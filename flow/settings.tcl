@@ -66,6 +66,8 @@ set clock_tree_layers Metal4-Metal5
 set clock_tree_ndr_scale *2
 # farthest that a clk_reg register may stand south of its domain's median height after global placement
 set clock_reg_reach 200.0
+# clk_reg's mean arrival at the slow corner at the clock tree stage of each part's release 1.3 tree
+set clock_reg_arrival [dict create vychegda_rpt_170 0.715 vychegda_rpt4_170 0.541]
 # Each SRAM is clocked ahead of the registers that capture its read data. The floors are the
 # timed leads that the read budget at 5.882 ns needs, and the margin covers the routed wires.
 set macro_lead_buffer sg13g2_buf_4

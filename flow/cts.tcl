@@ -24,7 +24,7 @@ set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*
 # left to the tree builder, because 160 um doubled the latency.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 # clk_reg's tree is built first, because the tree builder keeps options such as -no_inverters from
-# one run to the next, and clk_reg built after the gated trees of clk came 0.33 ns later
+# one run to the next, and clk_reg built after the gated trees of clk came 0.15 ns later
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks clk_reg] sources]] \
     -sink_clustering_size 8 {*}$tree_options
@@ -32,7 +32,8 @@ clock_tree_synthesis -clk_nets [get_nets -of_objects [get_property [get_clocks c
 # clk_reg arrival
 # The reg_* budgets count from clk_reg's mean arrival, which each part holds to that of its release
 # 1.3 tree. Where the tree comes out earlier by more than half a pad, pads go in between the port
-# and the tree's root.
+# and the tree's root, beside the port, since a pad at the root left a port wire long enough for
+# an antenna diode, which stood as a second load on the port.
 set_propagated_clock [get_clocks clk_reg]
 proc clock_reg_mean {} {
     estimate_parasitics -placement
@@ -41,10 +42,12 @@ proc clock_reg_mean {} {
 }
 set clock_reg_target [dict get $clock_reg_arrival $::env(PART)]
 set clock_reg_port_net [get_nets -of_objects [get_property [get_clocks clk_reg] sources]]
+set clock_reg_port_box [[[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks clk_reg] sources]]] getBBox]
+set x [expr {([$clock_reg_port_box xMin] + [$clock_reg_port_box xMax]) / 2}]
+set y [expr {([$clock_reg_port_box yMin] + [$clock_reg_port_box yMax]) / 2}]
 set clock_reg_pads {}
 while {[llength $clock_reg_pads] < 4 && [clock_reg_mean] < $clock_reg_target - 0.05} {
     set loads [get_pins -of_objects $clock_reg_port_net -filter "direction == input"]
-    lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
     set name clk_reg_pad_[llength $clock_reg_pads]
     lappend clock_reg_pads [insert_buffer -buffer_cell $clock_tree_pad -load_pins $loads -location [list [microns $x] [microns $y]] \
         -buffer_name $name -net_name ${name}_clk]

@@ -43,13 +43,13 @@ proc clock_reg_mean {} {
 set clock_reg_target [dict get $clock_reg_arrival $::env(PART)]
 set clock_reg_port_net [get_nets -of_objects [get_property [get_clocks clk_reg] sources]]
 set clock_reg_port_box [[[ord::get_db_block] findBTerm [get_full_name [get_property [get_clocks clk_reg] sources]]] getBBox]
-set x [expr {([$clock_reg_port_box xMin] + [$clock_reg_port_box xMax]) / 2}]
-set y [expr {([$clock_reg_port_box yMin] + [$clock_reg_port_box yMax]) / 2}]
+set clock_reg_port_x [microns [expr {([$clock_reg_port_box xMin] + [$clock_reg_port_box xMax]) / 2}]]
+set clock_reg_port_y [microns [expr {([$clock_reg_port_box yMin] + [$clock_reg_port_box yMax]) / 2}]]
 set clock_reg_pads {}
 while {[llength $clock_reg_pads] < 4 && [clock_reg_mean] < $clock_reg_target - 0.05} {
     set loads [get_pins -of_objects $clock_reg_port_net -filter "direction == input"]
     set name clk_reg_pad_[llength $clock_reg_pads]
-    lappend clock_reg_pads [insert_buffer -buffer_cell $clock_tree_pad -load_pins $loads -location [list [microns $x] [microns $y]] \
+    lappend clock_reg_pads [insert_buffer -buffer_cell $clock_tree_pad -load_pins $loads -location [list $clock_reg_port_x $clock_reg_port_y] \
         -buffer_name $name -net_name ${name}_clk]
 }
 if {[llength $clock_reg_pads]} {

@@ -316,7 +316,9 @@ switch $::env(BAD_FAULT) {
             $iterm disconnect
             $iterm connect $port
         }
+        # the tree's pads are kept from the flow's repairs
         foreach inst $tree_insts {
+            $inst setDoNotTouch 0
             odb::dbInst_destroy $inst
         }
         foreach net $tree_nets {

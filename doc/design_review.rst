@@ -14,7 +14,8 @@ speed grade was reviewed against its budgets, with the kit's Liberty and a
 rebuild of release 1.0 (rows SG-1 to SG-6), and each row was then read against
 release 1.0's layout timed at 5.882 ns (run T170). The plan of the four-output
 part was reviewed against the five-output part's tree, outline rule and CI
-(rows DV-1 to DV-3).
+(rows DV-1 to DV-3), and the power recovery of release 1.4 against the
+rebuilt release 1.3 layout of run P0 (rows PW-1 to PW-4).
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -471,4 +472,56 @@ The status column says where the case stands in the current design.
      - CI on a clean clone: 22.0 minutes for both parts on commit 5df8974
        (``23 passed`` and ``21 passed``, no failure), while two sign-off
        runs shared the machine; the landing's time is in ``README.rst``
+     - met
+   * - PW-1
+     - 576 of the idle wrapper registers are the macros' read-capture
+       registers ``dout_q``. The tree stage finds them among the clk port's
+       sinks, so behind a gate every single-port macro feed would stop with
+       no capture registers, and the BIST compares ``dout_q`` in each of its
+       2,824 clocks, so an enable from the functional read alone would fail
+       every good macro.
+     - serious
+     - One gate per single-port wrapper, enabled by the registered
+       functional or BIST read (``capture_q``). The tree stage takes the
+       gate as the macro feed's capture sink in place of the lead buffer,
+       builds its tree and times the lead through it; ``make sram_leads``
+       follows clock paths through gates.
+     - the tree stage log with 15 macro feeds (18 on the five-output part),
+       ``make sram_leads``, the bench's ``bist`` run with its kept-buffer
+       fault, and setup from ``dout_q`` in the sign-off's slack check
+       (runs FS14 and S14)
+     - met
+   * - PW-2
+     - The plan counted on macro enables, but every single-port macro
+       already enables only on an access, and the macros' 20.9 mW is the
+       delay line's write and read in every clock.
+     - serious
+     - The macros are no lever. The bus fan-out copies (165 registers) were
+       added to the gating candidates.
+     - P0's class table: the two delay-line macros 10.313 and 10.233 mW,
+       the other 13 macros 0.347 mW together (``runs/P0.rst``)
+     - met
+   * - PW-3
+     - Every port budget counts from the clock's mean arrival, and the new
+       gated groups and any downsizing of the tree move it later, which a
+       chip that timed its neighbours against release 1.3 would not see.
+     - serious
+     - The tree's structure above the taps is kept. The taps are balanced to
+       the latest tap of registers, not to the later capture registers of a
+       macro tap, gated trees take no inverters, and the leaves are
+       ``sg13g2_buf_4``, which together hold the mean.
+     - ``make check_clocks`` mean arrival and the views' clock-path table
+       against release 1.3's (runs FS14 and S14 against FR13 and R13,
+       ``doc/integration.rst``, Release 1.4)
+     - met
+   * - PW-4
+     - The plan judged each change at placement, where the clock is ideal,
+       so a tree change has no figure there and a gated register's share of
+       its leaves is missing.
+     - moderate
+     - ``make cts_power`` estimates power at the tree stage with placement
+       parasitics and the built tree on the workload's power window, and
+       ``scripts/power_breakdown.py`` splits it by class and unit.
+     - the tree-stage table of ``runs/P1.rst`` (runs PC0 to PC4), before and
+       after each change
      - met

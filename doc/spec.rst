@@ -391,7 +391,7 @@ slot empty and end the island (``rtl/island_scheduler.v``, the ``host_cancel``
 branch). To change a slot, the host clears the valid bit, rewrites the slot
 and sets the valid bit again, so a packet is never sent half old and half new.
 
-The cancelled-copy branch can no longer fire. The store raises ``cancel`` only
+The cancelled-copy branch could no longer fire, and release 1.4 removed it. The store raises ``cancel`` only
 while ``take`` is high and the valid bit of ``take_slot`` is clear. ``take``
 is high for one clock after a choice, because the pending start or the running
 island keeps the scheduler clock running in that clock and its next edge
@@ -404,10 +404,10 @@ low. ``make prove_host_cancel`` proves this for ``host_store`` and
 free, once with ``test_enable`` low and once with it free
 (``tb/formal/host_cancel.sby``). The same proof fails on release 1.0's host
 store (``make prove_host_cancel_bad``), where a clear in the clock of a choice
-takes the branch at the next edge, as the bench once showed. The branch stays
-in the frozen RTL and is uncovered by the bench; its removal, with the
-store's ``cancel`` output, is listed for the next change of ``rtl/`` (see
-`RTL freeze`_).
+takes the branch at the next edge, as the bench once showed. Release 1.4
+removed the branch and the store's ``cancel`` output (see `RTL freeze`_),
+and the proof now builds the branch's former condition, a take of a slot
+whose valid bit is clear, from the store's ``valid`` output.
 
 General Control Packet
 ----------------------
@@ -681,7 +681,14 @@ A tap whose tile holds a deep gated tree comes out later than one without,
 by up to 0.69 ns at the estimate. Pads go in front of the earlier taps until
 the middle of each tap's register latencies, late at the slow corner, meets
 that of the latest tap, and the pad next to each tap is then resized to the
-nearest fit. A pad adds 0.099 ns at the slow corner, and the first one in
+nearest fit. From release 1.4 on the target is the latest tap of registers.
+A macro tap's capture registers sit behind their gate and may come later,
+and padding every tap up to them put the mean arrival 0.14 ns later at the
+tree stage. Trees behind clock gates are built of ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` without inverters, since the tree builder's inverters of up
+to ``sg13g2_inv_16`` made them the latest of their taps, and every leaf is a
+``sg13g2_buf_4``, where the tree builder took ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` (P0.12). A pad adds 0.099 ns at the slow corner, and the first one in
 front of a tap 0.153 ns. In T7, 142 pads left the taps between 0.040 ns early
 and 0.027 ns late at the estimate.
 
@@ -696,6 +703,10 @@ macro is clocked ahead of them by the delay of the lead buffer and the leaves.
 Their clock paths are common down to the tap, so timing gives back the
 pessimism of the derates above it. Placement puts every capture register at
 the halo edge in front of its ``DOUT`` bit, so the read runs on a short wire.
+From release 1.4 on, a single-port wrapper clocks its capture registers
+through its capture gate (P0.1), which stands on the tap in place of the lead
+buffer, so the gate and the leaves under it make the lead. The two
+delay-line macros read in every clock and keep the lead buffer.
 
 The timed lead of a macro is the earliest arrival at its capture registers
 less the latest arrival at its clock pin, at the slow corner with derates,
@@ -914,6 +925,51 @@ times that power. Static drop scales with current, so at the workload's own
 power, the figure that sign-off measures, the limit is 2% / 1.25 = 1.6%, or
 19.2 mV of the 1.2 V supply.
 
+The four-output part draws at most 120.0 mW at the workload from release
+1.4 on, as the sign-off's power figure on the bench's power window (a goal
+of ``signoff/vychegda_rpt4_170.toml``). Release 1.3 drew 131.4 mW, and run
+P0 (``runs/P0.rst``) found 25.4 mW of it in the clock tree's leaves and
+46.1 mW at the registers' clock pins, while about 2,100 registers changed in
+under 3% of the clocks. Those groups sit behind clock gates from release 1.4
+on:
+
+=====  =====================================  ===========================================================
+row    group                                  gate enable
+=====  =====================================  ===========================================================
+P0.1   read-capture registers of every        the wrapper's registered functional or BIST read
+       single-port SRAM wrapper
+P0.2   audio FIFO write and read state, tags  the write conditions and ``take``, and the read flags
+P0.3   host store valid load, pending slots,  each group's load strobes, edges, takes and busy flags
+       copy and access state
+P0.4   kept buffer write state, counters,     the write conditions, ``packet_done``, ``take``, the drop
+       drop counter, read tags                pulse and clear, the read flags
+P0.5   editor register-port response          ``reg_sel`` and the response flags
+P0.6   capture pair, result and held          the pair valid, packet end and event flags
+       registers, log control
+P0.7   register file access, configuration,   the access request and busy flag, and the event inputs
+       status and counters
+P0.8   bus fan-out word register and copies   the valid of each stage and of the stage before it
+P0.9   scheduler event timers, vsync          the timer's armed flag or its event
+       distance
+P0.10  BIST sequencer                         the start edge and any state but idle
+=====  =====================================  ===========================================================
+
+Each gate is a ``clock_gate`` wrapper opened by ``scan_en`` in shift, takes
+at least 8 registers, and is enabled from registers through a short path,
+because its enable is checked against the gate's own clock, which arrives
+about 1 ns before the registers'. Every enable is the OR of its group's own
+update conditions, so each register holds exactly the value it would have on
+the free clock. The bus fan-out words and the capture's held half-word are
+the two exceptions: they load only while their valid is high and are read
+only under that valid. Groups that change in most clocks stay on the free
+clock: the output pipelines and encoders, the delay line, the front end,
+the assembler's sub-packets, the held audio word, which loads whenever the
+link is ready, and the kept buffer's read state, whose start comes from the
+scheduler's comparators. The clk side of the register port (P0.11) stays
+ungated too. Its 86 registers lie between the north edge and the register
+file, and behind one gate their tree made the five-output part's latest tap
+0.16 ns later than the next, which every other tap was padded up to.
+
 Outline
 -------
 
@@ -955,9 +1011,10 @@ inside the core is in ``doc/floorplan.rst``.
 RTL freeze
 ----------
 
-The RTL of the 170 MHz part is frozen at commit df34f0e, the last commit that
-changed ``rtl/``. It differs from release 1.0's in three changes, each with
-its reason:
+The RTL of release 1.4 is frozen at commit bc269a0, the last commit that
+changed ``rtl/``. It differs from release 1.0's in the changes below, each
+with its reason. Releases 1.1 to 1.3 were frozen at commit df34f0e, after the
+first three.
 
 =========================  ==============================================  =======================================
 change                     reason                                          commit
@@ -969,6 +1026,12 @@ audio link                 unregistered and missed (run T170, SG-3)
 a host slot whose valid    the bench's ``rules_host`` run failed at        df34f0e (``rtl/host_store.v``)
 bit clears is no longer a  5.882 ns: a clear in the clock of a choice
 choice                     ended an island (``runs/signoff.rst``, B170)
+clock gates on idle        release 1.3's four-output part drew 131.4 mW,   35d45fb, 8e65a08, 540a115, bc269a0
+register groups            and about 2,100 registers were idle in over
+                           97% of the clocks (run P0, rows P0.1 to P0.10)
+removal of the cancelled-  unreachable, as ``make prove_host_cancel``      bc269a0 (``rtl/island_scheduler.v``,
+copy branch and the store  proves                                          ``rtl/host_store.v``)
+``cancel`` output
 =========================  ==============================================  =======================================
 
 Release 1.0's RTL was frozen at commit f444e24.
@@ -978,10 +1041,8 @@ mutant of the last mutant run is caught but one, which ``tb/README.rst``
 lists with its analysis. A later change of ``rtl/`` needs a reason from a
 report, a review or a failing test, and is listed here with that reason.
 
-Listed for the next change of ``rtl/``: the removal of the scheduler's
-cancelled-copy branch and of the host store's ``cancel`` output, which the
-proof of ``make prove_host_cancel`` shows can no longer be reached. The RTL of
-releases 1.1 and 1.2 keeps them, because their layouts are frozen.
+Nothing is listed for the next change of ``rtl/``. The RTL of releases 1.1
+to 1.3 keeps the cancelled-copy branch, because their layouts are frozen.
 
 Verification
 ============

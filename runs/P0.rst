@@ -138,6 +138,40 @@ P0.11 register port, clk side (``u_regif``)            87       0.0077     about
 P0.12 clock-tree leaves under the taps                2043 cells           25.442
 ====  =============================================  =========  =========  ======
 
-The rows "about" are shares of a unit's row above by register count. P0.12 is
+The rows "about" are shares of a unit's row above by register count. Release
+1.4 gates rows P0.1 to P0.10 and sizes the leaves of P0.12. P0.11 was gated
+too and then left on the free clock, because its tree set the five-output
+part's clock arrival (``doc/spec.rst``, Power). P0.12 is
 the tree builder's leaves, which the gating of P0.1 to P0.11 thins out and
 which the tree stage sizes.
+
+Five-output part
+================
+
+The same breakdown of the five-output part, for release 1.4's tables beside
+it: commit 824aecd rebuilt with ``make gds`` in a checkout of its own, whose
+route DEF has R13's SHA-256 (356b5584...), and ``signoff run
+signoff/vychegda_rpt_170.toml --only power`` on it, 158.2 mW as R13. The
+same units are idle as in the four-output part.
+
+=========================  ======  =======
+class                      cells   mW
+=========================  ======  =======
+tree root                  1       0.042
+tree trunk                 2       0.084
+tree hub                   1       0.089
+tree branches              14      0.938
+tree feeds                 42      1.310
+tree taps                  49      2.068
+tree leads                 18      0.317
+tree pads                  252     1.705
+tree leaves                2373    32.158
+clock gates                153     0.403
+register clock pins        12400   55.596
+register data              12400   33.046
+logic                      104673  9.503
+macro delay line, high     1       10.233
+macro delay line, low      1       10.313
+macros, the other 16       16      0.417
+total                      119996  158.223
+=========================  ======  =======

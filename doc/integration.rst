@@ -746,6 +746,103 @@ editor, three fewer macros and 60 fewer output pins, and its die is 14.6%
 smaller in area than the five-output part's (3,062,290 against
 3,585,035 um2). A chip with five transmitters takes ``vychegda_rpt_170_eco``.
 
+Release 1.4
+===========
+
+Release 1.4 puts the idle register groups of both parts behind clock gates
+and sizes the clock tree's leaves (``doc/spec.rst``, Power, and run P0). Die,
+pins, supply taps, constraints, port budgets, register map and function are
+those of release 1.3. ``make check_interface`` holds each part to its
+interface list, and every FIGURE line of the bench, the power window
+included, equals release 1.3's. The figures below come from the sign-off
+runs FS14 and FC14 (four-output part and ECO) and S14 and SC14 (five-output
+part and ECO), and their views (``runs/signoff.rst``).
+
+Power at the workload by class, in mW, from the sign-off's power check (P0
+for release 1.3, ``runs/P0.rst``):
+
+===========================  ===============  =================  ===============  ================  =============  =============
+class                        4 out, 1.3 (P0)  4 out, 1.4 (FS14)  5 out, 1.3 (P0)  5 out, 1.4 (S14)  change, 4 out  change, 5 out
+===========================  ===============  =================  ===============  ================  =============  =============
+designed tree, root to taps  3.5              3.6                4.5              4.7               +0.1           +0.2
+leads and pads               1.4              1.1                2.0              1.4               -0.3           -0.7
+leaves                       25.4             16.0               32.2             21.0              -9.5           -11.1
+clock gates                  0.3              0.6                0.4              0.7               +0.2           +0.3
+register clock pins          46.1             32.5               55.6             39.3              -13.6          -16.3
+register data                26.2             27.6               33.0             35.0              +1.4           +1.9
+logic                        7.5              7.5                9.5              9.1               -0.0           -0.4
+macros, delay line           20.5             20.5               20.5             20.5              +0.0           +0.0
+macros, the others           0.3              0.3                0.4              0.4               +0.0           -0.0
+total                        131.4            109.7              158.2            132.1             -21.7          -26.2
+===========================  ===============  =================  ===============  ================  =============  =============
+
+The register data rise because each register's clock pin share is
+estimated from registers whose data stand still, and a gated register's
+internal power is not split further. The delay line's two macros read and
+write in every clock and are no lever (design review PW-2).
+
+Clock arrival. The port budgets count from the mean arrival at the
+registers, which the sign-off reports as the arrival at the register nearest
+the mean, with its derates. Release 1.4 holds it within 0.1 ns of release
+1.3's at every corner, on both clocks of both parts:
+
+=======  ======  ===================  ===================  ===================  ===================
+clock    corner  4 out, 1.3 (FR13)    4 out, 1.4 (FS14)    5 out, 1.3 (R13)     5 out, 1.4 (S14)
+=======  ======  ===================  ===================  ===================  ===================
+clk      slow    2.283                2.301 (+0.018)       2.366                2.313 (-0.053)
+clk      typ     1.469                1.477 (+0.008)       1.522                1.494 (-0.028)
+clk      fast    1.016                1.019 (+0.003)       1.052                1.034 (-0.018)
+clk_reg  slow    0.536                0.510 (-0.026)       0.719                0.753 (+0.034)
+clk_reg  typ     0.341                0.322 (-0.019)       0.447                0.468 (+0.021)
+clk_reg  fast    0.231                0.216 (-0.015)       0.294                0.308 (+0.014)
+=======  ======  ===================  ===================  ===================  ===================
+
+Clock tree paths of the func models of the views, from each clock pin to the
+block's registers and SRAMs, earliest and latest of rise and fall at the
+smallest pin slew of the tables, against release 1.3's:
+
+=======  ======  ==============  ==============  ==============  ==============
+clock    corner  4 out, 1.3      4 out, 1.4      5 out, 1.3      5 out, 1.4
+=======  ======  ==============  ==============  ==============  ==============
+clk      slow    1.651 to 2.358  1.361 to 2.378  1.733 to 2.398  1.337 to 2.338
+clk      typ     1.048 to 1.535  0.874 to 1.520  1.113 to 1.553  0.860 to 1.524
+clk      fast    0.697 to 1.067  0.600 to 1.027  0.735 to 1.065  0.587 to 1.059
+clk_reg  slow    0.370 to 0.426  0.362 to 0.389  0.578 to 0.608  0.685 to 0.717
+clk_reg  typ     0.242 to 0.279  0.234 to 0.254  0.368 to 0.390  0.434 to 0.459
+clk_reg  fast    0.168 to 0.194  0.163 to 0.176  0.246 to 0.266  0.291 to 0.309
+=======  ======  ==============  ==============  ==============  ==============
+
+The latest clk paths move by at most 0.06 ns. The earliest clk paths are the
+SRAM clock pins, which come up to 0.40 ns earlier than in release 1.3 at the
+slow corner, because the macro taps are no longer padded up to the latest
+tap: their capture registers sit behind a gate and are later than the other
+registers, and the balance of release 1.4 aims at the latest tap of
+registers (``doc/spec.rst``, Clock tree). The five-output part's clk_reg
+paths are up to 0.11 ns later at the tables' smallest slew, because a pad
+now stands between the port and the tree's root. At the slew of the
+constraints' driving cell, which the sign-off times, the mean arrival
+moves by 0.034 ns (table above).
+
+A chip that took release 1.3 must redo:
+
+- Test patterns. The 82 new clock gates of the four-output part (100 of the
+  five-output part) put about 1,900 more registers (2,300) behind gates,
+  each wrapper gains a capture enable register, and the scan chains are
+  stitched anew on the new placement, so chain order and the registers'
+  places in it differ. Patterns and their expected responses
+  are generated again from the release 1.4 netlist of the part (and of its
+  ECO for the ECO part). Chain count, lengths within 5%, scan ports and
+  ``scan_en``'s role are as before.
+- Timing at the top, against the new Liberty views, netlist and SPEF. The
+  clock arrival and port budgets hold, so no budget changes.
+- The chip's power and supply-grid analysis, with the new power figure and
+  per-instance currents. The block's own drop is lower than release 1.3's.
+- The merge of the new GDS and the chip's DRC and LVS. The LEF abstract has
+  the same outline, pins and obstructions' extent.
+
+The register map, software, pin placement, supply taps and the metal-only
+ECO's change (rule 3 of output 3) stay as they are.
+
 Open points
 ===========
 
@@ -753,3 +850,12 @@ Open points
   against them has up to 0.222 ns of pessimism at the slow corner.
 - The IR figures hold each rail's five taps at one voltage. An unequal feed
   between taps comes on top of the block's drop (see `Power and IR drop`_).
+- The sign-off's ``clock_skew_ns`` is the spread of the clk registers'
+  arrivals with derates at the slow corner. Its latest register is always an
+  SRAM capture register behind the macro's designed lead: 0.415 ns in FR13
+  between ``g_out[2].u_editor.u_out.u_asm.packet[94]`` and the log's
+  ``dout_q[63]``, 0.240 ns without the capture registers; 0.267 ns in FS14
+  (0.239 ns without). On the five-output part it is 0.326 ns in R13 and
+  0.363 ns in S14 (0.323 ns without the capture registers). ``make
+  check_clocks``, without derates, reads 0.240 and 0.254 ns against its
+  0.3 ns limit.

@@ -175,6 +175,16 @@ FR13  2026-12-26  377249f        4  release 1.3, part   +0.273    0         +0.0
 FE13  2026-12-26  377249f        4  release 1.3, ECO    +0.226    0         +0.021  n/a       0          1,787,924
 FS13  2026-12-26  377249f        4  record, extra DRC   +0.273    0         +0.021  57        0          1,787,924
 FC13  2026-12-26  377249f        4  ECO record, FS13    +0.226    0         +0.021  n/a       0          1,787,924
+P0    2026-12-27  824aecd        4  power breakdown     n/a       n/a       n/a     n/a       n/a        n/a
+PC0   2026-12-27  824aecd        4  tree-stage power    n/a       n/a       n/a     n/a       n/a        n/a
+PC1   2026-12-27  (c)            4  tree-stage power    n/a       n/a       n/a     n/a       n/a        n/a
+PC2   2026-12-27  (c)            4  tree-stage power    n/a       n/a       n/a     n/a       n/a        n/a
+PC3   2026-12-27  8bc74aa        4  tree-stage power    n/a       n/a       n/a     n/a       n/a        n/a
+PC4   2026-12-27  9505b62        4  tree-stage power    n/a       n/a       n/a     n/a       n/a        n/a
+FS14  2026-12-27  4b09e3f        4  record, extra DRC   +0.266    0         +0.057  72        0          1,795,401
+FC14  2026-12-27  4b09e3f        4  ECO record, FS14    +0.266    0         +0.057  n/a       0          1,795,401
+S14   2026-12-27  42819fc        5  record, extra DRC   +0.251    0         +0.060  149       0          2,143,947
+SC14  2026-12-27  42819fc        5  ECO record, S14     +0.251    0         +0.060  n/a       0          2,143,947
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -312,4 +322,22 @@ FC13           ``make eco_gds`` and ``make eco_reference`` with ``PART=vychegda_
                in FS13's checkout and the ECO's sign-off run with ``--record`` and the
                extra rules: SIGNOFF PASS, 30 checks, 31 min; GDS compared with FE13's
                (``runs/signoff.rst``)
+P0             the sign-off's power check alone on release 1.3's four-output layout rebuilt
+               from 824aecd, and on the five-output one in a checkout of its own; power by
+               class and unit (``runs/P0.rst``)
+PC0 to PC4     ``make cts_power`` on the tree stage of the four-output part before and
+               after each change of release 1.4; (c) is bc269a0's RTL with or without
+               8e65a08 and 8bc74aa's tree without its buf_4 leaves (``runs/P1.rst``)
+FS14           ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a clean checkout of
+               4b09e3f, with the kit's extra DRC rules: SIGNOFF PASS, 29 checks
+               (``runs/signoff.rst``)
+FC14           the ECO of FS14 in the same ``make signoff``, with the extra rules
+               (``runs/signoff.rst``)
+S14            ``make signoff`` (``--record``) from a clean checkout of 42819fc, with the
+               extra rules: SIGNOFF PASS, 29 checks (``runs/signoff.rst``)
+SC14           the ECO of S14, its sign-off run started by hand without the extra rules
+               (``runs/signoff.rst``)
+FF14, EF14     the gate-level check of FC14's and SC14's configurations with each part's
+               own design file and bench, run once; each fails in ``regport`` alone, as it
+               must (``runs/signoff.rst``)
 =============  ===============================================================================

@@ -185,6 +185,10 @@ FS14  2026-12-27  4b09e3f        4  record, extra DRC   +0.266    0         +0.0
 FC14  2026-12-27  4b09e3f        4  ECO record, FS14    +0.266    0         +0.057  n/a       0          1,795,401
 S14   2026-12-27  42819fc        5  record, extra DRC   +0.251    0         +0.060  149       0          2,143,947
 SC14  2026-12-27  42819fc        5  ECO record, S14     +0.251    0         +0.060  n/a       0          2,143,947
+FR14  2026-12-27  5d6dedd        4  release 1.4, part   +0.266    0         +0.057  72        0          1,795,401
+FE14  2026-12-27  5d6dedd        4  release 1.4, ECO    +0.266    0         +0.057  n/a       0          1,795,401
+R14   2026-12-27  5d6dedd        5  release 1.4, part   +0.251    0         +0.060  149       0          2,143,947
+RE14  2026-12-27  5d6dedd        5  release 1.4, ECO    +0.251    0         +0.060  n/a       0          2,143,947
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -340,4 +344,10 @@ SC14           the ECO of S14, its sign-off run started by hand without the extr
 FF14, EF14     the gate-level check of FC14's and SC14's configurations with each part's
                own design file and bench, run once; each fails in ``regport`` alone, as it
                must (``runs/signoff.rst``)
+FR14, FE14     ``make signoff RELEASE=1 PART=vychegda_rpt4_170`` from a clean checkout of
+               5d6dedd, release 1.4, beside R14: SIGNOFF PASS for the part and its ECO;
+               route DEF, ECO DEF and GDS equal to FS14's and FC14's (``runs/signoff.rst``)
+R14, RE14      ``make signoff RELEASE=1`` from the same checkout, beside FR14: SIGNOFF PASS
+               for the part and its ECO; route DEF, ECO DEF and GDS equal to S14's and
+               SC14's (``runs/signoff.rst``)
 =============  ===============================================================================

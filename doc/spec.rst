@@ -149,7 +149,15 @@ The period tracker decides the class from the sequence of characters:
   Packets of 32 characters follow. At each packet boundary, a character with
   channels 1 and 2 both equal to the guard band code starts the
   two-character trailing guard band, which ends the island. Any other
-  character there starts a packet, which always runs its full 32 characters.
+  character there starts a packet of 32 characters.
+* A character with a control token on all three channels ends the island
+  wherever it lies in it, in a guard band or in a packet. It is a control
+  character, and tracking goes on as in any control period. No island
+  character carries a control token, and an error of one or two bits turns no
+  TERC4 or guard band code into one. An island with a damaged trailing guard
+  band therefore ends at the first control character after it, and a damaged
+  packet character never ends an island early. A packet cut short there is
+  neither counted nor checked.
 
 Flags and synchronization bits
 ------------------------------
@@ -553,9 +561,11 @@ therefore ends the access as refused, never with zero data and no error.
 Clock activity
 --------------
 
-A bit in the ``clk`` domain toggles every clock while out of reset. The
-``clk_reg`` side synchronizes it and marks ``clk`` as stopped when it has not
-changed for 64 ``clk_reg`` cycles. While ``clk`` is stopped or in reset, a
+A bit in the ``clk`` domain changes every fourth clock while out of reset,
+so it runs at an eighth of the ``clk`` rate. At 170 MHz each level lasts
+23.5 ns, longer than a ``clk_reg`` period, and at 12.6 MHz the bit changes
+every 317 ns, 16 ``clk_reg`` cycles. The ``clk_reg`` side synchronizes it and
+marks ``clk`` as stopped when it has not changed for 64 ``clk_reg`` cycles. While ``clk`` is stopped or in reset, a
 ``clk``-domain access is refused at once with ``reg_ack``, zero read data and
 the sticky ``ERROR.REFUSED`` bit, so the host bus never hangs, and nothing is
 forwarded to the ``clk`` domain. An integration rule holds ``rst_n`` asserted

@@ -239,11 +239,20 @@ module reg_if #(
         .q     (req_sync)
     );
 
+    // clk activity bit: toggle_q changes every fourth clock, a square wave of clk/8. At 170 MHz
+    // each level lasts 23.5 ns, longer than a clk_reg period, so clk_reg samples it below its
+    // Nyquist rate; at 12.6 MHz it changes every 317 ns, 16 clk_reg cycles
+    reg  [1:0]  activity_q;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            activity_q <= 2'd0;
             toggle_q <= 1'b0;
-        else
-            toggle_q <= ~toggle_q;
+        end else begin
+            activity_q <= activity_q + 2'd1;
+            if (activity_q == 2'd3)
+                toggle_q <= ~toggle_q;
+        end
     end
 
     // the access goes out only after three more high samples of the

@@ -130,6 +130,7 @@ module rx_frontend (
     reg [2:0] run;
     reg       run_island;
     reg [1:0] ctl_pattern;
+    reg       ctl_all;
     reg [3:0] char_class;
     reg [1:0] gb_start;
     reg [1:0] packet_char;
@@ -147,11 +148,19 @@ module rx_frontend (
         packet_char = 2'b00;
         packet_first = 2'b00;
         ctl_pattern = 2'b00;
+        ctl_all = 1'b0;
 
         for (k = 0; k < 2; k = k + 1) begin
             // bit 0 video preamble, bit 1 island preamble
             ctl_pattern[0] = ctl_valid_d[3*k+1] & ctl_valid_d[3*k+2] & ({ctl_bits_d[6*k+4 +: 2], ctl_bits_d[6*k+2 +: 2]} == 4'b0001);
             ctl_pattern[1] = ctl_valid_d[3*k+1] & ctl_valid_d[3*k+2] & ({ctl_bits_d[6*k+4 +: 2], ctl_bits_d[6*k+2 +: 2]} == 4'b0101);
+            // no island character carries a control token, and no error of one or two bits
+            // turns a TERC4 or guard band code into one, so a control token on all three
+            // channels ends an island in any of its modes, whichever guard band was damaged
+            ctl_all = ctl_valid_d[3*k] & ctl_valid_d[3*k+1] & ctl_valid_d[3*k+2];
+            if (ctl_all && ((mode == MODE_LEAD_GB) || (mode == MODE_BOUNDARY) ||
+                            (mode == MODE_PACKET) || (mode == MODE_TRAIL_GB)))
+                mode = MODE_CONTROL;
 
             case (mode)
                 MODE_VIDEO_GB: begin

@@ -73,6 +73,23 @@ global_route -start_incremental
 set_dont_touch $kept_buffers
 finish_repair
 
+# sizing on the last routes
+# The incremental route that ends a pass can take a repaired net round a macro, and no repair
+# follows it. On the five-output part in run G15 that left a sg13g2_inv_1 at the end of 0.35 pF
+# of wire round the host stores, at -0.674 ns, and further passes only moved such nets
+# elsewhere. Where setup fails here, a last repair sizes cells and moves none, so that no buffer
+# can land across a macro again, and only the nets of the resized cells are routed again.
+if {[sta::worst_slack -max] < 0} {
+    puts [format "groute: sizing from setup slack %.3f ns" [sta::worst_slack -max]]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.05 -sequence size
+    detailed_placement
+    check_placement
+    file delete -force $report
+    global_route -end_incremental -congestion_report_file $report -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 # antennas
 repair_antennas -ratio_margin 30
 check_placement

@@ -299,7 +299,7 @@ port             hook-up
 ``mbist_start``  asynchronous. A rising edge starts a memory BIST run of all 18 SRAMs when
                  ``clk`` is out of reset and no run is active. Tie it low if the chip has
                  no BIST controller.
-``mbist_done``   high from the end of a run until the next start, on ``clk``
+``mbist_done``   high from the end of a run until the next start or ``rst_n``, on ``clk``
 ``mbist_fail``   high with ``mbist_done`` if a macro failed, on ``clk``
 ===============  ==========================================================================
 

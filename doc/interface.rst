@@ -35,7 +35,7 @@ scan_en            in    1         static   south  scan shift enable
 scan_in            in    32        clk      south  chain 31 on ``clk_reg``
 scan_out           out   32        clk      south  chain 31 on ``clk_reg``
 mbist_start        in    1         async    south  rising edge starts memory BIST
-mbist_done         out   1         clk      south  quasi-static status
+mbist_done         out   1         clk      south  high until the next start or ``rst_n``
 mbist_fail         out   1         clk      south  quasi-static status
 =================  ====  ========  =======  =====  ========================================
 
@@ -72,9 +72,23 @@ so. ``reg_addr[1:0]`` is ignored. An address that names no register reads zero
 and ignores writes, and is acknowledged normally.
 
 Local registers answer in a few ``clk_reg`` cycles. A ``clk``-domain register
-is reached through the clock-domain handshake and answers in about seven
-``clk_reg`` cycles plus eight ``clk`` cycles, more when it waits for a memory or
-for a BIST run.
+is reached through the clock-domain handshake. Counted in the RTL's stages
+from the ``clk_reg`` edge that takes the request, ``reg_ack`` rises at most
+6 ``clk_reg`` cycles plus the ``clk`` cycles of this table later:
+
+==========================================  ==========
+register                                    ``clk``
+==========================================  ==========
+global ``clk``-domain register              8
+output register                             10
+log window                                  11
+host window                                 13
+==========================================  ==========
+
+An access takes longer while capture writes the log, while the scheduler reads
+the host store, or until a BIST run ends. A request that follows an access at
+once can first wait for the ``clk`` side to end that access, at most 3 ``clk``
+cycles plus 3 ``clk_reg`` cycles after its ``reg_ack`` rose.
 
 Refused accesses
 ----------------
@@ -84,13 +98,17 @@ stopped (no activity for 64 ``clk_reg`` cycles) or the ``clk`` domain is in
 reset. A refused access completes at once with ``reg_ack``, zero read data and
 ``ERROR.REFUSED`` set, and nothing reaches the ``clk`` domain. If ``rst_n`` is
 asserted or ``clk`` stops while a ``clk``-domain access is under way, the access
-completes the same way as soon as this is seen; a write may or may not have
-been performed, and the reset clears it anyway.
+completes the same way as soon as this is seen, and a write may or may not
+have been performed. After ``rst_n``, every register that such a write could
+have changed is cleared. The host store words are not, but their slot stays
+invalid until ``HOST_VALID`` is set again. After a clock stop, the host can
+read the register back once ``clk`` runs.
 
 Register map
 ============
 
 Addresses are byte addresses. ``RW`` registers read back what was written.
+Bits outside the named fields read zero and ignore writes.
 ``W1C`` bits clear where a one is written. ``RC`` counters clear on any write.
 Counters are 16 bits and stop at ``FFFFh``.
 

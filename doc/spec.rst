@@ -141,7 +141,7 @@ The period tracker decides the class from the sequence of characters:
 * A control token on channel 0 ends a video period. Control characters keep
   the last preamble type: a run of at least four characters with
   ``CTL = 0001`` marks a video preamble, and with ``0101`` a data-island
-  preamble.
+  preamble. A guard band start clears the type.
 * After a video preamble, the first character whose channel 1 is the guard
   band code starts the two-character video guard band, and video follows.
 * After a data-island preamble, the first character whose channels 1 and 2
@@ -165,12 +165,19 @@ Flags and synchronization bits
 A packet character of a channel is flagged when it is not one of the sixteen
 TERC4 codes. A flagged character decodes to ``D = 0``. Channel 0 of a flagged
 packet character does not change HSYNC and VSYNC: the class-3 payload keeps
-the last value decoded from a valid character, so an error in an island never
+the last value decoded from a valid character, so a flagged character never
 makes a sync edge. HSYNC and VSYNC of control and guard-band characters are
 taken as decoded.
 
-The active levels of HSYNC and VSYNC are set in ``CTRL``. A leading edge is the
-first character at which the signal takes its active level.
+The active levels of HSYNC and VSYNC are set in ``CTRL``. A write of ``CTRL``
+makes no edge by itself. A leading edge is the first character at which the
+signal takes its active level.
+
+After a reset or a BIST run, the detectors start from HSYNC and VSYNC low, as
+the outputs send them during reset and fill. An active-high signal that is
+already high on the first character therefore makes a leading edge there. An
+input island under way at the release is not recognized. Its characters leave
+as control characters with HSYNC and VSYNC held.
 
 The input's data-island packets never reach the outputs. Their preambles turn
 into plain control characters (``CTL = 0000``) on the outputs, and their
@@ -192,6 +199,11 @@ forced to two control characters with zero payload, and the outputs schedule
 no island and take no audio word. The first live word is read in the clock of
 the 256th write and reaches the editors 261 clocks after reset release. Each output therefore starts with a full
 control period and never reads a word that was not written since reset.
+A slot is chosen only once the first live word has reached the editor, so
+the opportunities whose choice would come earlier are skipped, among them
+those of edges and blank starts in the first few live characters. A VSYNC
+leading edge among them gets no GCP, and the keep-out of rule 4 after it
+still holds.
 
 The read data are registered at the macro pins and copied to every output
 through three register stages, one copy per output. The front end's period
@@ -305,7 +317,10 @@ Packet bus
 Capture broadcasts each accepted packet as its eight words, one word every
 second clock, so no packet takes fewer than 16 clocks and any 16 consecutive
 clocks hold at most eight bus words. Each output receives the bus through
-register stages of equal depth.
+register stages of equal depth. A kept packet is complete in every output's
+kept buffer 23 clock edges after the edge that loads its last character into
+the input port register, so a choice made in the clock that follows that
+edge or later can take it.
 
 Packet log
 ----------
@@ -440,7 +455,10 @@ output stream:
    trailing guard band before the next island or the video guard band. An
    island also leaves the opportunity of a coming VSYNC leading edge free: its
    trailing guard band ends at least 12 control characters before that
-   opportunity's preamble.
+   opportunity's preamble. This binds every island but the one at that
+   edge's own opportunity (rule 4). The scheduler keeps it at every choice, so
+   an island opened at another opportunity never holds a VSYNC leading edge
+   from 3 characters before its preamble to its end.
 3. An island starts only at an opportunity: the first character 0 that is at
    least 4 characters after (a) the start of a blank that follows video, or
    (b) an HSYNC or VSYNC leading edge. An opportunity is taken when rule 2
@@ -449,10 +467,14 @@ output stream:
 4. At a VSYNC leading edge ``e``, the island taken at opportunity (b) carries
    the General Control Packet as its first packet and ends by ``e + 384``.
    No island character lies in ``[e + 384, e + 660)``, which keeps the control
-   period after VSYNC free for the HDCP neighbor. A VSYNC leading edge that
-   falls inside a running island is skipped as an opportunity, and that frame
-   has no GCP. In the CEA-861 formats the VSYNC leading edge lies on an HSYNC
-   leading edge or half a line from one, where no island runs.
+   period after VSYNC free for the HDCP neighbor. An island whose preamble
+   starts 4 or 5 characters after a VSYNC leading edge is the island at that
+   edge's opportunity, whichever opportunity it was chosen for, and carries
+   the GCP. A VSYNC opportunity is skipped, and that frame has no GCP, only
+   where rule 2 or the keep-out of an earlier edge leaves no room for one
+   packet, or before the outputs are live after a reset (see `Delay line`_).
+   In the CEA-861 formats the VSYNC leading edge lies on an HSYNC leading edge
+   or half a line from one.
 5. An island ends at the first slot for which no packet is eligible, at 18
    packets, or where the next packet would break rule 2 or 4.
 
@@ -474,7 +496,12 @@ this order:
 4. the oldest packet in the kept buffer.
 
 The choice for a slot is made 16 clocks before the slot's first character
-enters the packet assembler, when the previous slot starts. A packet is
+enters the packet assembler, when the previous slot starts. Counted at the
+ports of every output, the clock edge that registers the choice comes 26
+edges before the edge that loads the slot's first character pair into the
+output port register, ``aud_ready`` falls for the slot's audio FIFO reads 25
+edges before it, and the FIFO macro reads the slot's first word 24 edges
+before it. A packet is
 eligible only if it is complete at that moment (the eighth word written, or
 the host slot pending and valid), because the first four character pairs of a
 packet carry bits of every word and the parity covers them all. The prefetch
@@ -514,6 +541,13 @@ clk_reg    host, north            20 ns      register-port capture, handshake, s
 170 MHz at HDMI 1.4's highest TMDS character rate of 340 MHz, and may stop
 when the PHY loses lock. The clocks are
 asynchronous to each other.
+
+The input follows a video timing whose HSYNC leading edges, blank starts and
+video guard bands each come at least 512 characters after the one before, and
+whose VSYNC leading edges come at least 1,150 characters after the one
+before, as in every CEA-861 format. The scheduler ignores an earlier one, so
+shorter lines or frames are outside the design, and an output may then skip
+opportunities and GCPs.
 
 =========  ========  =====================================================  ==========
 reset      domain    behaviour                                              min. length
@@ -835,7 +869,8 @@ a write, r0, and r0 through port B), 2,816 test clocks, and 8 more for entry
 and exit, so the data path is held for exactly 2,824 clocks whatever the
 number of outputs.
 
-``mbist_done`` rises when a run ends and stays high until the next start.
+``mbist_done`` rises when a run ends and stays high until the next start or
+``rst_n``.
 ``mbist_fail`` is high with it if any macro failed. ``BIST_RESULT`` gives one
 fail bit per macro:
 

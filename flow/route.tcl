@@ -85,8 +85,10 @@ if {$violations > 0} {
 # Placement and global-route estimates overstate the long nets from the aud_data ports to the
 # audio FIFOs, so a few of their data inputs can still miss hold once extracted. Only the nets
 # that the repair or the legalizer touched are routed again, and the new nets are timed on
-# estimates until the layout is extracted once more.
-if {[sta::worst_slack -min] < 0} {
+# estimates until the layout is extracted once more. The repair runs below route_hold_margin
+# (flow/settings.tcl), not below zero, because sign-off reads some hold paths worse than this
+# extraction does.
+if {[sta::worst_slack -min] < $route_hold_margin} {
     set block [ord::get_db_block]
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -97,7 +99,7 @@ if {[sta::worst_slack -min] < 0} {
     # placed cells as they are, which took the repair from 1,014 hold buffers to 13 on run D7
     set hold_options [expr {[info exists ::env(PNR_HOLD_REPAIR_OPTIONS)] ? $::env(PNR_HOLD_REPAIR_OPTIONS) : ""}]
     global_route -start_incremental
-    repair_timing -hold -hold_margin 0.05 {*}$hold_options
+    repair_timing -hold -hold_margin $route_hold_margin {*}$hold_options
     detailed_placement
     check_placement
 

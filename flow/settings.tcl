@@ -34,6 +34,12 @@ set scan_flop sg13g2_sdfrbp_1
 # holds slews to 1 ns, well under the cells' own limits (up to 2.5 ns), because a 1.8 ns slew on
 # a long register-read select cost 0.6 ns of setup once the layout moved (run K1)
 set repair_max_slew 1.0
+
+# Sign-off reads capacitance at 1.12 times the extracted value with the fill in place, and on the
+# four-output part of run G15 it read the hold of scan_in[5] into a host store's read register,
+# whose clock comes late behind the store's capture gate, at -0.025 ns against +0.030 ns here
+# after extraction. The hold repair after routing aims at 0.08 ns to cover that.
+set route_hold_margin 0.08
 set repair_cap_margin 15
 set repair_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2}
 

@@ -15,7 +15,9 @@ rebuild of release 1.0 (rows SG-1 to SG-6), and each row was then read against
 release 1.0's layout timed at 5.882 ns (run T170). The plan of the four-output
 part was reviewed against the five-output part's tree, outline rule and CI
 (rows DV-1 to DV-3), and the power recovery of release 1.4 against the
-rebuilt release 1.3 layout of run P0 (rows PW-1 to PW-4).
+rebuilt release 1.3 layout of run P0 (rows PW-1 to PW-4). Two defects of
+release 1.4's RTL, at the decoder and at the register port, are rows DF-1
+and DF-2.
 Each row names the test or run that covers the case. Runs are the testbench
 runs of ``tb/`` (``+test=NAME``) and the flow runs recorded in ``runs/``.
 The status column says where the case stands in the current design.
@@ -524,4 +526,38 @@ The status column says where the case stands in the current design.
        ``scripts/power_breakdown.py`` splits it by class and unit.
      - the tree-stage table of ``runs/P1.rst`` (runs PC0 to PC4), before and
        after each change
+     - met
+   * - DF-1
+     - One inverted bit in channel 1 or 2 of an input island's first trailing
+       guard band character started a 32-character packet at the last packet
+       boundary, and further packets ran over the control period, the video
+       preamble, the video guard band and the video until a later guard band
+       fell on a boundary. On every output 4,192 to 5,560 video characters
+       left as control characters, HSYNC and VSYNC were taken from channel 0
+       of the video, and capture counted each stretch.
+     - serious
+     - A character with a control token on all three channels ends the
+       island in any mode of the tracker (``spec.rst``, Character classes).
+       No island character carries a control token, and every TERC4 and
+       guard band code is at least 3 bits from every control token, so a
+       damaged packet character still never ends an island early.
+     - ``bch``, its last frame of islands with a guard band flip each,
+       which fails on the RTL before the change
+     - met
+   * - DF-2
+     - The ``clk`` activity bit toggled every ``clk``. With ``clk`` at
+       10.0 ns against ``clk_reg`` at 20.0 ns, ``clk_reg`` sampled it as
+       standing still, so ``STATUS.CLK_ACTIVE`` read 0 and every
+       ``clk``-domain access was refused. With ``clk`` 0.2 to 0.8% away from
+       twice ``clk_reg`` the bit dropped for a cycle or two in each beat, and
+       an access could end refused after the ``clk`` side had performed it.
+     - serious
+     - The bit changes every fourth ``clk``. At 170 MHz each level lasts
+       23.5 ns, longer than a ``clk_reg`` period, and at 12.6 MHz the bit
+       changes every 16 ``clk_reg`` cycles, against the 64 of the monitor.
+       The other crossings from ``clk`` to ``clk_reg`` (acknowledge level,
+       interrupt, BIST busy, the released reset and the held read data)
+       change only on events, never at the rate of ``clk``.
+     - ``clkstop``, its last step at four phases of ``clk`` against
+       ``clk_reg``, which fails on the RTL before the change
      - met

@@ -1056,10 +1056,10 @@ inside the core is in ``doc/floorplan.rst``.
 RTL freeze
 ----------
 
-The RTL of release 1.4 is frozen at commit bc269a0, the last commit that
+The RTL of release 1.5 is frozen at commit 575613b, the last commit that
 changed ``rtl/``. It differs from release 1.0's in the changes below, each
 with its reason. Releases 1.1 to 1.3 were frozen at commit df34f0e, after the
-first three.
+first three, and release 1.4 at commit bc269a0, before the last two.
 
 =========================  ==============================================  =======================================
 change                     reason                                          commit
@@ -1077,6 +1077,12 @@ register groups            and about 2,100 registers were idle in over
 removal of the cancelled-  unreachable, as ``make prove_host_cancel``      bc269a0 (``rtl/island_scheduler.v``,
 copy branch and the store  proves                                          ``rtl/host_store.v``)
 ``cancel`` output
+a control token on all     one flipped bit in the first trailing guard     575613b (``rtl/rx_frontend.v``)
+three channels ends an     band sent about two lines of every output as
+input island               control characters (design review DF-1)
+the ``clk`` activity bit   ``clk`` at twice ``clk_reg`` read as stopped,   575613b (``rtl/reg_if.v``)
+changes every fourth       and every ``clk``-domain access was refused
+clock                      (design review DF-2)
 =========================  ==============================================  =======================================
 
 Release 1.0's RTL was frozen at commit f444e24.

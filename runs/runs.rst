@@ -189,6 +189,10 @@ FR14  2026-12-27  5d6dedd        4  release 1.4, part   +0.266    0         +0.0
 FE14  2026-12-27  5d6dedd        4  release 1.4, ECO    +0.266    0         +0.057  n/a       0          1,795,401
 R14   2026-12-27  5d6dedd        5  release 1.4, part   +0.251    0         +0.060  149       0          2,143,947
 RE14  2026-12-27  5d6dedd        5  release 1.4, ECO    +0.251    0         +0.060  n/a       0          2,143,947
+G15   2026-12-27  575613b        4  finish, sign-off    +0.272    0         -0.025  n/a       0          1,795,896
+G15   2026-12-27  575613b        5  global route        -0.741    -0.80     n/a     n/a       n/a        2,145,814
+G16   2026-12-27  575613b        4  finish, sign-off    +0.272    0         +0.034  n/a       0          1,795,896
+G16   2026-12-27  575613b        5  finish, sign-off    +0.276    0         +0.062  n/a       0          2,145,814
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -350,4 +354,7 @@ FR14, FE14     ``make signoff RELEASE=1 PART=vychegda_rpt4_170`` from a clean ch
 R14, RE14      ``make signoff RELEASE=1`` from the same checkout, beside FR14: SIGNOFF PASS
                for the part and its ECO; route DEF, ECO DEF and GDS equal to S14's and
                SC14's (``runs/signoff.rst``)
+G15, G16       both parts built with ``make eco_gds`` from 575613b, release 1.5's RTL,
+               with the scripts of 575613b and of ad5a5f9, and the sign-off's slack and
+               electrical checks alone on each finished layout (``runs/G15.rst``)
 =============  ===============================================================================

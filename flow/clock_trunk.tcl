@@ -601,10 +601,14 @@ proc tap_deficits {} {
     set middles [dict map {inst pins} $::tap_registers {tap_middle $inst}]
     # The target is the latest register tap. A macro tap's capture registers sit behind their gate
     # and come later than any register tap, and padding every tap up to them put the mean arrival,
-    # from which the port budgets count, 0.14 ns after release 1.3's at the slow corner.
+    # from which the port budgets count, 0.14 ns after release 1.3's at the slow corner. Where the
+    # latest capture registers would still come more than clock_capture_room after the target, as
+    # on the four-output part of release 1.5 (0.39 ns of skew), the target moves up to that.
     if {![info exists ::balance_target]} {
         set register_middles [dict filter $middles script {inst middle} {expr {[get_full_name $inst] ni $::macro_taps}}]
-        set ::balance_target [tcl::mathfunc::max {*}[dict values $register_middles]]
+        set capture_middles [dict filter $middles script {inst middle} {expr {[get_full_name $inst] in $::macro_taps}}]
+        set ::balance_target [tcl::mathfunc::max {*}[dict values $register_middles] \
+            [expr {[tcl::mathfunc::max {*}[dict values $capture_middles]] - $::clock_capture_room}]]
         foreach {inst middle} [lsort -stride 2 -index 1 -real -decreasing $middles] {
             puts [format "clock tree: tap %-24s middle %.3f ns" [get_full_name $inst] $middle]
         }

@@ -87,7 +87,13 @@ if {$violations > 0} {
 # that the repair or the legalizer touched are routed again, and the new nets are timed on
 # estimates until the layout is extracted once more. The repair runs below route_hold_margin
 # (flow/settings.tcl), not below zero, because sign-off reads some hold paths worse than this
-# extraction does.
+# extraction does. Registers that take data from an input port are repaired with a larger hold
+# uncertainty on their clock pins (route_port_hold_uncertainty).
+set data_ports [get_ports {rx_data* aud_data* aud_valid* reg_req reg_we reg_addr* reg_wdata* scan_in*}]
+set port_registers [get_pins -of_objects [get_cells -of_objects [get_fanout -from $data_ports -endpoints_only]] \
+    -filter "is_register_clock"]
+set_clock_uncertainty -hold $route_port_hold_uncertainty $port_registers
+puts "route: [llength $port_registers] clock pins of registers behind data ports"
 if {[sta::worst_slack -min] < $route_hold_margin} {
     set block [ord::get_db_block]
     set places [dict create]

@@ -40,6 +40,11 @@ set repair_max_slew 1.0
 # whose clock comes late behind the store's capture gate, at -0.025 ns against +0.030 ns here
 # after extraction. The hold repair after routing aims at 0.08 ns to cover that.
 set route_hold_margin 0.08
+# On the four-output part of run FT15 sign-off read scan_in[4] into a host store's read register
+# at -0.028 ns, 0.108 ns below this stage's figure after the repair: a port path shares no clock
+# path with its capture register to cancel the 1.12 times larger wires of sign-off's hold
+# timing. Those registers are repaired with the clocks' 0.05 ns and 0.12 ns more.
+set route_port_hold_uncertainty 0.17
 set repair_cap_margin 15
 set repair_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfrbpq_* sg13g2_sdfbbp_* sg13g2_sdfrbp_2}
 

@@ -193,6 +193,12 @@ G15   2026-12-27  575613b        4  finish, sign-off    +0.272    0         -0.0
 G15   2026-12-27  575613b        5  global route        -0.741    -0.80     n/a     n/a       n/a        2,145,814
 G16   2026-12-27  575613b        4  finish, sign-off    +0.272    0         +0.034  n/a       0          1,795,896
 G16   2026-12-27  575613b        5  finish, sign-off    +0.276    0         +0.062  n/a       0          2,145,814
+FS15  2026-12-27  575613b        4  record, stopped     +0.272    0         +0.034  83        0          1,795,896
+S15   2026-12-27  575613b        5  record, extra DRC   +0.276    0         +0.062  71        0          2,145,814
+FT15  2026-12-27  575613b        4  record, extra DRC   +0.284    0         -0.028  83        0          1,795,896
+G17   2026-12-27  575613b        5  clock tree, route   +0.266    0         +0.082  n/a       0          2,145,814
+G18   2026-12-27  575613b        5  finish, sign-off    +0.276    0         +0.062  n/a       0          2,145,814
+G18   2026-12-27  575613b        4  finish, sign-off    +0.284    0         +0.022  n/a       0          1,795,896
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -354,7 +360,19 @@ FR14, FE14     ``make signoff RELEASE=1 PART=vychegda_rpt4_170`` from a clean ch
 R14, RE14      ``make signoff RELEASE=1`` from the same checkout, beside FR14: SIGNOFF PASS
                for the part and its ECO; route DEF, ECO DEF and GDS equal to S14's and
                SC14's (``runs/signoff.rst``)
-G15, G16       both parts built with ``make eco_gds`` from 575613b, release 1.5's RTL,
-               with the scripts of 575613b and of ad5a5f9, and the sign-off's slack and
-               electrical checks alone on each finished layout (``runs/G15.rst``)
+G15, G16       both parts built with ``make eco_gds`` from 575613b's RTL, with the
+               scripts of 575613b and of ad5a5f9, and the sign-off's slack and electrical
+               checks alone on each finished layout (``runs/G15.rst``)
+FS15           ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a clean checkout of
+               d1dfffe, stopped after ``make check_clocks`` failed at 0.392 ns of skew
+               (``runs/G15.rst``)
+S15, SC15      ``make signoff`` (``--record``) from a clean checkout of d1dfffe, with the
+               extra rules: the part SIGNOFF PASS, 29 checks (``runs/signoff.rst``)
+FT15, FTC15    ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a clean checkout of
+               d3216f6, with the extra rules: the part SIGNOFF FAIL on hold alone
+               (``runs/signoff.rst``)
+G17            three trials on the five-output part's clock arrival, each judged at the
+               clock tree stage or after routing, none kept (``runs/G15.rst``)
+G18            both parts built from ecf90a2 and the sign-off's slack check alone on each
+               finished layout (``runs/G15.rst``)
 =============  ===============================================================================

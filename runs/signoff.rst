@@ -1,3 +1,33 @@
+S15, SC15, FT15 and FTC15: record runs of the RTL after release 1.4
+===================================================================
+
+``make signoff`` (five outputs) ran on a clean checkout of d1dfffe and ``make
+signoff PART=vychegda_rpt4_170`` on one of d3216f6, each with ``--record``,
+the kit's extra DRC rules, an empty ``build/`` under ``/var/cache`` and an
+empty home folder. S15 ran first beside FS15, a four-output run on d1dfffe
+that was stopped after ``make check_clocks`` failed on its layout
+(``runs/G15.rst``), and then beside FT15.
+
+S15, the five-output part::
+
+   PASS  mutants      2 of 2 items passed, 4024 s
+   PASS  drc          3 of 3 items passed, 4382 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+FT15, the four-output part::
+
+   FAIL  slack        37 of 39 items passed, 547 s
+           fail hold/func/fast_1p32V_m40C: -0.027926 ns (at least 0), scan_in[4] to g_out[3].u_editor.u_host.u_ram.dout_q[40]$_DFF_PP0_/SCD; 2 of 22247 endpoints miss, by 0.03385 ns in all
+   PASS  drc          3 of 3 items passed, 3620 s
+   SIGNOFF FAIL vychegda_rpt4_170 (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Both DRC runs took 862 rules with no marker, and the bench's 15 runs passed
+in both (the five-output runs took 42 s in all under the load of both
+sequences, over the 40 s that the command advises). S15's mean clk arrival
+misses release 1.4's 0.1 ns from release 1.3's, and FT15's hold failure is
+mended in ecf90a2 (``runs/G15.rst``). Neither part's rows are written to
+``runs/signoff.csv``, which keeps release 1.4's.
 
 
 FR14, FE14, R14 and RE14: release 1.4, both parts and their ECOs

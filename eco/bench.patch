@@ -1,6 +1,6 @@
 --- a/model/vrpt_model_pkg.sv
 +++ b/model/vrpt_model_pkg.sv
-@@ -360,12 +360,14 @@
+@@ -363,12 +363,14 @@
      endcase
    endfunction
  
@@ -16,7 +16,7 @@
      return rules;
    endfunction
  
-@@ -454,6 +456,7 @@
+@@ -457,6 +459,7 @@
      longint gcp_changed;
      int kept_sent;
      int kept_skipped;
@@ -24,7 +24,7 @@
      int audio_sent;
      int host_sent;
      int host_raced;
-@@ -626,6 +629,7 @@
+@@ -629,6 +632,7 @@
          end
          void'(kept.pop_front());
          kept_sent++;
@@ -84,9 +84,18 @@
    control_fill_slot(0, 14, 7);
    control_fill_slot(0, 15, 7);
  
+@@ -1084,7 +1085,7 @@
+   if (data !== 32'h3)
+     $error("%s: CTRL = %h", where, data);
+   reg_read(map_rule(k, 1), data);
+-  if (data !== rule_reset_value(1))
++  if (data !== rule_reset_value(k, 1))
+     $error("%s: rule 1 of output %0d = %h", where, k, data);
+   reg_write(map_rule(k, 15), rule);
+   reg_read(map_rule(k, 15), data);
 --- a/tb/vychegda_rpt_tb.sv
 +++ b/tb/vychegda_rpt_tb.sv
-@@ -372,6 +372,7 @@
+@@ -377,6 +377,7 @@
      case (type_mix)
        1: return (r < 50) ? 8'h82 : (r < 80) ? 8'h84 : 8'h81;
        2: return (r < 25) ? 8'h82 : (r < 45) ? 8'h84 : (r < 60) ? 8'h81 : (r < 75) ? 8'h83 : (r < 88) ? 8'h00 : 8'h02;
@@ -94,7 +103,7 @@
        default: return (r < 40) ? 8'h82 : (r < 60) ? 8'h84 : (r < 75) ? 8'h81 : (r < 88) ? 8'h00 : 8'h02;
      endcase
    endfunction
-@@ -743,7 +744,7 @@
+@@ -763,7 +764,7 @@
      for (int k = 0; k < NUM_OUTPUTS; k++) begin
        host_valid_now[k] = 16'h0;
        if (full) begin
@@ -103,7 +112,7 @@
          rule_default_now[k] = 32'h0;
          host_line_now[k] = 16'h0;
          board[k].set_gcp(8'h00, 8'h00, cycle);
-@@ -1430,7 +1431,7 @@
+@@ -1450,7 +1451,7 @@
      islands_on = 1'b1;
      island_packets_max = 3;
      island_percent = 70;
@@ -112,7 +121,7 @@
      for (int k = 0; k < NUM_OUTPUTS; k++) begin
        audio_mode[k] = 0;
        audio_interval[k] = 600.0 + 37.0 * k;
-@@ -1440,6 +1441,15 @@
+@@ -1460,6 +1461,15 @@
      strict_after_now();
      wait_lines(20);
      drain_and_check(10);

@@ -22,6 +22,21 @@ FT15, the four-output part::
    PASS  drc          3 of 3 items passed, 3620 s
    SIGNOFF FAIL vychegda_rpt4_170 (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
 
+SC15 and FTC15, the ECOs, failed in bench and in every check that runs the
+bench, because the ECO's bench did not build::
+
+   ERROR bench        0 of 1 items passed, 4 s
+           error run: the bench does not build: %Error: build/rpt4_170/eco/tb/tests_control.svh:1088:16: Missing argument on non-defaulted argument 'i' in function call to FUNC 'rule_reset_value'
+   SIGNOFF FAIL vychegda_rpt_170_eco (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults, record
+
+The new ``clkstop`` phase called the bench's rule reset function, whose
+signature the ECO's bench patch changes, and the patch did not cover the
+call. Commit 5560c5c patches it, and the ECO's design and bench checks then
+pass on the four-output part. Every ECO check of the project passed in both
+sequences: the ECO took five spares 12.4 to 92.6 um from their registers on
+the five-output part, ``check_base_layers`` found every base layer equal,
+and ``eco_paths`` passed.
+
 Both DRC runs took 862 rules with no marker, and the bench's 15 runs passed
 in both (the five-output runs took 42 s in all under the load of both
 sequences, over the 40 s that the command advises). S15's mean clk arrival

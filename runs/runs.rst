@@ -199,6 +199,7 @@ FT15  2026-12-27  575613b        4  record, extra DRC   +0.284    0         -0.0
 G17   2026-12-27  575613b        5  clock tree, route   +0.266    0         +0.082  n/a       0          2,145,814
 G18   2026-12-27  575613b        5  finish, sign-off    +0.276    0         +0.062  n/a       0          2,145,814
 G18   2026-12-27  575613b        4  finish, sign-off    +0.284    0         +0.022  n/a       0          1,795,896
+FU15  2026-12-27  575613b        4  record, extra DRC   +0.284    0         +0.022  83        0          1,795,896
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -375,4 +376,7 @@ G17            three trials on the five-output part's clock arrival, each judged
                clock tree stage or after routing, none kept (``runs/G15.rst``)
 G18            both parts built from ecf90a2 and the sign-off's slack check alone on each
                finished layout (``runs/G15.rst``)
+FU15           ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a clean checkout of
+               ecf90a2, with the extra rules: the part SIGNOFF PASS, 29 checks; its ECO's run
+               was not waited for (``runs/signoff.rst``)
 =============  ===============================================================================

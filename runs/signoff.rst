@@ -37,6 +37,20 @@ sequences: the ECO took five spares 12.4 to 92.6 um from their registers on
 the five-output part, ``check_base_layers`` found every base layer equal,
 and ``eco_paths`` passed.
 
+FU15 repeated the four-output sequence on a clean checkout of ecf90a2, with
+the hold repair behind the data ports, beside CI. Every project check passed
+but the listed trial route, and the part signed off::
+
+   PASS  mutants      2 of 2 items passed, 2963 s
+   PASS  drc          3 of 3 items passed, 3380 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt4_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.284 ns, hold +0.022 ns, 109.9 mW, IR 0.535%, mean clk arrival
+2.368, 1.532 and 1.067 ns at the slow, typical and fast corners (release
+1.3: 2.283, 1.469 and 1.016 ns). Its ECO's run, from the same checkout,
+carries the bench patch from before 5560c5c, and was not waited for.
+
 Both DRC runs took 862 rules with no marker, and the bench's 15 runs passed
 in both (the five-output runs took 42 s in all under the load of both
 sequences, over the 40 s that the command advises). S15's mean clk arrival

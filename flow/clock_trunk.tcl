@@ -114,8 +114,12 @@ proc route_points {from to} {
 }
 
 # the point from which the longest path to the given points is shortest, on a grid of 20 x 20
+# over the points and the clear legs between them and their centre: with every point at the middle
+# of the west column's macros, a grid over the points alone put the west macro branch in the
+# middle too, from where every path to a tap runs round a macro's end
 proc branch_point {points} {
-    set xs [lmap point $points {lindex $point 0}]
+    set middle [centroid $points]
+    set xs [concat [lmap point $points {lindex $point 0}] [lmap point $points {leg_x $middle $point}]]
     set ys [lmap point $points {lindex $point 1}]
     set left [tcl::mathfunc::min {*}$xs]
     set bottom [tcl::mathfunc::min {*}$ys]
@@ -283,6 +287,120 @@ set port_sinks [dict create]
 foreach sink $sinks {
     dict set port_sinks [get_full_name $sink] $sink
 }
+# A capture gate stands in the middle of the registers that it clocks, which line its macro's pin
+# edge, so that its tree starts among them. The placer puts a gate by its enable logic: one host
+# store's capture gate of the five-output part stood on the far side of its macro, 125 um from its
+# registers. A gate whose registers lie across two or more macros of the west column moves too:
+# from the placer's place, the tree builder's tree behind the mbist gate ran a branch 450 um east to
+# the macros' end and back, and its tap set the five-output part's balance target 0.06 ns after the
+# next. The other gates stay where the placer put them: with every gate moved, the four-output
+# part's latest register sat behind one of output 3's rule gates, whose registers lie on both sides
+# of a host store, and the routed spread came to 0.35 ns (run G19).
+proc move_to_registers {gate} {
+    set registers [registers_below $gate]
+    lassign [free_spot {*}[centroid [lmap pin $registers {pin_location $pin}]]] x y
+    set inst [sta::sta_to_db_inst $gate]
+    set box [$inst getBBox]
+    $inst setLocation [expr {[dbu $x] - [$box getDX] / 2}] [expr {[dbu $y] - [$box getDY] / 2}]
+}
+
+# sinks as {pin x y}, cut in two along their longer extent until each part holds no more than
+# size, each cut in proportion to the groups on either side
+proc split_sinks {members size} {
+    if {[llength $members] <= $size} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $index $members]
+    set groups [expr {int(ceil([llength $members] / double($size)))}]
+    set cut [expr {int(round([llength $members] * ($groups / 2) / double($groups)))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_sinks [lrange $sorted $cut end] $size]]
+}
+
+# A capture gate's tree is built from the registers up: a leaf at the middle of each group of up
+# to eight registers, cut by split_sinks, then a level above each group of up to eight leaves, and
+# so on, with a root beside the gate wherever the gate would drive more than one buffer. The host
+# stores' 64 capture registers stand 700 um along the pin edge, and the tree builder gave them
+# three or four levels and 0.65 to 0.88 ns behind the gate: their taps set the balance target of
+# every other tap. Built here, they take two levels and about 0.5 ns. The other gates' registers
+# lie in clusters up to 1,700 um apart, which this builder left up to 0.28 ns apart (run G19), so
+# their trees stay with the tree builder.
+proc capture_tree {net} {
+    set gate [get_property [get_pins -of_objects $net -filter "direction == output"] instance]
+    set name clk_capture_[regsub -all {\s} [dict get $::capture_roles [get_full_name $gate]] _]
+    set members {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[is_tree_cell [get_property $load instance]]} {
+            error "capture tree $name: [get_full_name $load] is not a register"
+        }
+        lappend members [list $load {*}[pin_location $load]]
+    }
+    set registers [llength $members]
+    set levels 0
+    set buffers 0
+    set cell $::capture_leaf_buffer
+    while {$levels == 0 || [llength $members] > 1} {
+        set groups [split_sinks $members $::fanout_limit]
+        set level {}
+        foreach group $groups {
+            set location [centroid [lmap member $group {lrange $member 1 2}]]
+            if {[llength $groups] == 1 && $levels > 0} {
+                # the root, beside the gate
+                set location [pin_location [get_pins -of_objects $gate -filter "direction == output"]]
+            }
+            set input [tree_buffer ${name}_${levels}_[llength $level] [lmap member $group {lindex $member 0}] $location $cell]
+            lassign [pin_location $input] x y
+            lappend level [list $input $x $y]
+            [$::block findNet [get_full_name [get_nets -of_objects [get_pins -of_objects [get_property $input instance] \
+                -filter "direction == output"]]]] setSigType CLOCK
+        }
+        incr buffers [llength $level]
+        incr levels
+        set members $level
+        set cell $::capture_branch_buffer
+    }
+    [$::block findNet [get_full_name $net]] setSigType CLOCK
+    puts [format "clock tree: %s, %d registers, %d buffers on %d levels" $name $registers $buffers $levels]
+}
+
+# macros that stand between the given register clock pins, with registers below and above each
+# within its width
+proc macros_between {pins} {
+    set points [lmap pin $pins {pin_location $pin}]
+    set count 0
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        set below 0
+        set above 0
+        foreach point $points {
+            lassign $point x y
+            if {$x > $left && $x < $right} {
+                if {$y < $bottom} {
+                    incr below
+                } elseif {$y > $top} {
+                    incr above
+                }
+            }
+        }
+        if {$below && $above} {
+            incr count
+        }
+    }
+    return $count
+}
+
+foreach sink $sinks {
+    set cell [get_property $sink instance]
+    if {[get_property [get_property $cell liberty_cell] is_clock_gate] && [macros_between [registers_below $cell]] > 1} {
+        puts "clock tree: [get_full_name $cell] moves to the middle of its registers, which lie across [macros_between [registers_below $cell]] macros"
+        move_to_registers $cell
+    }
+}
+
+set capture_roles [dict create]
 set macro_feeds [dict create]
 dict for {role macro} [find_macros] {
     set wrapper [regsub {\.u_macro$} [string map {\\ {}} [$macro getName]] {}]
@@ -299,6 +417,8 @@ dict for {role macro} [find_macros] {
     set capture_count 0
     set capture_gate [get_cells -quiet "$wrapper.u_capture_gate.u_cell"]
     if {$capture_gate ne ""} {
+        move_to_registers $capture_gate
+        dict set capture_roles [get_full_name $capture_gate] $role
         set pin "[get_full_name $capture_gate]/CLK"
         if {[dict exists $port_sinks $pin]} {
             lappend capture_pins [dict get $port_sinks $pin]
@@ -405,10 +525,20 @@ dict for {region roles} $macro_regions {
             [llength $clock_pins] $count]
     }
     if {[dict size [dict get $taps $region]] > $fanout_limit} {
+        # Each macro tap lies the same number of repeaters from the macro branch, on the path round
+        # the macros, as a register tap from its region's branch. Fed straight from the branch,
+        # the four-output part's west macro taps came 0.23 to 0.30 ns later routed than estimated.
         set point [branch_point $points]
         set name clk_macros_$region
-        dict set feeds $region $name [list [tree_buffer $name $inputs $point] $point]
-        puts "clock tree: $region macro taps on the macro branch $name"
+        set repeaters 0
+        foreach location $points {
+            set repeaters [expr {max($repeaters, [repeaters_for [path_length [route_points $point $location]]])}]
+        }
+        set loads [lmap input $inputs location $points role $roles {
+            repeat_path clk_tap_[regsub -all {\s} $role _]_feed $input [route_points $point $location] $repeaters
+        }]
+        dict set feeds $region $name [list [tree_buffer $name $loads $point] $point]
+        puts "clock tree: $region macro taps on the macro branch $name, $repeaters repeaters on each feed"
     } else {
         foreach role $roles {
             set name [dict get $macro_tap_of $role]
@@ -478,60 +608,35 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# capture gates
-set capture_gates {}
-dict for {role feed} $macro_feeds {
-    set gate [get_property [lindex $feed 1] instance]
-    if {[get_property [get_property $gate liberty_cell] is_clock_gate]} {
-        lappend capture_gates [get_full_name $gate]
-    }
-}
-
-# leaves
-# Gated trees are built first, deepest first, so that the tap trees see the time behind each gate
-# and balance it. Built in one run with the taps, gated registers came out up to 0.9 ns later than
-# the rest of their tap.
-set gate_levels {}
-set level [lsearch -all -inline -not [lmap pin $sinks {
-    expr {[get_property [get_property [get_property $pin instance] liberty_cell] is_clock_gate] ? [get_property $pin instance] : ""}
-}] {}]
-while {[llength $level]} {
-    set nets [lmap gate $level {get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]}]
-    lappend gate_levels $nets
-    set level {}
-    foreach load [get_pins -of_objects $nets -filter "direction == input"] {
-        set cell [get_property $load instance]
-        if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
-            lappend level $cell
-        }
-    }
-}
-
+# gated trees
+# Each gate's tree is built ahead of the taps' trees, so that the tree builder sees the time behind
+# each gate and balances it against the tap's other registers. Built in one run with the taps,
+# gated registers came out up to 0.9 ns later than the rest of their tap. A capture gate's tree is
+# built by capture_tree, the others by the tree builder in one run, which needs every gate on the
+# clock port: no gate stands behind another.
 # The tree builder keeps a tap's own net to the fanout limit only where the design carries one, and
 # the Liberty default alone let it hang up to 27 loads on a tap.
 set_max_fanout $fanout_limit [current_design]
-# A capture gate's tree is built in a run of its own with the tree builder's own cells. Built with
-# the other gated trees, it put the capture registers 0.27 ns after the mean arrival, over the
-# skew limit.
-foreach nets [lreverse $gate_levels] {
-    set capture_nets {}
-    set other_nets {}
-    foreach net $nets {
-        set gate [get_full_name [get_property [get_pins -of_objects $net -filter "direction == output"] instance]]
-        if {$gate in $capture_gates} {
-            lappend capture_nets $net
+set gated_nets {}
+set port_gates 0
+foreach sink $sinks {
+    set cell [get_property $sink instance]
+    if {[get_property [get_property $cell liberty_cell] is_clock_gate]} {
+        incr port_gates
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        if {[dict exists $capture_roles [get_full_name $cell]]} {
+            capture_tree $net
         } else {
-            lappend other_nets $net
+            lappend gated_nets $net
         }
     }
-    if {[llength $other_nets]} {
-        clock_tree_synthesis -clk_nets $other_nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$gated_tree_options \
-            {*}$leaf_tree_options
-    }
-    if {[llength $capture_nets]} {
-        clock_tree_synthesis -clk_nets $capture_nets -sink_clustering_size $fanout_limit {*}$tree_options
-    }
 }
+set design_gates [llength [get_cells -hierarchical -filter "is_clock_gate == true"]]
+if {$design_gates != $port_gates} {
+    error "clock tree: $port_gates of $design_gates clock gates on the clock port"
+}
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $fanout_limit {*}$tree_options {*}$gated_tree_options \
+    {*}$leaf_tree_options
 set leaf_nets $lead_nets
 foreach inst $tap_buffers net $tap_nets {
     if {[get_full_name $inst] ni $macro_taps} {
@@ -579,8 +684,9 @@ dict for {role feed} $macro_feeds {
 # tap balance
 # A tap whose tile holds no deep gate comes out earlier than one that does. Pad buffers go in front
 # of the earlier taps until the middle of each tap's register arrivals, late at the slow corner,
-# meets that of the latest tap. The first round puts one pad before every early tap, each round
-# measures the delay that a pad adds, and the size of the pad next to each tap is picked last.
+# meets that of the latest tap. The first round puts one pad before every tap that is early by
+# more than half a pad, each round measures the delay that a pad adds, and the size of the pad next
+# to each tap is picked last.
 set tap_registers [dict create]
 foreach inst $tap_buffers {
     set pins [registers_below $inst]
@@ -624,9 +730,11 @@ proc add_pad {inst} {
     dict lappend ::pads $inst [lindex $::tree_buffers end]
 }
 
+# half of the 0.1 ns that a pad added in the balance rounds of earlier layouts
+set half_pad 0.05
 set pads [dict create]
 set deficits [tap_deficits]
-set added [dict map {inst deficit} $deficits {expr {$deficit > 0.0}}]
+set added [dict map {inst deficit} $deficits {expr {$deficit > $half_pad}}]
 for {set round 0} {$round < 5} {incr round} {
     dict for {inst count} $added {
         for {} {$count > 0} {incr count -1} {

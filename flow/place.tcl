@@ -29,6 +29,82 @@ buffer_ports -inputs -outputs
 
 global_placement -timing_driven -routability_driven -density $density
 
+# capture in the corridor
+# Capture sends its packets east over the bus and writes the log four words at a time. The placer
+# once drew it out of the spine's height, into the strip north of the five-output part's log and
+# across the host stores (runs G15 and G17): repair buffers there were routed round the stores, and
+# the west column's clock taps came 0.25 ns late. Where more than half of capture's registers lie
+# outside the height of the delay-line macros and the log, placement runs again with capture's
+# registers and the logic of their data inputs, back to other registers and the ports, fenced to
+# the corridor east of the delay-line macros at the spine's height.
+set macros [find_macros]
+set column_boxes [lmap role {DL_A DL_B LOG} {[dict get $macros $role] getBBox}]
+set column_bottom [tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]]
+set column_top [tcl::mathfunc::max {*}[lmap box $column_boxes {$box yMax}]]
+set capture_cells [dict create]
+set outside 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match u_capture.* $name] && ![string match u_capture.u_log.* $name]} {
+        dict set capture_cells $name $inst
+        set y [lindex [$inst getLocation] 1]
+        if {$y < $column_bottom || $y > $column_top} {
+            incr outside
+        }
+    }
+}
+set capture_registers [dict size $capture_cells]
+puts [format "place: %d of %d capture registers outside the height of the delay line and the log" $outside $capture_registers]
+set capture_group ""
+if {2 * $outside > $capture_registers} {
+    set frontier [dict values $capture_cells]
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            set register [is_flop [[$inst getMaster] getName]]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || ($register && [[$iterm getMTerm] getName] ne "D")} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    set cell [$driver getInst]
+                    set master [$cell getMaster]
+                    if {![$driver isOutputSignal] || [$master isBlock] || [is_flop [$master getName]]
+                        || [string match *slgcp* [$master getName]] || [dict exists $capture_cells [$cell getName]]} {
+                        continue
+                    }
+                    dict set capture_cells [$cell getName] $cell
+                    lappend next $cell
+                }
+            }
+        }
+        set frontier $next
+    }
+    set capture_area 0.0
+    foreach inst [dict values $capture_cells] {
+        set capture_area [expr {$capture_area + [cell_area_of $inst]}]
+    }
+    set corridor_west [tcl::mathfunc::max {*}[lmap box $column_boxes {microns [$box xMax]}]]
+    set spine_bottom [tcl::mathfunc::min {*}[lmap role {DL_A DL_B} {microns [[[dict get $macros $role] getBBox] yMax]}]]
+    set spine_top [tcl::mathfunc::max {*}[lmap role {DL_A DL_B} {microns [[[dict get $macros $role] getBBox] yMin]}]]
+    set fence_width [expr {$capture_area / $density / ($spine_top - $spine_bottom)}]
+    set capture_region [odb::dbRegion_create $block capture_corridor]
+    odb::dbBox_create $capture_region [dbu [expr {$corridor_west + $halo}]] [dbu $spine_bottom] \
+        [dbu [expr {$corridor_west + $halo + $fence_width}]] [dbu $spine_top]
+    set capture_group [odb::dbGroup_create $capture_region capture_corridor]
+    foreach inst [dict values $capture_cells] {
+        $capture_group addInst $inst
+    }
+    puts [format "place: capture, %d registers and %d cells of logic, %.0f um2, fenced to %.0f x %.0f um" \
+        $capture_registers [expr {[dict size $capture_cells] - $capture_registers}] $capture_area $fence_width \
+        [expr {$spine_top - $spine_bottom}]]
+    global_placement -timing_driven -routability_driven -density $density
+}
+
 # sram neighbours
 # The registers that capture an SRAM's read data go to the halo edge in front of their DOUT pins,
 # bit for bit, so that the read runs on a short wire and the macro can share a clock tap with
@@ -96,6 +172,12 @@ repair_timing -setup -setup_margin 0.05
 unset_dont_touch $kept_buffers
 detailed_placement
 check_placement
+
+# the fence binds global placement alone
+if {$capture_group ne ""} {
+    odb::dbGroup_destroy $capture_group
+    odb::dbRegion_destroy $capture_region
+}
 
 estimate_parasitics -placement
 report_design_area

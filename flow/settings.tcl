@@ -89,6 +89,10 @@ set gated_tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -no_i
 # Every leaf is a buf_4, which drives its 8 clock pins within the slew limits, where the tree
 # builder took buf_8 and buf_16. The later leaves also bring the mean arrival back to release 1.3's.
 set leaf_tree_options {-sink_clustering_buffer sg13g2_buf_4}
+# The capture gates' own trees (flow/clock_trunk.tcl): a buf_8 for each group of up to eight
+# registers and buf_16 on the levels above, the tree builder's cells for those trees
+set capture_leaf_buffer sg13g2_buf_8
+set capture_branch_buffer sg13g2_buf_16
 # room left between the latest capture registers and the balance target (flow/clock_trunk.tcl)
 set clock_capture_room 0.1
 set macro_lead_floor_delay_line 0.35

@@ -200,6 +200,8 @@ G17   2026-12-27  575613b        5  clock tree, route   +0.266    0         +0.0
 G18   2026-12-27  575613b        5  finish, sign-off    +0.276    0         +0.062  n/a       0          2,145,814
 G18   2026-12-27  575613b        4  finish, sign-off    +0.284    0         +0.022  n/a       0          1,795,896
 FU15  2026-12-27  575613b        4  record, extra DRC   +0.284    0         +0.022  83        0          1,795,896
+G19   2026-12-28  575613b        5  finish, sign-off    +0.182    0         +0.031  n/a       0          2,148,220
+G19   2026-12-28  575613b        4  finish, sign-off    +0.067    0         +0.088  n/a       0          1,795,896
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -379,4 +381,7 @@ G18            both parts built from ecf90a2 and the sign-off's slack check alon
 FU15           ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a clean checkout of
                ecf90a2, with the extra rules: the part SIGNOFF PASS, 29 checks; its ECO's run
                was not waited for (``runs/signoff.rst``)
+G19            seven trials on the clock tree stage of both parts, each built to the GDS in a
+               folder of its own; the last, kept, with the sign-off's clocks and slack checks
+               alone on each finished layout (``runs/G19.rst``)
 =============  ===============================================================================

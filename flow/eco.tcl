@@ -116,14 +116,18 @@ proc iterm_of {inst pin} {
     return $iterm
 }
 
-# a load of Q on the scan path: a scan input, or a buffer that feeds only such loads, as the
-# hold repair puts between neighbours of a chain
+# a load of Q on the scan path: a scan input, or a buffer or delay cell that feeds only such
+# loads, as the hold repairs put between neighbours of a chain. The repair after routing uses
+# delay cells: one stood between a rewired register and the next of its chain on the five-output
+# part of release 1.5, and moved to Q_N with the register's other loads, it inverted the chain
+# from there on (run S16).
 proc scan_path_load {iterm} {
     if {[[$iterm getMTerm] getName] eq "SCD"} {
         return 1
     }
     set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
         return 0
     }
     set output [iterm_of $inst X]

@@ -174,6 +174,16 @@ corridor over its whole height, so its logic is not held to the width of the
 macros. A cell that synthesis left unnamed is counted with the nearest named
 cell over nets of at most 20 pins.
 
+From release 1.5 on, placement checks where capture went. Where more than
+half of capture's registers lie outside the height of the delay-line macros
+and the log, as on the five-output part with release 1.5's netlist, global
+placement runs again with those registers and the logic of their data
+inputs fenced to the corridor east of the delay-line macros at the spine's
+height (``flow/place.tcl``). The fence binds global placement alone. Without
+it, the placer drew capture into the strip north of the log and across the
+host stores, where repair buffers were routed round the stores (runs G15 and
+G17).
+
 The host stores of the northern editors (output k with k < NUM_OUTPUTS / 2,
 integer division) stand above the spine as back-to-back pairs, MX over R0 with
 the pinless edges facing each other. The host stores of the other editors stand below

@@ -715,17 +715,26 @@ left the spread of about 0.05 ns (T2), so the platform's values stand.
 Leaves and balance
 ------------------
 
-The tree builder first builds the trees behind the clock gates, deepest
-first, and then the tap trees, with clusters of 8 and the kit's fanout limit
-of 8 set on the design. Without that limit it hung up to 27 loads on a tap's
-own net (T1). Built in one run with the taps, gated registers came out up to
-0.9 ns later than the rest of their tap.
+The tree builder first builds the trees behind the clock gates, every one of
+which hangs on the clock port, and then the tap trees, with clusters of 8 and
+the kit's fanout limit of 8 set on the design. Without that limit it hung up
+to 27 loads on a tap's own net (T1). Built in one run with the taps, gated
+registers came out up to 0.9 ns later than the rest of their tap. From
+release 1.5 on, the capture gates' trees are built by the clock script
+(`Macro feeds`_), and a gate whose registers lie across two or more macros
+first moves to the middle of its registers: from the placer's place, by its
+enable logic, the tree builder ran the mbist gate's tree 450 um east to a
+host store's end and back (run G19). The other gates stay where the placer
+put them.
 
 A tap whose tile holds a deep gated tree comes out later than one without,
 by up to 0.69 ns at the estimate. Pads go in front of the earlier taps until
 the middle of each tap's register latencies, late at the slow corner, meets
 that of the latest tap, and the pad next to each tap is then resized to the
-nearest fit. From release 1.4 on the target is the latest tap of registers.
+nearest fit. From release 1.5 on, a tap gets a first pad only where it is
+short by more than half a pad (0.05 ns), since a whole pad overshot a tap
+short by 0.005 ns by 0.095 ns (run G19). From release 1.4 on the target is
+the latest tap of registers.
 A macro tap's capture registers sit behind their gate and may come later,
 and padding every tap up to them put the mean arrival 0.14 ns later at the
 tree stage. Trees behind clock gates are built of ``sg13g2_buf_2`` to
@@ -752,6 +761,18 @@ through its capture gate (P0.1), which stands on the tap in place of the lead
 buffer, so the gate and the leaves under it make the lead. The two
 delay-line macros read in every clock and keep the lead buffer.
 
+From release 1.5 on, each capture gate moves to the middle of its capture
+registers, and the clock script builds its tree: a ``sg13g2_buf_8`` leaf at
+the middle of each group of up to eight registers, the groups cut in two
+along their longer extent, and a ``sg13g2_buf_16`` root beside the gate. A
+host store's 64 registers line the 784 um pin edge of its macro, and the tree
+builder had given them three or four levels, 0.65 to 0.88 ns behind the gate,
+which set the balance target of every other tap; one host store's gate stood
+on the far side of its macro. The script's two levels give leads of 0.45 to
+0.50 ns at the tree stage. The other gates' trees stay with the tree builder,
+because their registers lie in clusters up to 1,700 um apart, which the
+script's trees left up to 0.28 ns apart (run G19).
+
 The timed lead of a macro is the earliest arrival at its capture registers
 less the latest arrival at its clock pin, at the slow corner with derates,
 plus the pessimism of the common path. Its floor is 0.35 ns for the two
@@ -763,7 +784,14 @@ on the far side of the same edge.
 The macro taps count against the fanout limit of their branch buffer. A band
 takes its three macro taps beside five tiles. The west column, with seven
 macros, hangs its macro taps on a macro branch buffer and is cut into six
-tiles. The tap balance then treats each macro tap as a tap.
+tiles. The tap balance then treats each macro tap as a tap. From release 1.5
+on, each macro tap on a macro branch has the same number of repeaters on its
+feed as the register taps, on the path round the macros, and a branch point
+is searched over the clear legs beside the macros as well as over its taps.
+With every west macro tap at the middle of its macro's pin edge, the branch
+had stood in the middle of the column, from where each feed ran round a
+macro's end, and those taps came up to 0.30 ns later routed than estimated
+(run G19).
 
 Results
 -------

@@ -202,6 +202,8 @@ G18   2026-12-27  575613b        4  finish, sign-off    +0.284    0         +0.0
 FU15  2026-12-27  575613b        4  record, extra DRC   +0.284    0         +0.022  83        0          1,795,896
 G19   2026-12-28  575613b        5  finish, sign-off    +0.182    0         +0.031  n/a       0          2,148,220
 G19   2026-12-28  575613b        4  finish, sign-off    +0.067    0         +0.088  n/a       0          1,795,896
+S16   2026-12-28  73cbd85        5  record, extra DRC   +0.182    0         +0.031  71        0          2,148,220
+FV16  2026-12-28  73cbd85        4  record, extra DRC   +0.067    0         +0.088  83        0          1,795,896
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -384,4 +386,12 @@ FU15           ``make signoff PART=vychegda_rpt4_170`` (``--record``) from a cle
 G19            seven trials on the clock tree stage of both parts, each built to the GDS in a
                folder of its own; the last, kept, with the sign-off's clocks and slack checks
                alone on each finished layout (``runs/G19.rst``)
+S16, FV16      ``make signoff`` and ``make signoff PART=vychegda_rpt4_170`` (``--record``)
+               from clean checkouts of 73cbd85, with the extra rules, side by side: both parts
+               SIGNOFF PASS, 29 checks; S16's ECO broke a scan chain and its sign-off run was
+               stopped (``runs/signoff.rst``)
+FC16           FV16's ECO sign-off run (``runs/signoff.rst``)
+SD16           the five-output ECO made again on S16's layout from 876be21, its project checks
+               and the sign-off checks of its recorded figures (``--only``, ``--record``)
+               (``runs/signoff.rst``)
 =============  ===============================================================================

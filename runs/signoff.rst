@@ -1,3 +1,69 @@
+S16, FV16, FC16 and SD16: record runs of release 1.5's layouts
+==============================================================
+
+``make signoff`` (five outputs, S16) and ``make signoff PART=vychegda_rpt4_170``
+(four outputs, FV16) ran side by side on clean checkouts of 73cbd85, the
+clock tree of ``runs/G19.rst``, each with ``--record``, the kit's extra DRC
+rules, an empty ``build/`` under ``/var/cache`` and an empty home folder,
+while CI ran on a third clone of the same commit. Both route DEFs have the
+SHA-256 of G19's kept layouts (d0df021f... and 48ce424d...).
+
+S16, the five-output part::
+
+   PASS  mutants      2 of 2 items passed, 4487 s
+   PASS  drc          3 of 3 items passed, 5106 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+FV16, the four-output part::
+
+   PASS  mutants      2 of 2 items passed, 3894 s
+   PASS  drc          3 of 3 items passed, 4280 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt4_170: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+==================================  ====================  ====================  ======================
+figure                              S16 (five outputs)    FV16 (four outputs)   release 1.3 (R13, FR13)
+==================================  ====================  ====================  ======================
+setup slack                         +0.182 ns             +0.067 ns
+hold slack                          +0.031 ns             +0.088 ns
+mean clk arrival, slow              2.417 ns              2.207 ns              2.366, 2.283 ns
+mean clk arrival, typical           1.562 ns              1.425 ns              1.522, 1.469 ns
+mean clk arrival, fast              1.084 ns              0.987 ns              1.052, 1.016 ns
+mean clk_reg arrival, slow          0.791 ns              0.547 ns              0.719, 0.536 ns
+mean clk_reg arrival, typical       0.491 ns              0.339 ns              0.447, 0.341 ns
+mean clk_reg arrival, fast          0.322 ns              0.224 ns              0.294, 0.231 ns
+power at the workload               133.2 mW              110.1 mW
+IR drop, worst rail                 0.607% (7.28 mV)      0.549% (6.59 mV)
+placed cells                        56,538                44,732
+mutants caught, all and control     93.3%, 85%            93.3%, 85%
+==================================  ====================  ====================  ======================
+
+Every project check of both sequences passed but the listed trial routes and,
+on the five-output part, ``eco_scan_sim``: the ECO had moved a hold repair
+delay cell on the scan path of output 3's rule 3 ``type_q[1]`` to Q_N, and
+the chain was inverted from there on (91 register misses). Commit 876be21
+mends the ECO script. S16's ECO sign-off run was stopped.
+
+SD16 made the ECO again on S16's layout in the same checkout, moved to
+876be21. Every ECO check of the project passed (``eco_scan_sim``: 32 chains,
+12,202 registers, 0 misses; ``check_base_layers``, ``eco_paths`` and the
+routed equivalence among them), and the ECO took the same five spares as
+before. To fit the session, its sign-off run took only the checks that make
+the recorded figures, with ``--record``, so it is no sign-off::
+
+   PASS  slack        39 of 39 items passed, 299 s
+   PASS  bench        15 of 15 items passed, 310 s
+   PASS  power        4 of 4 items passed, 820 s
+   PASS  routing      6 of 6 items passed, 936 s
+   SIGNOFF PARTIAL vychegda_rpt_170_eco (not signed off): 8 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, rebuilt, levels, goals, faults
+
+Its figures (setup +0.182 ns, hold +0.031 ns, 133.2 mW) and S16's and FV16's
+are the rows of ``runs/signoff.csv`` for those three names. The five-output
+ECO has no full sign-off run on 876be21 yet, and no run of the kit's extra
+DRC rules.
+
+
 S15, SC15, FT15 and FTC15: record runs of the RTL after release 1.4
 ===================================================================
 

@@ -78,10 +78,10 @@ register taps have. Timing the taps on a global route (GR) saw the west
 column's detours, but padded every tap up to them, and the means came out
 0.16 and 0.14 ns later than A's.
 
-With every gate moved (A to C), the four-output part's latest register was
-behind one of output 3's rule gates, whose 15 registers lie on both sides of
-a host store; with the gates where the placer put them (D), the five-output
-part's mbist tree came back. E moves a gate only where its registers lie
+With every gate moved and the macro feeds mended (C), the four-output part's
+latest register was behind one of output 3's rule gates, whose 15 registers
+lie on both sides of a host store; with the gates where the placer put them
+(D), the five-output part's mbist tree came back. E moves a gate only where its registers lie
 across two or more macros: the mbist gate and two of output 0's gates on the
 five-output part, and three gates on the four-output part.
 

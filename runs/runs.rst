@@ -204,6 +204,8 @@ G19   2026-12-28  575613b        5  finish, sign-off    +0.182    0         +0.0
 G19   2026-12-28  575613b        4  finish, sign-off    +0.067    0         +0.088  n/a       0          1,795,896
 S16   2026-12-28  73cbd85        5  record, extra DRC   +0.182    0         +0.031  71        0          2,148,220
 FV16  2026-12-28  73cbd85        4  record, extra DRC   +0.067    0         +0.088  83        0          1,795,896
+FC16  2026-12-28  73cbd85        4  ECO record, FV16    +0.067    0         +0.088  n/a       0          1,795,896
+SD16  2026-12-28  876be21        5  ECO figures, S16    +0.182    0         +0.031  n/a       n/a        2,148,220
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================

@@ -43,19 +43,19 @@ vychegda_rpt4_170_eco,bench_latency_spread_clocks,0
 vychegda_rpt4_170_eco,bench_packet_clocks_max,16
 vychegda_rpt4_170_eco,bench_power_window_end_ns,250688
 vychegda_rpt4_170_eco,bench_power_window_start_ns,82463
-vychegda_rpt4_170_eco,cell_area_um2,1.10428e+06
+vychegda_rpt4_170_eco,cell_area_um2,1.10492e+06
 vychegda_rpt4_170_eco,core_area_um2,2.77555e+06
 vychegda_rpt4_170_eco,die_area_um2,3.06229e+06
-vychegda_rpt4_170_eco,excepted_endpoints,20558
+vychegda_rpt4_170_eco,excepted_endpoints,20562
 vychegda_rpt4_170_eco,exceptions,16
-vychegda_rpt4_170_eco,hold_slack_ns,0.05738
+vychegda_rpt4_170_eco,hold_slack_ns,0.088151
 vychegda_rpt4_170_eco,max_delays_ns,45.882
 vychegda_rpt4_170_eco,period_ns,5.882
-vychegda_rpt4_170_eco,power_mw,109.706
-vychegda_rpt4_170_eco,setup_slack_ns,0.265637
-vychegda_rpt4_170_eco,synth_cells,29272
-vychegda_rpt4_170_eco,timed_endpoints,65316
-vychegda_rpt4_170_eco,wire_length_um,4.07294e+06
+vychegda_rpt4_170_eco,power_mw,110.105
+vychegda_rpt4_170_eco,setup_slack_ns,0.067332
+vychegda_rpt4_170_eco,synth_cells,30383
+vychegda_rpt4_170_eco,timed_endpoints,65328
+vychegda_rpt4_170_eco,wire_length_um,4.12129e+06
 vychegda_rpt_170,bench_island_packets_min,16
 vychegda_rpt_170,bench_latency_clocks,272
 vychegda_rpt_170,bench_latency_spread_clocks,0

@@ -39,6 +39,20 @@ placed cells                        56,538                44,732
 mutants caught, all and control     93.3%, 85%            93.3%, 85%
 ==================================  ====================  ====================  ======================
 
+FC16, FV16's ECO, made on 73cbd85::
+
+   PASS  gatesim      22 of 22 items passed, 2784 s
+   PASS  mutants      2 of 2 items passed, 3170 s
+   PASS  drc          3 of 3 items passed, 3660 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt4_170_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The four-output sequence ended ``42 passed, 0 failed, 1 listed miss``
+(``rpt4_groute_trial``). FC16's ECO took five spares; no delay cell stood on
+the Q nets of its five rewired registers in FV16's layout, which a probe of
+the finished database read, so the mend of 876be21 below leaves that ECO as
+it is.
+
 Every project check of both sequences passed but the listed trial routes and,
 on the five-output part, ``eco_scan_sim``: the ECO had moved a hold repair
 delay cell on the scan path of output 3's rule 3 ``type_q[1]`` to Q_N, and
@@ -58,8 +72,8 @@ the recorded figures, with ``--record``, so it is no sign-off::
    PASS  routing      6 of 6 items passed, 936 s
    SIGNOFF PARTIAL vychegda_rpt_170_eco (not signed off): 8 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, ir, drc, lvs, corners, parasitics, clocks, electrical, sdc, rebuilt, levels, goals, faults
 
-Its figures (setup +0.182 ns, hold +0.031 ns, 133.2 mW) and S16's and FV16's
-are the rows of ``runs/signoff.csv`` for those three names. The five-output
+Its figures (setup +0.182 ns, hold +0.031 ns, 133.2 mW) and those of S16,
+FV16 and FC16 are the rows of ``runs/signoff.csv`` for their four names. The five-output
 ECO has no full sign-off run on 876be21 yet, and no run of the kit's extra
 DRC rules.
 

@@ -843,6 +843,100 @@ A chip that took release 1.3 must redo:
 The register map, software, pin placement, supply taps and the metal-only
 ECO's change (rule 3 of output 3) stay as they are.
 
+Release 1.5
+===========
+
+Release 1.5 mends two defects of release 1.4's RTL and lays both parts out
+again from the new netlists. Die, pins, supply taps, constraints, port
+budgets and register map are those of release 1.4, and ``make
+check_interface`` holds each part to its interface list. The block behaves
+differently in two cases only (``doc/spec.rst``, Input decoding and Clock
+activity; design review DF-1 and DF-2):
+
+- An input island ends on a character with a control token on all three
+  channels. With one flipped bit in an island's first trailing guard band
+  character, release 1.4 sent about two lines of every output as control
+  characters; release 1.5 sends the following control period, preambles and
+  video at the fixed delay with their HSYNC and VSYNC.
+- The ``clk`` activity bit changes every fourth clock. With ``clk`` near
+  twice ``clk_reg``, release 1.4 read ``clk`` as stopped and refused every
+  ``clk``-domain access; release 1.5 answers them as at any other rate. A
+  ``clk`` that stops is still marked stopped after 64 ``clk_reg`` cycles
+  without a change of the bit.
+
+The figures below come from the release runs FR15 and FE15 (four-output part
+and ECO) and R15 and RE15 (five-output part and ECO), and their views
+(``runs/signoff.rst``). Power at the workload is 110.1 mW on the four-output
+part (release 1.4: 109.7 mW, goal at most 120.0 mW) and 133.2 mW on the
+five-output part (132.1 mW). The worst static drop is 0.549% (6.59 mV) and
+0.607% (7.28 mV).
+
+Clock arrival. The port budgets count from the mean arrival at the
+registers, which the sign-off reports with its derates. Release 1.5 holds it
+within 0.1 ns of release 1.3's at every corner, on both clocks of both parts:
+
+=======  ======  ==========  ==========  =================  ==========  ==========  ================
+clock    corner  4 out, 1.3  4 out, 1.4  4 out, 1.5 (FR15)  5 out, 1.3  5 out, 1.4  5 out, 1.5 (R15)
+=======  ======  ==========  ==========  =================  ==========  ==========  ================
+clk      slow    2.283       2.301       2.207 (-0.076)     2.366       2.313       2.417 (+0.051)
+clk      typ     1.469       1.477       1.425 (-0.044)     1.522       1.494       1.562 (+0.040)
+clk      fast    1.016       1.019       0.987 (-0.029)     1.052       1.034       1.084 (+0.032)
+clk_reg  slow    0.536       0.510       0.547 (+0.011)     0.719       0.753       0.791 (+0.072)
+clk_reg  typ     0.341       0.322       0.339 (-0.002)     0.447       0.468       0.491 (+0.044)
+clk_reg  fast    0.231       0.216       0.224 (-0.007)     0.294       0.308       0.322 (+0.028)
+=======  ======  ==========  ==========  =================  ==========  ==========  ================
+
+The brackets give the change against release 1.3 (FR13, R13); release 1.4's
+figures are those of FR14 and R14.
+
+Clock tree paths of the func models of the views, from each clock pin to the
+block's registers and SRAMs, earliest and latest of rise and fall at the
+smallest pin slew of the tables (read from the Liberty files of FR15's and
+R15's views), against release 1.4's:
+
+=======  ======  ==============  ==============  ==============  ==============
+clock    corner  4 out, 1.4      4 out, 1.5      5 out, 1.4      5 out, 1.5
+=======  ======  ==============  ==============  ==============  ==============
+clk      slow    1.361 to 2.378  1.536 to 2.237  1.337 to 2.338  1.706 to 2.464
+clk      typ     0.874 to 1.520  0.980 to 1.450  0.860 to 1.524  1.090 to 1.597
+clk      fast    0.600 to 1.027  0.669 to 1.004  0.587 to 1.059  0.742 to 1.123
+clk_reg  slow    0.362 to 0.389  0.410 to 0.432  0.685 to 0.717  0.716 to 0.758
+clk_reg  typ     0.234 to 0.254  0.263 to 0.280  0.434 to 0.459  0.454 to 0.485
+clk_reg  fast    0.163 to 0.176  0.179 to 0.192  0.291 to 0.309  0.307 to 0.325
+=======  ======  ==============  ==============  ==============  ==============
+
+The earliest clk paths are the SRAM clock pins. They come up to 0.37 ns
+later than in release 1.4 at the slow corner: each macro's timed lead before
+the registers' mean is now 0.46 to 0.53 ns on both parts (``make
+sram_leads`` in FR15 and R15), against 0.46 to 0.81 ns and 0.47 to 0.78 ns
+in release 1.4 (FR14, R14), with the clock tree stage of release 1.5
+(``doc/spec.rst``, Clock tree).
+The latest clk path is 0.141 ns earlier on the four-output part and
+0.126 ns later on the five-output part. The mean arrival at the registers,
+which the port budgets count from, stays within 0.1 ns of release 1.3's
+(table above).
+
+A chip that took release 1.4 must redo:
+
+- Its simulations and models of the block. The island end and the clock
+  activity bit behave as above; register map, reset values and software
+  are unchanged.
+- Test patterns. The netlists are synthesized anew, and the scan chains are
+  stitched anew on the new placement, so chain order and the registers'
+  places in it differ. Patterns and expected responses are generated again
+  from the release 1.5 netlist of the part (and of its ECO for the ECO
+  part). Chain count, lengths within 5%, scan ports and ``scan_en``'s role
+  are as before.
+- Timing at the top, against the new Liberty views, netlist and SPEF. Clock
+  arrival and port budgets hold, so no budget changes.
+- The chip's power and supply-grid analysis, with the new power figures and
+  per-instance currents.
+- The merge of the new GDS and the chip's DRC and LVS. The LEF abstract has
+  the same outline, pins and obstructions' extent.
+
+The metal-only ECO's change (rule 3 of output 3) is made again by the same
+scripts on each new layout; it takes five spare cells of that layout.
+
 Open points
 ===========
 
@@ -856,6 +950,7 @@ Open points
   between ``g_out[2].u_editor.u_out.u_asm.packet[94]`` and the log's
   ``dout_q[63]``, 0.240 ns without the capture registers; 0.267 ns in FS14
   (0.239 ns without). On the five-output part it is 0.326 ns in R13 and
-  0.363 ns in S14 (0.323 ns without the capture registers). ``make
-  check_clocks``, without derates, reads 0.240 and 0.254 ns against its
-  0.3 ns limit.
+  0.363 ns in S14 (0.323 ns without the capture registers). In release 1.5
+  it is 0.345 ns (FR15) and 0.445 ns (R15). ``make check_clocks``, without
+  derates, reads 0.239 and 0.270 ns in release 1.5 against its 0.3 ns
+  limit.

@@ -7,6 +7,142 @@ COMMIT`` and ``make signoff RELEASE=1`` (``PART=vychegda_rpt4_170`` for the
 four-output part). The README and Makefile of that commit apply to it. The
 current release is in ``README.rst``.
 
+Release 1.4: lower power at the workload
+========================================
+
+Release 1.4 lowers the power of both parts at the workload and changes
+neither their function nor their interface. About 1,900 idle registers of
+the four-output part (2,300 of the five-output part) sit behind 82 new clock
+gates (100), each opened by the OR of its group's own update conditions, and
+the clock tree's leaves are sized down, with the tree's mean arrival at the
+registers held to release 1.3's (``doc/spec.rst``, Power and Clock tree).
+The four-output part draws 109.7 mW against its goal of at most 120.0 mW,
+and the five-output part 132.1 mW.
+
+=====================  ======================  ======================  ======================
+part                   release 1.3             release 1.4             change
+=====================  ======================  ======================  ======================
+``vychegda_rpt4_170``  131.4 mW (FR13)         109.7 mW (FR14)         -21.7 mW, -16.5%
+``vychegda_rpt_170``   158.2 mW (R13)          132.1 mW (R14)          -26.2 mW, -16.5%
+=====================  ======================  ======================  ======================
+
+Power by class, in mW, from the sign-off's power check at the workload (P0
+for release 1.3, ``runs/P0.rst``):
+
+===========================  ===============  =================  ===============  ================  =============  =============
+class                        4 out, 1.3 (P0)  4 out, 1.4 (FS14)  5 out, 1.3 (P0)  5 out, 1.4 (S14)  change, 4 out  change, 5 out
+===========================  ===============  =================  ===============  ================  =============  =============
+designed tree, root to taps  3.5              3.6                4.5              4.7               +0.1           +0.2
+leads and pads               1.4              1.1                2.0              1.4               -0.3           -0.7
+leaves                       25.4             16.0               32.2             21.0              -9.5           -11.1
+clock gates                  0.3              0.6                0.4              0.7               +0.2           +0.3
+register clock pins          46.1             32.5               55.6             39.3              -13.6          -16.3
+register data                26.2             27.6               33.0             35.0              +1.4           +1.9
+logic                        7.5              7.5                9.5              9.1               -0.0           -0.4
+macros, delay line           20.5             20.5               20.5             20.5              +0.0           +0.0
+macros, the others           0.3              0.3                0.4              0.4               +0.0           -0.0
+total                        131.4            109.7              158.2            132.1             -21.7          -26.2
+===========================  ===============  =================  ===============  ================  =============  =============
+
+The register data column rises because the clock pin's share of each
+register is estimated from a register whose data stand still, and a gated
+register's pin still carries some internal power on its data. The changes
+were judged one by one at the clock tree stage (``runs/P1.rst``).
+
+The release run. ``make signoff RELEASE=1`` and ``make signoff RELEASE=1
+PART=vychegda_rpt4_170`` ran side by side on one clean checkout of commit
+5d6dedd, with an empty ``build/`` and an empty home folder, 4 threads each
+for the flow and ``-j 6`` for each sign-off run (``runs/signoff.rst``, FR14,
+FE14, R14 and RE14). The four-output part exited with 0 after 61.1 minutes
+and the five-output part after 75.0 minutes, each on ``42 passed, 0 failed,
+1 listed miss`` (the trial route, DR-7). Each release GDS equals its record
+run's on every layer (``make compare_gds``).
+
+Release 1.4 is commit 5d6dedd. Each part builds from a checkout of that
+commit, the two side by side if wanted::
+
+   git checkout 5d6dedd
+   make signoff RELEASE=1
+   make signoff RELEASE=1 PART=vychegda_rpt4_170
+
+CI (``.ci/run``) on 5d6dedd, beside the two release runs, took 19.3 minutes
+and ended ``23 passed, 0 failed, 0 listed misses`` (five outputs) and ``21
+passed, 0 failed, 0 listed misses`` (four outputs).
+
+Targets of both parts against the release runs FR14 and FE14 (four-output
+part and ECO) and R14 and RE14 (five-output part and ECO), all from commit
+5d6dedd. The kit's extra DRC rules ran in the record runs FS14, FC14 and S14,
+whose GDS ``make compare_gds`` found equal to the release runs', and the
+frozen bench on the ECOs' netlists in FF14 and EF14. Each figure names its
+run in ``runs/runs.rst`` or ``runs/signoff.rst``.
+
+=================================================  ============================  ====================================  ==========  ====================================  ==========
+target                                             limit                         four-output part                      run         five-output part                      run
+=================================================  ============================  ====================================  ==========  ====================================  ==========
+sign-off verdict, part                             SIGNOFF PASS, ``--release``   SIGNOFF PASS, 30 passed               FR14        SIGNOFF PASS, 30 passed               R14
+sign-off verdict, ECO                              SIGNOFF PASS, ``--release``   SIGNOFF PASS, 31 passed               FE14        SIGNOFF PASS, 31 passed               RE14
+record check, part and ECO                         within 2% of the record       19 of 19 figures equal FS14's,        FR14, FE14  19 of 19 equal S14's, SC14's          R14, RE14
+                                                                                 FC14's
+power at the workload                              at most 120.0 mW (4 outputs)  109.7 mW (release 1.3: 131.4)         FR14        132.1 mW (release 1.3: 158.2)         R14
+mean clk arrival, slow, typ, fast                  within 0.1 ns of release 1.3  2.301, 1.477, 1.019 ns (FR13: 2.283,  FR14        2.313, 1.494, 1.034 ns (R13: 2.366,   R14
+                                                                                 1.469, 1.016)                                     1.522, 1.052)
+mean clk_reg arrival, slow, typ, fast              within 0.1 ns of release 1.3  0.510, 0.322, 0.216 ns (FR13: 0.536,  FR14        0.753, 0.468, 0.308 ns (R13: 0.719,   R14
+                                                                                 0.341, 0.231)                                     0.447, 0.294)
+cells, buffers and ties aside                      at most 92,000 (4 outputs)    28,424                                FR14        34,295 (no limit set)                 R14
+die area                                           at most 3,070,000 um2 (4      3,062,290 um2, 2143.20 x 1428.84 um   FR14        3,585,035 um2 (release 1.0's die)     R14
+                                                   outputs)
+placed cells                                       none set                      44,932                                FR14        56,215                                R14
+SRAM macros                                        15 at 4 outputs               15                                    FR14        18                                    R14
+clock gates                                        none set                      205 (release 1.3: 123)                FR14        253 (153)                             R14
+latency, input to output register                  at most 272 clocks            272                                   FR14        272                                   R14
+latency spread between outputs                     0                             0                                     FR14        0                                     R14
+packets in a 2160p30 horizontal blank              at least 16                   16                                    FR14        16                                    R14
+clocks between packet starts                       at most 16                    16                                    FR14        16                                    R14
+mutants caught                                     85% all, 70% control          93.3%, 85% (5 listed survivors)       FR14        93.3%, 85% (5 listed survivors)       R14
+line and branch coverage                           90% each                      99.6% lines, 99.2% branches           FR14        99.6% lines, 99.2% branches           R14
+bench on RTL; on synthesized and routed netlists   every run                     15 of 15; 22 of 22                    FR14        15 of 15; 22 of 22                    R14
+equivalence with the RTL                           proved                        proved, synthesized and routed        FR14        proved, synthesized and routed        R14
+                                                                                 netlists                                          netlists
+die, pins and supply taps                          the part's interface list     equal, 595 pins, 603 shapes (make     FR14        equal to release 1.0's (make          R14
+                                                                                 check_interface)                                  check_interface)
+trial global route of the floorplan                no overflow                   72 tracks over (open,                 FR14        149 tracks over (open, DR-7)          R14
+                                                                                 ``rpt4_groute_trial``)
+zone densities                                     within 5 points of the mean   62.0 to 64.2% against 63.4%           FR14        63.5 to 67.3% against 65.0%           R14
+scan chains                                        31 within 5%, 1 on clk_reg    31 up to 323, 108; shift passes       FR14        31 up to 391, 108; shift passes       R14
+clock skew, clk registers                          at most 0.3 ns (make          0.240 ns slow, 0.091 ns fast          FR14        0.254 ns slow, 0.132 ns fast          R14
+                                                   check_clocks)
+SRAM clock lead, timed                             0.35 ns delay line, 0.2 ns    0.460 to 0.590 ns; 0.459 to 0.813 ns  FR14        0.468 to 0.482 ns; 0.589 to 0.776 ns  R14
+                                                   others
+detailed route                                     no violations                 0                                     FR14        0                                     R14
+setup and hold, both modes, three corners          no negative slack             setup +0.266 ns, hold +0.057 ns       FR14        setup +0.251 ns, hold +0.060 ns       R14
+recovery and removal, three corners                no negative slack             +0.626 ns and +0.261 ns               FR14        +0.446 ns and +0.210 ns               R14
+slew, capacitance, fanout, port buffers            met                           met                                   FR14        met                                   R14
+decap                                              4% and in every 100 um        6.45%; no window without decap        FR14        6.39%; no window without decap        R14
+                                                   window
+spare cells within 150 um of logic                 every cell                    131.6 um worst                        FR14        145.2 um worst                        R14
+TopMetal2 wide lines                               at least 5 um apart           6.00 um                               FR14        6.00 um                               R14
+well keep-outs                                     1.8 um gap, rows clear        1.920 um; no row in a keep-out        FR14        1.920 um; no row in a keep-out        R14
+antenna                                            clean                         clean                                 FR14        clean                                 R14
+IR drop at the workload's power                    at most 1.6% per rail         0.530% VSS (6.36 mV), 0.487% VDD      FR14        0.606% VSS (7.28 mV), 0.574% VDD      R14
+DRC and density, LVS                               no marker, clean              none (590 rules); clean               FR14        none (590 rules); clean               R14
+DRC, extra rules                                   no marker                     none (862 rules); FR14 and FE14 GDS   FS14, FC14  none (862 rules); R14 GDS equal to    S14
+                                                                                 equal to FS14 and FC14 GDS (make                  S14 GDS; not run on the ECO
+                                                                                 compare_gds)
+four-state reset                                   no unknown output             none unknown                          FR14        none unknown                          R14
+ECO cells added, removed, moved, resized           0 each                        0, 0, 0, 0                            FE14        0, 0, 0, 0                            RE14
+ECO base layers against the part's GDS             every base layer equal        equal, 12 layers, 1,353,284 texts     FE14        equal, 12 layers, 1,604,736 texts     RE14
+ECO spares, distance to the register               none set                      33.2 to 63.6 um, five spares          FE14        43.6 to 113.9 um, five spares         RE14
+ECO rewired-path slack, three corners, both modes  no negative slack             setup +1.142 ns, hold +0.102 ns       FE14        setup +1.248 ns, hold +0.091 ns       RE14
+frozen bench on the ECO's netlists                 fails in regport              fails in regport alone, 20 of 22      FF14        fails in regport alone, 20 of 22      EF14
+hand-off views, part and ECO                       GDS, LEF, Liberty, netlist,   built, model and LEF checks pass      FR14, FE14  built, model and LEF checks pass      R14, RE14
+                                                   SPEF, SDC
+=================================================  ============================  ====================================  ==========  ====================================  ==========
+
+A limit marked "(4 outputs)" is set by the four-output part's locked limits
+alone. The mean arrival rows hold the sign-off's ``clock_arrival`` figures,
+with derates, against release 1.3's FR13 and R13.
+
+
 Release 1.3: the five-output and four-output parts with their ECOs
 ==================================================================
 

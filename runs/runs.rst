@@ -206,6 +206,12 @@ S16   2026-12-28  73cbd85        5  record, extra DRC   +0.182    0         +0.0
 FV16  2026-12-28  73cbd85        4  record, extra DRC   +0.067    0         +0.088  83        0          1,795,896
 FC16  2026-12-28  73cbd85        4  ECO record, FV16    +0.067    0         +0.088  n/a       0          1,795,896
 SD16  2026-12-28  876be21        5  ECO figures, S16    +0.182    0         +0.031  n/a       n/a        2,148,220
+FR15  2026-12-28  425b330        4  release 1.5, part   +0.067    0         +0.088  83        0          1,795,896
+FE15  2026-12-28  425b330        4  release 1.5, ECO    +0.067    0         +0.088  n/a       0          1,795,896
+R15   2026-12-28  425b330        5  release 1.5, part   +0.182    0         +0.031  71        0          2,148,220
+RE15  2026-12-28  425b330        5  release 1.5, ECO    +0.182    0         +0.031  n/a       0          2,148,220
+FF15  2026-12-28  425b330        4  frozen bench, FE15  n/a       n/a       n/a     n/a       n/a        n/a
+EF15  2026-12-28  425b330        5  frozen bench, RE15  n/a       n/a       n/a     n/a       n/a        n/a
 ====  ==========  =============  =  ==================  ========  ========  ======  ========  =========  ==========
 
 =============  ===============================================================================
@@ -395,5 +401,14 @@ S16, FV16      ``make signoff`` and ``make signoff PART=vychegda_rpt4_170`` (``-
 FC16           FV16's ECO sign-off run (``runs/signoff.rst``)
 SD16           the five-output ECO made again on S16's layout from 876be21, its project checks
                and the sign-off checks of its recorded figures (``--only``, ``--record``)
+               (``runs/signoff.rst``)
+FR15, FE15     ``make signoff RELEASE=1 PART=vychegda_rpt4_170`` from a clean checkout of
+               425b330, release 1.5, beside R15: SIGNOFF PASS for the part and its ECO;
+               route DEF, ECO DEF and GDS equal to FV16's and FC16's (``runs/signoff.rst``)
+R15, RE15      ``make signoff RELEASE=1`` from the same checkout, beside FR15: SIGNOFF PASS
+               for the part and its ECO; route DEF, ECO DEF and GDS equal to S16's and
+               SD16's (``runs/signoff.rst``)
+FF15, EF15     the gate-level check of FE15's and RE15's configurations with each part's
+               own design file and bench, run once in the release checkout
                (``runs/signoff.rst``)
 =============  ===============================================================================

@@ -1,3 +1,107 @@
+FR15, FE15, R15 and RE15: release 1.5, both parts and their ECOs
+================================================================
+
+``make signoff RELEASE=1`` and ``make signoff RELEASE=1 PART=vychegda_rpt4_170``
+ran side by side on one clean checkout of commit 425b330, with an empty
+``build/`` under ``/var/cache`` and an empty home folder, 4 threads for each
+flow and ``-j 6`` for each sign-off run. Both ``make`` commands exited with 0
+(time and the sequence's peak memory from ``build/*/signoff/signoff.memory``;
+the machine peaked at 31.5 GiB in use)::
+
+   four-output part, 100.7 min, 15.5 GiB
+   === rpt4_signoff_eco passed in 2182 s
+   failed steps: none
+   listed misses: rpt4_groute_trial
+   42 passed, 0 failed, 1 listed miss
+
+   five-output part, 124.6 min, 17.4 GiB
+   === signoff_eco passed in 2921 s
+   failed steps: none
+   listed misses: groute_trial
+   42 passed, 0 failed, 1 listed miss
+
+FR15, the four-output part::
+
+   PASS  drc          3 of 3 items passed, 2092 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt4_170: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+FE15, its ECO::
+
+   PASS  gatesim      22 of 22 items passed, 2002 s
+   PASS  mutants      2 of 2 items passed, 2367 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt4_170_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+R15, the five-output part::
+
+   PASS  drc          3 of 3 items passed, 2786 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+RE15, its ECO::
+
+   PASS  gatesim      22 of 22 items passed, 2788 s
+   PASS  mutants      2 of 2 items passed, 3045 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS vychegda_rpt_170_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check was not applicable in all four runs because the locked limits
+it compares against lie outside the repository and the checkout had none
+beside it. With them placed beside the same checkout after the runs,
+``signoff run signoff/CONFIG.toml --only lock`` passed for each of the four
+configurations (3 of 3 items for each part, 2 of 2 for each ECO), and
+``signoff lock`` passes on 425b330.
+
+The release runs leave out the kit's extra DRC rules, as the command does
+for a release of over 10,000 cells; their DRC ran 590 rules with no marker.
+The record check found every recorded figure of the four runs equal to the
+rows of ``runs/signoff.csv`` (FV16, FC16, S16 and SD16) within its 2%: setup
++0.067 and +0.182 ns, hold +0.088 and +0.031 ns, power 110.1 and 133.2 mW.
+Every goal held, the four-output power goal of at most 120.0 mW among them,
+and the mean clk and clk_reg arrivals stay within 0.1 ns of release 1.3's
+(README.rst, Targets and results).
+
+The route DEFs and ECO DEFs have the SHA-256 of the record runs' (four
+outputs 48ce424d... and f950d18f..., five outputs d0df021f... and
+c7b17a0c...), and ``make compare_gds`` found each release GDS equal on every
+layer to its record run's; FV16, FC16 and S16 ran the kit's extra rules, SD16
+did not::
+
+   compare_gds: 45 layers, 29323191 shapes: the layouts are equal     FR15 against FV16
+   compare_gds: 45 layers, 29323305 shapes: the layouts are equal     FE15 against FC16
+   compare_gds: 45 layers, 34936705 shapes: the layouts are equal     R15 against S16
+   compare_gds: 45 layers, 34936793 shapes: the layouts are equal     RE15 against SD16
+
+The five-output ECO sign-off (RE15) is the first full sign-off of that ECO
+since the ECO script's mend in 876be21.
+
+FF15 and EF15 ran the gate-level check of each ECO's configuration with the
+part's own design file, so that the frozen bench runs on the ECO's
+netlists, once each, in the release checkout after the runs::
+
+   signoff run signoff/vychegda_rpt4_170_eco.toml --out build/rpt4_170/signoff/eco_frozen_bench \
+       -j 4 --only gatesim -D design=designs/vychegda_rpt4_170.json
+   signoff run signoff/vychegda_rpt_170_eco.toml --out build/170/signoff/eco_frozen_bench \
+       -j 4 --only gatesim -D design=designs/vychegda_rpt_170.json
+
+Each failed as it must, in the ``regport`` run alone, on both netlists and
+from every start, and every other run passed. FF15 took 695 s and EF15
+886 s::
+
+   FAIL  gatesim      20 of 22 items passed, 695 s
+           fail synth/test=regport: fails from seed1, seed2, seed3, ones: %Error: reg_bfm.svh:102:
+           Assertion failed in vychegda_rpt_tb.reg_expect: read 404c = 80000183, expected 00000000
+           (mask ffffffff)
+           fail final/test=regport: fails from seed1, seed2, seed3, ones: (the same read)
+
+404Ch is ``RULE3`` of output 3, which the ECO resets to 80000183h.
+
+
 S16, FV16, FC16 and SD16: record runs of release 1.5's layouts
 ==============================================================
 
